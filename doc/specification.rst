@@ -1,7 +1,78 @@
 Drumlin-TAS specification
 =========================
 
-.. note: the sections below fix the partition boundary and the reset and clock-gate structure; the rest of the plan is added around them.
+Drumlin-TAS is the trigger datapath of the barrel sector-collector ASIC, one per sector and 60 in the barrel. Sixteen drift-tube chamber links, four per station, deliver trigger primitives on a 125 MHz receive clock. Each record is aligned to its bunch crossing in a ring buffer of its own link, held for a programmed number of crossings, and then released with the other records of that crossing. Each station keeps its best two records and the sector keeps the best two of the stations' eight. Those two are sent to the output serializer with their crossing once per crossing, every three core cycles. An AXI4-Lite slave holds the offsets, the latency and the per-link counters.
+
+The block is built in IHP SG13G2 at 120.24 MHz as two levels. The station partition ``tas_station`` is hardened once and placed four times, and the top level ``drumlin_tas`` holds the crossing timer, the sector sorter, the output stage, the registers and the root clock gates. What is seen at the ports and registers is specified in the interface document of this repository (Drumlin-TAS interface). This page gives the plan behind it: units, pipelines, clocking, resets, floorplan, power and the budgets that follow from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - function
+   * - link FIFO
+     - ``tas_link_fifo``
+     - per link
+     - capture register and asynchronous FIFO, ``rx_clk`` to ``core_clk``, 8 entries of 44 bits, Gray pointers through ``tas_sync``
+   * - crossing computation
+     - ``tas_crossing``
+     - per link
+     - offset addition modulo 3564, distance to the release crossing, slot
+   * - ring
+     - ``tas_ring``
+     - per link
+     - occupancy flops, third-record and late drops, SRAM write on port A, release read on port B, flush and pending-late count
+   * - ring memory
+     - ``tas_ring_ram``
+     - per link
+     - wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``, BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1
+   * - station sorter
+     - ``tas_station_sort``
+     - per station
+     - best two of eight
+   * - crossing timer
+     - ``tas_timer``
+     - top
+     - phase, ``T``, ring position, ``R``, ``P_R``, flush request, broadcast to the stations
+   * - sector sorter
+     - ``tas_sector_sort``
+     - top
+     - best two of the stations' eight
+   * - output stage
+     - ``tas_output``
+     - top
+     - holds both results and their crossing for three cycles, strobes once per crossing
+   * - AXI slave
+     - ``tas_axi_slave``
+     - top
+     - AXI4-Lite protocol on ``axi_clk``
+   * - registers and counters
+     - ``tas_regs``
+     - top
+     - offsets, latency, link enables and 48 counters on ``core_clk``
+   * - shared cells
+     - ``tas_clock_gate``, ``tas_sync``, ``tas_reset_sync``
+     - many
+     - wrappers of ``sg13g2_slgcp_1``, of a two-flop synchronizer and of a reset synchronizer
+
+Ring and crossings
+------------------
+
+Crossings run from 0 to 3563 (one LHC orbit). The timer advances a ring position ``P`` by one per crossing modulo ``RING_DEPTH``, so the ring stays continuous across the orbit wrap and across an orbit-start jump. A record with distance ``d`` from the release crossing is written to slot ``(P_R + d) mod RING_DEPTH``, at SRAM word ``2 * slot`` if the slot is empty and ``2 * slot + 1`` if it holds one record. The two-bit occupancy of each slot is held in flops, so the decision, the occupancy update and the SRAM write complete on one edge and records to one slot in consecutive cycles never stall.
+
+The crossing computation forms ``c`` and ``d`` in two stages, with the release crossing of the cycle in which it started. The ring stage corrects ``d`` by one where the release crossing has advanced since, and judges a record as late when it lands on or after the release edge of its crossing. Because a slot is written only while ``d >= 1``, port A never writes the slot that port B is reading, and a release never meets an increment of the same slot.
+
+A flush (a changed ``LATENCY`` or an orbit-start jump) clears all occupancy on one edge. Each ring keeps a count of the records that it holds. On a flush that count is added to a pending-late count, which leaves the ring as one ``event_late`` pulse per cycle together with ordinary late drops, and ``wake_busy`` stays high until it is zero, so the station's clock runs until every discarded record has been counted.
+
+Sizing
+------
+
+``RING_DEPTH`` is a package constant. It moves the cell count more than anything else, through the occupancy flops (``2 * RING_DEPTH`` per link) and their multiplexers. It is planned at 256 and may be set from 160 to 256. The SRAM holds 256 slots of two words in every case, and the largest ``LATENCY`` is ``RING_DEPTH - 16``. Throughput does not depend on it.
 
 Partition interface
 -------------------
@@ -142,3 +213,130 @@ Each station has two root gates at the top, built from ``tas_clock_gate``.
 - The ``core_clk`` gate stands beside the block's ``core_clk`` pin. Its enable is the OR of ``wake_pending`` synchronized on the always-on core branch, ``wake_busy``, the core reset (the port low or its synchronizer not yet released), and a hold counter that keeps it open for 32 core cycles after the last of these. The hold covers the reset synchronizers, the FIFO pointer synchronizers, the release pipeline and the event registers.
 
 Inside each unit, FIFO entries, occupancy groups, capture and sorter stages, configuration registers and counters are behind gates of their own, each with its own enable. The crossing timer, the wake logic and the synchronizers run on the always-on branch. Every gate's test enable is ``scan_en``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - relation
+   * - ``core_clk``
+     - 8.316 ns (120.24 MHz, three times the bunch clock)
+     - 0.25 ns
+     - reference
+   * - ``axi_clk``
+     - 16.632 ns (60.12 MHz)
+     - 0.4 ns
+     - ``core_clk`` divided by two outside the block, rising edges aligned, timed single-cycle against ``core_clk``
+   * - ``rx_clk``
+     - 8.0 ns (125 MHz)
+     - 0.25 ns
+     - asynchronous to both
+
+Hold uncertainty is 0.05 ns on every clock. ``axi_clk`` enters as a port, so the outside master and the block agree on which core edge is an AXI edge, and its tree is balanced against the core registers that exchange data with the AXI slave. Crossings between ``rx_clk`` and ``core_clk`` are Gray pointers and reset synchronizers only, bounded at 8.0 ns (one receive period) of data-path delay.
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at 1 and drives all three clock ports at 25 MHz (40 ns). Scan is full, with the kit's scan flops, and every chain stays within one clock domain. A station has eight chains and the top four of its own. The stations' 32 chains run straight to the top's ports, chain ``k`` of station ``s`` on ``scan_in[8s + k]`` and ``scan_out[8s + k]``, and the top's own are chains 32 to 35. The scan ports exist in the RTL at both levels and the flow stitches the chains to them.
+
+Floorplan
+---------
+
+The die is 3,400 by 2,080 um (1.63:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. Channels between stations are 20 um wide. The top's logic fills an east column of about 290 um beside the output and AXI pins.
+
+A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel about 265 um high that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path takes that column and about 430 um of the channel below SRAM 0. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - station
+     - top
+   * - die or partition area
+     - 1.525 mm2 (3,050 by 500 um)
+     - 7.072 mm2 (3,400 by 2,080 um)
+   * - macro area
+     - 0.603 mm2 (four SRAMs)
+     - 6.100 mm2 (four stations)
+   * - area free for cells
+     - 0.881 mm2, after the SRAMs and a 15 um halo along 2,742 um of pin edge
+     - 0.603 mm2 in the east column, 0.062 mm2 in the west channel
+   * - planned cell area
+     - 0.45 mm2 (about 18,000 cells, 4,700 flops of 69 um2 with scan)
+     - 0.30 mm2 (about 13,000 cells, 2,130 flops)
+   * - start utilization
+     - 51%
+     - 50% in the east column
+   * - signal pins
+     - 182 west (four links, clock, reset), 179 east
+     - 722 west, 279 east
+
+On the station's east edge the 179 pins share about 265 um of channel height, a pitch of 1.5 um over two layers. On the top's west edge the 722 link pins share 2,080 um, a pitch of 2.9 um.
+
+Tracks and generated rules
+--------------------------
+
+A script reads the installed kit's LEF and writes the rule set that the flow sources at both levels, together with the routing track file. Horizontal layers (Metal1, Metal3, Metal5) have tracks every 0.42 um in y and vertical layers (Metal2, Metal4) every 0.48 um in x, from the die origin. The platform's own track file sets Metal5 at 0.48 um, where the reserved positions would meet a track only every 33.6 um.
+
+- Clock trunks, from the block's clock pins to the root gates and the partitions' clock pins, are routed on Metal4 and Metal5 only.
+- Every cell with five or more signal pins gets one site (0.48 um) of placement padding on each side. In this kit the list holds every scan flop, ``mux4``, the four-input gates and ``a22oi``.
+- Every fifth Metal5 track, 2.1 um apart from the die origin, is blocked over the whole block at both levels, for the chip's link-status and slow-control nets. Partition origins lie on the 2.1 um grid, so the reserved tracks line up across levels.
+
+Three reports on the routed design check the rules: trunk wire on Metal1 to Metal3 beyond a pin's via stack, block wire on reserved tracks, and listed cells without their padding. Each must be empty.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5, and power uses Metal5 and TopMetal1. TopMetal2 belongs to the chip. Metal1 rails and Metal5 both run horizontally, so the rails are joined to vertical TopMetal1 stripes by via stacks. A rail lies on a reserved track or within 0.62 um of one in three rows out of five (the rows repeat every 18.9 um, five rows of 3.78 um against nine reserved tracks), and there the stack steps sideways on Metal4 before it passes Metal5, so that no Metal5 shape touches a reserved track. The station's TopMetal1 stripes are its supply pins, and the top lays its own TopMetal1 stripes on the same x positions, where they join. The top's stripes are the block's supply pins toward the chip, which feeds them from its TopMetal2 straps.
+
+The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4 are crossed by Metal5 straps of a macro grid, which TopMetal1 crosses in turn.
+
+Static IR drop is analyzed with the supply entering where the chip's TopMetal2 straps cross the top's TopMetal1 stripes, not along whole stripes. The limit of 3% per rail is shared between the levels, because their drops add: 2.0% inside a station and 1.0% at the top.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+     - basis
+   * - cells
+     - 18,000 per station, 13,000 at the top, about 85,000 placed in all
+     - ``RING_DEPTH`` set at the first synthesis to come nearest 85,000
+   * - SRAM read
+     - 6.60 ns clock to ``DOUT`` at the slow corner, 6.93 ns with 5% OCV
+     - after 0.25 ns of uncertainty and about 0.34 ns of scan-flop setup, 0.80 ns is left for wire and clock skew, so nothing sits between ``DOUT`` and its capture flop
+   * - link inputs
+     - 3.6 ns of 8.0 ns
+     - captured in the station's west column
+   * - ``rx_clk`` root gate enable
+     - 3.6 ns of 8.0 ns, less the gate's setup
+     - OR of four ``link_valid`` ports in the west channel
+   * - station boundary
+     - one core cycle each way
+     - every input registered once, every output from a flop; the top's boundary registers are clocked at the station's insertion delay, read from its timing view
+   * - outputs
+     - 3.3 ns of 8.316 ns
+     - driven straight from ``tas_output``'s flops
+   * - ``orbit_start``
+     - 3.3 ns of 8.316 ns
+     - registered at the top's east edge
+   * - AXI
+     - 8.3 ns in and out of 16.632 ns
+     - registered in ``tas_axi_slave``
+   * - crossings
+     - 8.0 ns on Gray pointers and asynchronous resets
+     - one receive period
+   * - release latency
+     - 10 core cycles of the 13 allowed
+     - the release pipeline above; three cycles are kept for transport registers that placement may show are needed
+   * - static IR drop
+     - 2.0% in a station plus 1.0% at the top
+     - 3% per rail in all, since the drops add
+   * - idle power
+     - 16% of full load at most
+     - root gates on every station clock pin, at least 90% of flops behind gates
