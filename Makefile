@@ -10,3 +10,12 @@ model:
 
 # flow stages and hand-off views
 -include flow/flow.mk
+
+# continuous integration: the README's test command
+ci:
+	signoff lock
+	signoff run signoff/drumlin_tas.toml --only lock,design,bench --out build/ci/top_function
+	signoff run signoff/tas_station.toml --only lock,design,bench --out build/ci/station_function
+	bash tests/four_state/run.sh
+	$(MAKE) ci-flow
+	$(MAKE) early

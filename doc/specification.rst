@@ -271,7 +271,7 @@ A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.
      - 50% in the east column
    * - signal pins
      - 182 west (four links, clock, reset), 179 east
-     - 722 west, 279 east
+     - 722 west, 278 east
 
 On the station's east edge the 179 pins share about 265 um of channel height, a pitch of 1.5 um over two layers. On the top's west edge the 722 link pins share 2,080 um, a pitch of 2.9 um.
 
