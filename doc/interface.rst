@@ -107,7 +107,9 @@ A link carries at most one record every two ``rx_clk`` cycles, so ``link_valid[i
 Crossing timer and orbit start
 ------------------------------
 
-The timer counts a phase of 0 to 2 in core cycles and the local crossing ``T``. After a core reset the timer starts at crossing 0, phase 0. If ``orbit_start`` is high at core edge ``n``, the cycle that begins at edge ``n + 1`` is crossing 0, phase 0. Where the timer would have been there anyway, nothing else happens. Otherwise the crossing has jumped, and every ring is flushed (see below). ``orbit_start`` is expected once per orbit, at the same phase each time.
+The timer counts a phase of 0 to 2 in core cycles and the local crossing ``T``. After a core reset the timer starts at crossing 0, phase 0, in the cycle that begins at the second or third core edge at which ``core_rst_n`` is high (the reset synchronizer decides which).
+
+An orbit start is taken from each rising edge of ``orbit_start``: a cycle in which it is high after a cycle in which it was low. If that cycle ends at core edge ``n``, the first crossing that begins after edge ``n`` is crossing 0. The phase is never changed, so no crossing is shortened or lengthened, and crossing 0 begins one, two or three core cycles after edge ``n``. Where ``T`` would have become 0 there anyway, nothing else happens. Otherwise the crossing has jumped, and every ring is flushed (see below). ``orbit_start`` is expected once per orbit, at the same phase each time, so after the first one every later one finds the timer aligned. It is ignored while the core reset lasts. ``out_strobe`` shows the phase at the ports, because it is high in phase 0 at the timer.
 
 The release crossing is ``R = T - LATENCY``. The record of crossing ``c`` is released once, in crossing ``T = c + LATENCY``. Its release edge, from which the release latency is counted, is the core edge that ends phase 1 of that crossing at the timer (the partitions see the timer through one register, so for them it ends phase 0).
 
@@ -122,7 +124,7 @@ A record of link ``i`` is given the aligned crossing ``c = (count + OFFSET[i]) m
 
 A record of a link whose ``LINK_ENABLE`` bit is 0 is discarded and counted nowhere.
 
-A record whose ``link_valid`` is sampled at least 12 core cycles before a release edge reaches its ring before that edge, and one sampled after a release edge reaches its ring after it. Within those 12 cycles the exact edge depends on the phase between the two clocks. The write path never stalls: records to one slot in consecutive core cycles are both handled.
+A record whose ``link_valid`` is sampled at least 16 core cycles before a release edge reaches its ring before that edge, and one sampled after a release edge reaches its ring after it. Within those 16 cycles the exact edge depends on the phase between the two clocks and on whether the station's clock had to be woken first. The write path never stalls: records to one slot in consecutive core cycles are both handled.
 
 At its release edge the slot of crossing ``R`` is read and emptied in every ring. The station keeps the best two of its up to eight records, and the sector the best two of the stations' up to eight. Records are ranked by quality (higher first). Equal quality is broken by the lower link index within a station, then by arrival order within one slot (the earlier record first). In the sector, equal quality is broken by the lower station index, then by the station's own rank (its first before its second).
 
@@ -150,7 +152,7 @@ A result that is not valid has all 37 bits zero. ``out_second`` is valid only wh
 Flush
 -----
 
-A flush empties every slot of all sixteen rings on one core edge, the flush edge, and counts each record discarded there in ``LATE`` of its link. A record that reaches its ring on the flush edge is counted late too. The flush edge takes the place of a release edge, so the crossing that would have been released there is presented with no valid result. The ``LATE`` counters reach their final values within 600 core cycles of the flush edge.
+A flush empties every slot of all sixteen rings on one core edge, the flush edge, and counts each record discarded there in ``LATE`` of its link. A record that reaches its ring on the flush edge is counted late too. The flush edge takes the place of a release edge, so the crossing that would have been released there is presented with no valid result. Discarded records join a pending-late count in their ring, which is passed to ``LATE`` at one record per core cycle together with ordinary late drops. With no late records arriving meanwhile, ``LATE`` reaches its final value within 600 core cycles of the flush edge; each late record that arrives during the drain adds one cycle. A ``CLEAR_LATE`` during the drain clears what has been counted so far, and the rest is counted after it.
 
 A flush happens when
 
@@ -228,13 +230,13 @@ Addresses are byte addresses. Bits [1:0] of the address are ignored. ``AWPROT`` 
      - 0
      - records dropped as late
 
-Unused bits read as zero. Counters are 32 bits and saturate at 0xFFFFFFFF. The ``CLEAR_*`` registers read as zero.
+Unused bits read as zero and are ignored on a write. Counters are 32 bits and saturate at 0xFFFFFFFF. The ``CLEAR_*`` registers read as zero. A counter counts an event within 32 core cycles of the receive edge at which the record's ``link_valid`` was sampled, except for records discarded by a flush (see above).
 
-Responses. A read of a mapped address returns ``OKAY``. A write returns ``OKAY`` when it is applied. It returns ``SLVERR`` and changes nothing when the address is unmapped or read-only, or when the value that would result for ``LATENCY`` is above ``LATENCY_MAX`` or for ``OFFSET[i]`` is above 3563. A read of an unmapped address returns zero with ``SLVERR``.
+Responses. A read of a mapped address returns ``OKAY``. A write returns ``OKAY`` when it is applied. It returns ``SLVERR`` and changes nothing when the address is unmapped or read-only, or when the value that would result in the used bits is above ``LATENCY_MAX`` for ``LATENCY`` (bits [7:0]) or above 3563 for ``OFFSET[i]`` (bits [11:0]). A read of an unmapped address returns zero with ``SLVERR``.
 
 Byte strobes. A byte lane whose ``WSTRB`` bit is low is left as it was (for a ``CLEAR_*`` register, its counters are not cleared). The range checks apply to the value after the merge.
 
-Transactions. The slave handles one transaction at a time, with at most one write and one read outstanding in all. It accepts a write when both ``AWVALID`` and ``WVALID`` are high, raising ``AWREADY`` and ``WREADY`` together for one cycle, and a read when ``ARVALID`` is high. The master may raise ``AWVALID`` and ``WVALID`` in either order. Ready outputs are low while the slave is busy and while either reset lasts.
+Transactions. The slave handles one transaction at a time. It accepts a write when both ``AWVALID`` and ``WVALID`` are high, raising ``AWREADY`` and ``WREADY`` together for one cycle, and a read when ``ARVALID`` is high. The master may raise ``AWVALID`` and ``WVALID`` in either order. After accepting a write the slave accepts nothing until ``BVALID`` and ``BREADY`` have met, and after accepting a read nothing until ``RVALID`` and ``RREADY`` have met. A register write is held at the core side before its response is given. Ready outputs are low while the slave is busy, and from at most three AXI edges after a reset port falls until the reset has ended (see Resets).
 
 Where requests meet
 -------------------
@@ -245,7 +247,7 @@ Where requests meet
    * - case
      - outcome
    * - a write and a read wait in the same cycle
-     - the write is taken first, and the read returns the written value if both address one register
+     - the write is taken first, and the read returns the register's value after the write, whether the write was applied or refused
    * - a read after a write response to one register
      - returns the new value
    * - a counter event and a clear of that counter in one core cycle
@@ -258,10 +260,10 @@ Where requests meet
      - the record is late (``d = 0``)
    * - the ring's write port and release port on one SRAM word
      - cannot happen, because a slot is written only while ``d >= 1``
-   * - an ``OFFSET[i]`` write while records flow
-     - records sampled after the write response use the new offset, records sampled before the write's address handshake the old one, others either
+   * - an ``OFFSET[i]`` or ``LINK_ENABLE`` write while records flow
+     - records sampled after the write response use the new value, records sampled at least 16 core cycles before the write's address handshake the old one, others either; records already stored in a ring are released as usual
    * - a ``LATENCY`` write while records flow
-     - a flush as above; the write response comes after the new value is held at the core side, before the flush edge
+     - a flush as above, at the first release edge after the first phase 0 that follows the core side's hold of the new value; the write response comes after that hold and before the flush edge
    * - ``orbit_start`` and a ``LATENCY`` change at one phase 0
      - one flush, at the first release edge after both
 
@@ -278,17 +280,17 @@ Each domain has its own reset. A reset port may be asserted at any time, with no
      - effect of this reset alone
    * - ``core_rst_n``
      - 32 core cycles
-     - Resets the timer, the rings (all slots empty), the sort and output pipelines, the link FIFOs on both sides, and, 16 core cycles after it is asserted, the registers and counters. ``out_strobe`` stays low. Records on the links are ignored while it lasts. The AXI slave drops its ready outputs within 3 AXI cycles and completes a transaction that it already accepted with a response, on the register values from before the reset. It accepts the next transfer from the fourth AXI edge after ``core_rst_n`` rises.
+     - Resets the timer, the rings (all slots empty), the sort and output pipelines and the link FIFOs on both sides, and, 16 to 20 core cycles after it falls, the registers and counters. ``out_strobe``, ``out_crossing``, ``out_first`` and ``out_second`` are zero. Records on the links are ignored while it lasts (see the windows below), and records in the link FIFOs are discarded uncounted. The AXI slave drops its ready outputs within three AXI edges after the fall and completes a transaction that it already accepted with a response, on the register values from before the reset. It can accept the next transfer from the fourth or fifth AXI edge after ``core_rst_n`` rises.
    * - ``rx_rst_n``
      - 32 ``rx_clk`` cycles
-     - Resets the receive side. Records whose ``link_valid`` is sampled while it is asserted, or in the first 3 receive cycles after it rises, are ignored and counted nowhere. Records already in the link FIFOs are delivered and judged as usual. Nothing else changes.
+     - Resets the receive side. Records whose ``link_valid`` is sampled while it is asserted are ignored and counted nowhere (see the windows below). Records already in the link FIFOs are delivered and judged as usual. Nothing else changes.
    * - ``axi_rst_n``
      - 16 AXI cycles
-     - Resets the AXI protocol engine only. ``BVALID`` and ``RVALID`` fall, and a transaction in progress is either applied in full or not at all, with no response. Registers and counters keep their values. It accepts the next transfer from the third AXI edge after ``axi_rst_n`` rises.
+     - Resets the AXI protocol engine only, at the second or third AXI edge after the fall, so every ``s_axi_*`` output still changes only on an AXI edge. ``BVALID`` and ``RVALID`` then fall, and a transaction in progress is either applied in full or not at all, with no response. Registers and counters keep their values. It can accept the next transfer from the fourth or fifth AXI edge after ``axi_rst_n`` rises.
 
-A receive reset never creates a record, and no reset changes a register value other than by resetting it. A record counted in a snapshot is never counted late as well, and every record offered while no reset lasts is counted exactly once in ``STORED``, ``THIRD`` or ``LATE``, or is discarded by a disabled link.
+Records and resets. For ``rx_rst_n`` and for ``core_rst_n``, a record sampled at the first or second receive edge after the reset port falls, or at the first, second or third receive edge after it rises, may be ignored or handled. Every other record sampled while the port is low is ignored, and every record sampled outside those windows is handled as usual. A receive reset never creates a record, and no reset changes a register value other than by resetting it. A record counted in a snapshot is never counted late as well, and every record that is handled is counted exactly once in ``STORED``, ``THIRD`` or ``LATE``, or is discarded by a disabled link.
 
 Test mode
 ---------
 
-With ``test_mode`` high, reset synchronizers are bypassed and each reset port drives its flip-flops directly. With ``scan_en`` high, every clock gate is open and the scan chains shift on all three clocks at 25 MHz. Each chain stays within one clock domain. Functional mode holds both at 0.
+With ``test_mode`` high, every reset synchronizer and every delayed reset (the registers' reset and the receive side's synchronous reset) is bypassed, and each reset port drives its flip-flops directly. With ``scan_en`` high, every clock gate is open and the scan chains shift on all three clocks at 25 MHz. Each chain stays within one clock domain. Functional mode holds both at 0.

@@ -67,7 +67,7 @@ Crossings run from 0 to 3563 (one LHC orbit). The timer advances a ring position
 
 The crossing computation forms ``c`` and ``d`` in two stages, with the release crossing of the cycle in which it started. The ring stage corrects ``d`` by one where the release crossing has advanced since, and judges a record as late when it lands on or after the release edge of its crossing. Because a slot is written only while ``d >= 1``, port A never writes the slot that port B is reading, and a release never meets an increment of the same slot.
 
-A flush (a changed ``LATENCY`` or an orbit-start jump) clears all occupancy on one edge. Each ring keeps a count of the records that it holds. On a flush that count is added to a pending-late count, which leaves the ring as one ``event_late`` pulse per cycle together with ordinary late drops, and ``wake_busy`` stays high until it is zero, so the station's clock runs until every discarded record has been counted.
+An orbit start loads ``T`` with 0 at the next crossing boundary instead of ``T + 1``, and never changes the phase, so every crossing lasts three core cycles and the stations' release edges keep their spacing. A flush (a changed ``LATENCY`` or an orbit-start jump) clears all occupancy on one edge. Each ring keeps a count of the records that it holds. On a flush that count is added to a pending-late count, which leaves the ring as one ``event_late`` pulse per cycle together with ordinary late drops, and ``wake_busy`` stays high until it is zero, so the station's clock runs until every discarded record has been counted.
 
 Sizing
 ------
@@ -137,7 +137,7 @@ Partition interface
    * - ``wake_pending``
      - out
      - ``rx_clk``
-     - a link FIFO holds records, as the write side sees it
+     - a link FIFO holds records, as the write side sees it (write pointer differs from the synchronized read pointer); derived from the pointers only and not reset by ``rx_rst_n``
    * - ``wake_busy``
      - out
      - ``core_clk``
@@ -188,7 +188,7 @@ Edges are core edges counted from the release edge (edge 0).
      - output register, ``out_*`` change
      - top
 
-The write path from a receive edge at which ``link_valid`` is sampled to the edge at which the ring is updated takes at most 12 core cycles: capture and FIFO write on ``rx_clk``, the Gray write pointer through a two-flop synchronizer, the pop, two stages of crossing computation, and the ring update.
+The write path from a receive edge at which ``link_valid`` is sampled to the edge at which the ring is updated takes at most 16 core cycles. With the station's core clock running it takes about 8: capture and FIFO write on ``rx_clk``, the Gray write pointer through a two-flop synchronizer, the pop, two stages of crossing computation, and the ring update. With the clock stopped, ``wake_pending`` must first pass the top's synchronizer and open the root gate, which brings the worst case to about 11.2 core cycles (18.5 ns to ``wake_pending`` at the top, one edge missed and one lost to metastability, two synchronizer stages and the first gated edge at about 52 ns, then pointer synchronizer, pop, two crossing stages and the ring update at about 93 ns). The documented 16 cycles leave room for one more register on that path.
 
 Reset structure
 ---------------
@@ -202,15 +202,15 @@ The receive side of a link FIFO is never reset asynchronously, because its write
 
 Registers and counters (``tas_regs``) are reset 16 core cycles after ``core_rst_n`` falls, through a synchronizer and a counter on the always-on core branch, and released two core edges after it rises. By then the AXI slave, which sees ``core_rst_n`` through a ``tas_sync`` on ``axi_clk``, has dropped its ready outputs and finished a transfer that it accepted, so no transfer is accepted while the registers are in reset. Every flop that drives a signal between the core and AXI domains is reset on its own clock edge.
 
-In ``test_mode`` every reset synchronizer is bypassed and the reset ports drive the flops directly.
+In ``test_mode`` every reset synchronizer and every delayed reset (the registers' reset counter and the receive side's synchronous reset) is bypassed, and the reset ports drive the flops directly.
 
 Clock gates
 -----------
 
 Each station has two root gates at the top, built from ``tas_clock_gate``.
 
-- The ``rx_clk`` gate stands in the west channel beside the station's link pins. Its enable is the OR of the station's four ``link_valid`` ports, taken straight from the ports, of a hold counter that keeps it open for 32 receive cycles after the last valid, and of either reset port being low.
-- The ``core_clk`` gate stands beside the block's ``core_clk`` pin. Its enable is the OR of ``wake_pending`` synchronized on the always-on core branch, ``wake_busy``, the core reset (the port low or its synchronizer not yet released), and a hold counter that keeps it open for 32 core cycles after the last of these. The hold covers the reset synchronizers, the FIFO pointer synchronizers, the release pipeline and the event registers.
+- The ``rx_clk`` gate stands in the west channel beside the station's link pins. Its enable is the OR of the station's four ``link_valid`` ports, taken straight from the ports, of the station's ``wake_pending``, of either reset port being low, and of a hold counter on the always-on receive branch. The counter is reloaded with 32 in every cycle in which one of the other reasons holds, so the gate stays open for 32 receive cycles after the last of them. The receive side's reset synchronizers therefore see the end of every reset, and the write side keeps its clock until the core side has drained the FIFO and its read pointer has come back.
+- The ``core_clk`` gate stands beside the block's ``core_clk`` pin. Its enable is the OR of ``wake_pending`` synchronized on the always-on core branch, ``wake_busy``, the core reset (the port low or its synchronizer not yet released), and a hold counter reloaded with 32 in every cycle in which one of these holds. The hold covers the reset synchronizers, the FIFO pointer synchronizers, the release pipeline and the event registers.
 
 Inside each unit, FIFO entries, occupancy groups, capture and sorter stages, configuration registers and counters are behind gates of their own, each with its own enable. The crossing timer, the wake logic and the synchronizers run on the always-on branch. Every gate's test enable is ``scan_en``.
 
