@@ -14,12 +14,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.316, "target_ns": 8.316},
-    {"port": "rx_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "drumlin_tas_tb",
@@ -33,13 +49,29 @@
       "tb/drumlin_tas_tb.sv"
     ],
     "instance": "dut.u_station0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tas_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tas_station/config.mk", "sdc": ["flow/constraints/tas_station.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tas_station/config.mk",
+    "sdc": [
+      "flow/constraints/tas_station.func.sdc",
+      "flow/constraints/tas_station.scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,35 @@
+# one corner a session, so that each view keeps its own clock-to-output
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# the top lays its TopMetal1 stripes over the station's supply pins, so that layer keeps only the pins
+if {$corner eq "slow"} {
+  set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\s*(OBS|PIN|END)\M} $line -> word]} {
+      set section $word
+    } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer] && $section eq "OBS"} {
+      set section [expr {$layer eq "TopMetal1" ? "skip" : "OBS"}]
+    }
+    if {$section ne "skip"} {
+      lappend kept $line
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+}

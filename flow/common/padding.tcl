@@ -1,0 +1,2 @@
+source $::env(RULES_DIR)/rules.tcl
+rules_apply_padding

@@ -1,0 +1,30 @@
+# station chains: the first three of each station on rx_clk, the other five on core_clk
+for {set station 0} {$station < 4} {incr station} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set clock [expr {$chain < 3 ? "rx_clk" : "core_clk"}]
+    set index [expr {8 * $station + $chain}]
+    set_input_delay {*}[at_mean_arrival $clock] -max 4.0 [get_ports scan_in[$index]]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_in[$index]]
+    set_output_delay {*}[at_mean_arrival $clock] -max 4.0 [get_ports scan_out[$index]]
+    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_out[$index]]
+  }
+}
+
+# the top's own chains
+foreach {index clock} {32 core_clk 33 core_clk 34 axi_clk 35 rx_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] -max 4.0 [get_ports scan_in[$index]]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_in[$index]]
+  set_output_delay {*}[at_mean_arrival $clock] -max 4.0 [get_ports scan_out[$index]]
+  set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_out[$index]]
+}
+
+# test controls
+# static in every mode, but timed against every clock so that the flow buffers them like data
+foreach port {scan_en test_mode} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max 4.0 [get_ports $port]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports $port]
+  foreach clock {axi_clk rx_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] -max 4.0 -add_delay [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports $port]
+  }
+}

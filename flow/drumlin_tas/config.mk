@@ -1,0 +1,70 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = drumlin_tas
+export DESIGN_NICKNAME = drumlin_tas
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_BUILD = $(PROJECT_ROOT)/build/drumlin_tas
+COMMON = $(PROJECT_ROOT)/flow/common
+export RULES_DIR = $(PROJECT_ROOT)/build/rules
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+export SDC_FILE = $(LEVEL_BUILD)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_TEST_FREE = 1
+
+# station views, written from the station's placed database one corner at a time
+STATION_VIEWS = $(PROJECT_ROOT)/build/tas_station/views
+export ADDITIONAL_LEFS = $(STATION_VIEWS)/tas_station.lef
+MEMORY_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_LIBS = $(STATION_VIEWS)/tas_station_slow.lib $(MEMORY_LIB)
+export ADDITIONAL_SLOW_LIBS = $(STATION_VIEWS)/tas_station_slow.lib
+export ADDITIONAL_FAST_LIBS = $(STATION_VIEWS)/tas_station_fast.lib
+export CORNERS = slow fast
+# the SRAM's view lets synthesis read the station's RTL, which is then kept as a black box
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS) $(MEMORY_LIB)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# 7084 sites by 550 rows; stations 3049.92 by 498.96 um at x = 29.4 um, 518.7 um apart from y = 12.6 um
+export DIE_AREA = 0 0 3400.32 2079.0
+export CORE_AREA = 0 0 3400.32 2079.0
+export MAKE_TRACKS = $(RULES_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON)/fastroute.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(COMMON)/footprint.tcl
+export PLAN_TCL ?= $(LEVEL_BUILD)/plan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export TAPCELL_TCL = $(COMMON)/tapcell.tcl
+export PDN_TCL = $(COMMON)/pdn.tcl
+# the station's stripe offset of 18.9 um, moved by its origin at x = 29.4 um
+export PDN_STRIPE_OFFSET = 48.3
+export POST_PDN_TCL = $(COMMON)/pdn_cut.tcl
+
+# scan: the top's own chains 32 to 35
+export SCAN_CHAIN_FIRST = 32
+export SCAN_CHAIN_CLOCKS = core_clk core_clk axi_clk rx_clk
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL = $(COMMON)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON)/padding.tcl
+
+# clock tree and routing
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+export PRE_CTS_TCL = $(COMMON)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/padding.tcl
+export SKIP_REPORT_METRICS = 1

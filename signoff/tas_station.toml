@@ -1,0 +1,35 @@
+include = "signoff/tas_station.limits.toml"
+design = "designs/tas_station.json"
+
+[files]
+synth = "build/tas_station/results/ihp-sg13g2/tas_station/base/1_2_yosys.v"
+odb = "build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.odb"
+gds = "build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tas_station.func.sdc", "flow/constraints/tas_station.scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tas_station.shift.sdc", "flow/constraints/tas_station.scan.sdc"]
+
+# the top drives every station input from a buffer and loads every output with one
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# port budgets, derived from the top's: the link budget of 3.6 ns plus 0.3 ns for the top's port buffer and
+# west-channel wire, and about half of a core cycle on each side of the registered east boundary
+[[timing.port]]
+name = ["link_*"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["timer_*", "cfg_*", "scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["event_*", "result_*", "wake_*", "scan_out*"]
+output_ns = [0.0, 4.0]
