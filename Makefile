@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
+.PHONY: help model ci
 
 help:
 	@echo "targets: model bench early place signoff views"

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through the plan step by step. The table gives its severity, the fix now in the plan or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=resets,seed=2``) and flow runs by their make target. Later changes to the architecture were reviewed the same way, and their findings follow in the same form.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``rx_rst_n`` alone returns a drained FIFO's Gray write pointer from 6 to 0 in one edge, so the core side can capture 7, 1 or 0 and pop an entry twice or count more than eight
+     - high
+     - the receive side is reset only synchronously, ``rx_rst_n`` moves no FIFO pointer, and ``core_rst_n`` clears both sides while the core side stays in reset (superseding the first fix, see R2-1)
+     - ``test=resets`` seeds 1 to 4
+   * - DR-2
+     - after power-up with no beam the root gates never open, so FIFO pointers and occupancy keep random values and a core reset while idle has no effect
+     - high
+     - every root gate is open while a reset that it feeds is low and for a hold count after the last reason to open, reloaded by the reset itself (see C-1)
+     - ``test=resets`` seeds 1 to 4, four-state check
+   * - DR-3
+     - a registered wake detector lets the first record after sleep pass ungated, and a core gate woken by an 8.0 ns valid pulse misses it in 3.8% of phases
+     - high
+     - the ``rx_clk`` gate's enable is the OR of the station's ``link_valid`` ports straight from the ports; the ``core_clk`` gate opens on levels only
+     - ``test=idle_wake`` seeds 1 and 2
+   * - DR-4
+     - a ``LATENCY`` write from 100 to 60 skips the slots of 40 crossings, which leave a ring turn later under wrong crossings
+     - high
+     - a changed ``LATENCY`` takes effect at phase 0 and flushes every ring, counting the discarded records as late
+     - ``test=latency``
+   * - DR-5
+     - ``axi_rst_n`` asserted in the setup window of a ``LATENCY`` load writes a value nobody wrote, and ``core_rst_n`` just before an AXI edge splits a handshake
+     - high
+     - every flop between the core and AXI domains is reset on its own clock edge, and the core reset reaches the slave through a synchronizer
+     - ``test=resets`` seeds 1 to 4
+   * - DR-6
+     - Metal1 rails and Metal5 both run horizontally, so a grid that ends on Metal5 never reaches a rail, and stripes on rails hit reserved tracks
+     - high
+     - rails join vertical TopMetal1 stripes through Metal4 stripes, and Metal5 pieces lie only between reserved tracks
+     - ``station-place``, ``rule-reports``
+   * - DR-7
+     - a 180 um east column gives the top's cells a 70 to 88% start
+     - high
+     - the die is 3,400 by 2,080 um with an east column of about 300 um
+     - ``top-place``
+   * - DR-8
+     - the 308 um column west of the SRAMs cannot hold the write path at a 53% start
+     - medium
+     - the write path takes that column and 430 um of the channel below SRAM 0, in a region
+     - ``station-place``, ``station-check``
+   * - DR-9
+     - the platform's Metal5 tracks at 0.48 um meet the 2.1 um reserved grid only every 33.6 um
+     - medium
+     - the rule script writes a track file at 0.42 um in y from the die origin
+     - ``rule-reports``
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - ``rx_rst_n`` asserted 0.1 ns before a core edge clears the FIFO's core-side flops asynchronously while the unreset crossing stage samples the read multiplexer, so a torn record can be stored
+     - high
+     - no core-domain flop is reset by ``rx_rst_n``, and the receive side's reset is synchronous, so the crossing stage never samples a value launched by a reset
+     - ``test=resets`` seeds 1 to 4 (receive reset swept over the core phase)
+   * - R2-2
+     - a flush discards about 200 records on one edge, but a single-cycle late pulse counts one, and a drain after the hold count ends leaves ``event_late`` high with the clock stopped
+     - high
+     - a pending-late count per ring, drained at one pulse per cycle, holds ``wake_busy`` until it is zero
+     - ``test=latency``
+   * - R2-3
+     - crossing 0 of the timer is wherever the core reset ended, so ``out_crossing`` and the late decisions depend on reset timing
+     - high
+     - an ``orbit_start`` input loads crossing 0 at the next crossing boundary and flushes the rings where the timer jumps
+     - ``test=orbit``
+   * - R2-4
+     - the AXI slave accepts writes for several core cycles after ``tas_regs`` entered reset, and answers them
+     - high
+     - ``tas_regs`` is reset 16 to 20 core cycles after ``core_rst_n`` falls, after the slave has dropped its ready outputs and completed an accepted transfer
+     - ``test=resets`` seeds 1 to 4
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - the ``rx_clk`` gate closes as the last reset rises, freezing the receive side's reset synchronizers in reset, so the first record after any reset with idle links is lost
+     - high
+     - the hold counter is reloaded in every cycle in which a reset port is low, so the synchronizers see the end of the reset
+     - ``test=resets``, ``test=idle_wake``
+   * - C-2
+     - an orbit start taken in phase 0 or 1 shortens a crossing, so a release is lost or two strobes come two cycles apart
+     - high
+     - an orbit start takes effect at the next crossing boundary and never changes the phase
+     - ``test=orbit``
+   * - C-3
+     - a record written just before ``rx_rst_n`` falls can stay in the FIFO, because ``wake_pending`` is reset and its short pulse can be missed
+     - high
+     - ``wake_pending`` comes from the pointers only, is not reset by ``rx_rst_n``, and holds the ``rx_clk`` gate open until the FIFO has drained
+     - ``test=resets``
+   * - C-4
+     - with late records arriving at full rate during a drain, 397 discarded records and 312 late ones need 828 cycles, not 600
+     - medium
+     - the interface states the drain rate and the bound with no arrivals
+     - ``test=latency``
+   * - C-5
+     - a record sampled 1 ns before an ``OFFSET`` write's handshake reaches the crossing computation after the new value
+     - medium
+     - the old value is promised only to records sampled 16 core cycles before the handshake
+     - ``test=registers``
+   * - C-6
+     - records sampled in the first two receive edges after a reset falls are handled, and some sampled three edges after it rises are accepted, against the first statement
+     - medium
+     - the interface gives windows at both ends in which either outcome is allowed
+     - ``test=resets``
+   * - C-7
+     - the AXI reset timings were stated inexactly (ready outputs, first accepted transfer, register reset at 18 to 19 cycles)
+     - low
+     - stated as ranges of edges
+     - ``test=resets``
+   * - C-8
+     - a write and a read of one register in one cycle: the read was said to return the written value, which is wrong for a refused write
+     - low
+     - the read returns the register's value after the write, applied or refused
+     - ``test=registers``
+   * - C-9
+     - the range check on a write with unused bits set was undefined
+     - low
+     - unused bits are ignored, and the range check applies to the used bits
+     - ``test=registers``
+   * - C-10
+     - "one transaction at a time" contradicted "one write and one read outstanding"
+     - low
+     - one transaction at a time, until its response handshake
+     - ``test=registers``
+   * - C-11
+     - several rules could not be verified from the documents: the event-to-counter bound, ``LINK_ENABLE`` changes in flight, reset values of the outputs, the first crossing after reset, ``orbit_start`` held high, and ``test_mode`` on the delayed resets
+     - low
+     - each is now stated in the interface; counter saturation cannot be reached in simulation and stays untested
+     - ``test=registers``, ``test=orbit``, scan shift simulation
+   * - C-12
+     - the write-path bound of 12 core cycles left 0.8 cycle of margin once a stopped clock must be woken
+     - low
+     - the bound is 16 core cycles, derived in the specification
+     - ``test=idle_wake``
