@@ -288,7 +288,7 @@ Each domain has its own reset. A reset port may be asserted at any time, with no
      - 16 AXI cycles
      - Resets the AXI protocol engine only, at the second or third AXI edge after the fall, so every ``s_axi_*`` output still changes only on an AXI edge. ``BVALID`` and ``RVALID`` then fall, and a transaction in progress is either applied in full or not at all, with no response. Registers and counters keep their values. It can accept the next transfer from the fourth or fifth AXI edge after ``axi_rst_n`` rises.
 
-Records and resets. For ``rx_rst_n`` and for ``core_rst_n``, a record sampled at the first or second receive edge after the reset port falls, or at the first, second or third receive edge after it rises, may be ignored or handled. Every other record sampled while the port is low is ignored, and every record sampled outside those windows is handled as usual. A receive reset never creates a record, and no reset changes a register value other than by resetting it. A record counted in a snapshot is never counted late as well, and every record that is handled is counted exactly once in ``STORED``, ``THIRD`` or ``LATE``, or is discarded by a disabled link.
+Records and resets. For ``rx_rst_n`` and for ``core_rst_n``, a record sampled at the first or second receive edge after the reset port falls, or at the first, second or third receive edge after it rises, may be ignored or handled. Every other record sampled while the port is low is ignored, and every record sampled outside those windows is handled as usual. A receive reset never creates a record, and no reset changes a register value other than by resetting it. A record counted in a snapshot is never counted late as well, and every record that is handled is counted exactly once on arrival, in ``STORED``, ``THIRD`` or ``LATE``, or is discarded by a disabled link. A stored record that a flush discards is counted in ``LATE`` as well, so over a flush ``STORED`` counts records released plus records flushed.
 
 Test mode
 ---------
