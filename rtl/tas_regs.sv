@@ -1,0 +1,279 @@
+module tas_regs
+  import tas_pkg::*;
+#(
+  parameter int LATENCY_RESET
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  // request from the AXI slave
+  input  logic                           request_valid,
+  input  logic                           request_write,
+  input  logic [9:0]                     request_address,
+  input  logic [15:0]                    request_data,
+  input  logic [1:0]                     request_strobe,
+  output logic [31:0]                    response_data,
+  output logic                           response_error,
+
+  // counter events from the stations
+  input  logic [LINKS-1:0]               event_stored,
+  input  logic [LINKS-1:0]               event_third,
+  input  logic [LINKS-1:0]               event_late,
+
+  // configuration
+  output logic [7:0]                     latency,
+  output logic [LINKS-1:0]               link_enable,
+  output logic [LINKS*CROSSING_BITS-1:0] offset
+);
+
+  localparam logic [31:0] IDENTIFIER = 32'h5441_5301;
+  localparam int COUNTERS = 3 * LINKS;
+
+  // word addresses
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_RING = 10'h001;
+  localparam logic [9:0] WORD_LATENCY = 10'h002;
+  localparam logic [9:0] WORD_LINK_ENABLE = 10'h003;
+  localparam logic [9:0] WORD_CLEAR_STORED = 10'h004;
+  localparam logic [9:0] WORD_CLEAR_THIRD = 10'h005;
+  localparam logic [9:0] WORD_CLEAR_LATE = 10'h006;
+  localparam logic [5:0] BLOCK_OFFSET = 6'h01;
+  localparam logic [3:0] BLOCK_COUNTER = 4'h1;
+
+  logic request_seen;
+  logic request_take;
+  logic write_take;
+  logic read_take;
+
+  logic is_id;
+  logic is_ring;
+  logic is_latency;
+  logic is_link_enable;
+  logic is_clear;
+  logic is_offset;
+  logic is_counter;
+  logic mapped;
+  logic writable;
+
+  logic [CROSSING_BITS-1:0] offset_value [LINKS];
+  logic [31:0]              counter_value [COUNTERS];
+  logic [3:0]               link;
+  logic [5:0]               counter_index;
+
+  logic [31:0]        read_value;
+  logic [15:0]        byte_mask;
+  logic [15:0]        merged;
+  logic               in_range;
+  logic               write_error;
+  logic [COUNTERS-1:0] events;
+  logic [COUNTERS-1:0] clear;
+  logic [LINKS-1:0]    clear_bits;
+
+  logic latency_clk;
+  logic link_enable_clk;
+  logic read_clk;
+  logic response_clk;
+
+  // one action per request
+  // the request stays high for one axi cycle, two core edges, and only the
+  // first of them acts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_valid;
+    end
+  end
+
+  assign request_take = request_valid && !request_seen;
+  assign write_take = request_take && request_write;
+  assign read_take = request_take && !request_write;
+
+  // decode
+  assign link = request_address[3:0];
+  assign counter_index = request_address[5:0];
+
+  assign is_id = request_address == WORD_ID;
+  assign is_ring = request_address == WORD_RING;
+  assign is_latency = request_address == WORD_LATENCY;
+  assign is_link_enable = request_address == WORD_LINK_ENABLE;
+  assign is_clear = request_address == WORD_CLEAR_STORED
+                 || request_address == WORD_CLEAR_THIRD
+                 || request_address == WORD_CLEAR_LATE;
+  assign is_offset = request_address[9:4] == BLOCK_OFFSET;
+  assign is_counter = request_address[9:6] == BLOCK_COUNTER && request_address[5:4] != 2'd3;
+
+  assign mapped = is_id || is_ring || is_latency || is_link_enable || is_clear || is_offset || is_counter;
+  assign writable = is_latency || is_link_enable || is_clear || is_offset;
+
+  // read value, also the old value under a partial write
+  always_comb begin
+    read_value = '0;
+    if (is_id) begin
+      read_value = IDENTIFIER;
+    end else if (is_ring) begin
+      read_value = 32'(RING_DEPTH);
+    end else if (is_latency) begin
+      read_value = 32'(latency);
+    end else if (is_link_enable) begin
+      read_value = 32'(link_enable);
+    end else if (is_offset) begin
+      read_value = 32'(offset_value[link]);
+    end else if (is_counter) begin
+      read_value = counter_value[counter_index];
+    end
+  end
+
+  // byte merge and range checks on the used bits
+  // no writable register uses bits above 15, so the request carries only the
+  // lower two byte lanes
+  assign byte_mask = {{8{request_strobe[1]}}, {8{request_strobe[0]}}};
+  assign merged = (request_data & byte_mask) | (read_value[15:0] & ~byte_mask);
+
+  always_comb begin
+    in_range = 1'b1;
+    if (is_latency) begin
+      in_range = merged[7:0] <= 8'(LATENCY_MAX);
+    end else if (is_offset) begin
+      in_range = merged[CROSSING_BITS-1:0] <= CROSSING_BITS'(ORBIT - 1);
+    end
+  end
+
+  assign write_error = !writable || !in_range;
+
+  // response
+  // every gate here also opens during reset, because simulators act on the
+  // falling edge of an asynchronous reset and a reset net that starts low has none
+  tas_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else begin
+      response_data <= read_value;
+    end
+  end
+
+  tas_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (request_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_error <= 1'b0;
+    end else begin
+      response_error <= request_write ? write_error : !mapped;
+    end
+  end
+
+  // latency and link enables
+  tas_clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      ((write_take && is_latency && in_range) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latency_clk)
+  );
+
+  always_ff @(posedge latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency <= 8'(LATENCY_RESET);
+    end else begin
+      latency <= merged[7:0];
+    end
+  end
+
+  tas_clock_gate u_link_enable_gate (
+    .clk         (clk),
+    .enable      ((write_take && is_link_enable) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (link_enable_clk)
+  );
+
+  always_ff @(posedge link_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_enable <= '1;
+    end else begin
+      link_enable <= merged[LINKS-1:0];
+    end
+  end
+
+  // offsets
+  for (genvar i = 0; i < LINKS; i++) begin : g_offset
+    logic                     offset_clk;
+    logic [CROSSING_BITS-1:0] offset_word;
+
+    tas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write_take && is_offset && link == 4'(i) && in_range) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offset_word <= '0;
+      end else begin
+        offset_word <= merged[CROSSING_BITS-1:0];
+      end
+    end
+
+    assign offset_value[i] = offset_word;
+    assign offset[i*CROSSING_BITS +: CROSSING_BITS] = offset_word;
+  end
+
+  // counter clears, lane by lane
+  assign clear_bits = request_data & byte_mask;
+
+  always_comb begin
+    clear = '0;
+    if (write_take) begin
+      if (request_address == WORD_CLEAR_STORED) begin
+        clear[0 +: LINKS] = clear_bits;
+      end
+      if (request_address == WORD_CLEAR_THIRD) begin
+        clear[LINKS +: LINKS] = clear_bits;
+      end
+      if (request_address == WORD_CLEAR_LATE) begin
+        clear[2*LINKS +: LINKS] = clear_bits;
+      end
+    end
+  end
+
+  // counters, in address order
+  assign events = {event_late, event_third, event_stored};
+
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count;
+
+    tas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (events[n] || clear[n] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    // a clear in the cycle of an event wins
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (clear[n]) begin
+        count <= '0;
+      end else if (count != '1) begin
+        count <= count + 1'b1;
+      end
+    end
+
+    assign counter_value[n] = count;
+  end
+
+endmodule
