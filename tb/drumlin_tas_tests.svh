@@ -1,0 +1,853 @@
+  // simulated time allowed for each test
+  task automatic watchdog();
+    realtime limit = 400us;
+    if (test_name == "workload") limit = 200us;
+    if (test_name == "orbit") limit = 200us;
+    #(limit);
+    $display("ERROR watchdog: test %s still running at %0t", test_name, $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "idle_wake": test_idle_wake();
+      "latency": test_latency();
+      "window": test_replay("window");
+      "orbit": test_replay("orbit");
+      "registers": test_registers();
+      "ring_protocol": test_ring_protocol();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // workload of sixteen links at the full link rate, with register traffic
+  bit bus_traffic_on = 1'b0;
+
+  task automatic bus_traffic();
+    longint last_seen [3][LINKS];
+    for (int kind = 0; kind < 3; kind++) for (int link = 0; link < LINKS; link++) last_seen[kind][link] = 0;
+    while (bus_traffic_on) begin
+      int choice = int'($urandom % 8);
+      int link = int'($urandom % LINKS);
+      int kind = int'($urandom % 3);
+      logic [31:0] data;
+      logic [1:0] response;
+      if (choice < 5) begin
+        logic [11:0] base = kind == 0 ? ADDR_STORED : (kind == 1 ? ADDR_THIRD : ADDR_LATE);
+        longint ceiling = kind == 0 ? expected_stored[link] : (kind == 1 ? expected_third[link] : expected_late[link]);
+        axi_read(base + 12'(4 * link), data, response);
+        if (response !== OKAY) fail("counter read not OKAY");
+        if (data < last_seen[kind][link] || data > ceiling)
+          fail($sformatf("counter %0d of link %0d reads %0d after %0d, at most %0d", kind, link, data,
+                         last_seen[kind][link], ceiling));
+        last_seen[kind][link] = data;
+      end else if (choice == 5) begin
+        set_latency(latency_register);
+      end else if (choice == 6) begin
+        set_offset(link, offset_register[link]);
+      end else begin
+        expect_read(ADDR_ID, ID_VALUE, OKAY);
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    longint idle_start;
+    longint idle_end;
+    longint load_start;
+    longint load_end;
+    longint offered_before;
+    longint offered_count;
+    longint stored [LINKS];
+    longint third [LINKS];
+    longint late [LINKS];
+    longint total = 0;
+
+    power_up();
+    anchor_timer();
+    start_tracking();
+    read_ring_depth();
+
+    // idle window, after the root gates' hold count
+    wait_edges(80);
+    idle_start = now_ps();
+    wait_edges(400);
+    idle_end = now_ps();
+
+    // full load
+    offered_before = records.size();
+    traffic_percent = 100;
+    late_percent = 5;
+    depth_low = 8;
+    depth_high = 0;
+    traffic_mode = TRAFFIC_TRACKED;
+    bus_traffic_on = 1'b1;
+    fork
+      bus_traffic();
+    join_none
+    wait_edges(400);
+    load_start = now_ps();
+    wait_edges(6000);
+    load_end = now_ps();
+    traffic_mode = TRAFFIC_OFF;
+    bus_traffic_on = 1'b0;
+    wait (!axi_lock);
+    wait_all_released();
+    offered_count = 0;
+    for (int tag = int'(offered_before); tag < records.size(); tag++) if (records[tag].sampled) offered_count++;
+
+    read_counters(stored, third, late);
+    for (int link = 0; link < LINKS; link++) begin
+      total += stored[link] + third[link] + late[link];
+      if (stored[link] != expected_stored[link] || third[link] != expected_third[link]
+          || late[link] != expected_late[link])
+        fail($sformatf("link %0d counters stored/third/late %0d/%0d/%0d, expected %0d/%0d/%0d", link,
+                       stored[link], third[link], late[link],
+                       expected_stored[link], expected_third[link], expected_late[link]));
+    end
+    $display("offered %0d records, %0d strobes, %0d with a valid result", offered_count, strobe_count, valid_count);
+    $display("FIGURE full_rate_pct %0.2f", offered_count == 0 ? 0.0 : 100.0 * total / offered_count);
+    $display("FIGURE idle_start_ns %0d", idle_start / 1000);
+    $display("FIGURE idle_end_ns %0d", idle_end / 1000);
+    $display("FIGURE load_start_ns %0d", load_start / 1000);
+    $display("FIGURE load_end_ns %0d", load_end / 1000);
+    print_latency_figure();
+  endtask
+
+  // latency changes and the flush
+  task automatic latency_phase(int value, int cycles);
+    stop_traffic_and_drain();
+    set_latency(value);
+    while (flush_pending) @(negedge core_clk);
+    traffic_mode = TRAFFIC_TRACKED;
+    wait_edges(cycles);
+  endtask
+
+  task automatic test_latency();
+    longint stored [LINKS];
+    longint third [LINKS];
+    longint late [LINKS];
+    longint late_before = 0;
+    longint late_after = 0;
+
+    power_up();
+    anchor_timer();
+    start_tracking();
+    read_ring_depth();
+    traffic_percent = 50;
+    late_percent = 10;
+    traffic_mode = TRAFFIC_TRACKED;
+    wait_edges(600);
+
+    // lowered, raised, both ends of the range
+    latency_phase(60, 600);
+    latency_phase(200, 600);
+    latency_phase(0, 600);
+    latency_phase(latency_max, 900);
+    latency_phase(128, 300);
+    stop_traffic_and_drain();
+    wait_all_released();
+    check_counters_exact("after the latency steps");
+
+    // about 200 stored records, then a flush with idle links
+    traffic_unique_slots = 1'b1;
+    late_percent = 0;
+    depth_low = ring_depth / 2;
+    depth_high = ring_depth - 1;
+    traffic_budget = 200;
+    traffic_mode = TRAFFIC_TRACKED;
+    while (traffic_budget != 0) @(negedge core_clk);
+    stop_traffic_and_drain();
+    traffic_unique_slots = 1'b0;
+    traffic_budget = -1;
+    for (int link = 0; link < LINKS; link++) late_before += expected_late[link];
+    set_latency(100);
+    while (flush_pending) @(negedge core_clk);
+    for (int link = 0; link < LINKS; link++) late_after += expected_late[link];
+    if (late_after - late_before != 200)
+      fail($sformatf("tracker holds %0d records at the flush, not 200", late_after - late_before));
+    wait_until_edge(flush_edge + 600);
+    check_counters_exact("600 cycles after the flush");
+    wait_edges(1000);
+    check_counters_exact("1600 cycles after the flush");
+    print_latency_figure();
+  endtask
+
+  // isolated records after idle gaps, swept over the receive-to-core phase
+  task automatic test_idle_wake();
+    int phase_bins = 16;
+    power_up();
+    anchor_timer();
+    start_tracking();
+    read_ring_depth();
+    late_percent = 0;
+    depth_low = 8;
+    depth_high = 24;
+    for (int index = 0; index < 4 * phase_bins; index++) begin
+      int phase_bin = index % phase_bins;
+      int link = 4 * (index / phase_bins) + int'($urandom % 4);
+      int tag = -1;
+      logic [47:0] key;
+      int waited = 0;
+      wait_edges(urandom_range_int(40, 100));
+      while (tag < 0) begin
+        longint next_ps;
+        @(posedge rx_clk);
+        next_ps = now_ps() + rx_ps;
+        if (((next_ps % core_ps) * phase_bins) / core_ps == phase_bin) tag = tracked_record(link, edge_at_ps(next_ps));
+      end
+      link_queue[link].push_back(tag);
+      key = record_key(link, records[tag].crossing, records[tag].data[31:0]);
+      while (offered[key] != RELEASED && waited < 3 * (depth_high + 4) + 40) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (offered[key] != RELEASED)
+        fail($sformatf("isolated record on link %0d in phase phase_bin %0d was not released", link, phase_bin));
+    end
+    wait_edges(60);
+    check_counters_exact("after the isolated records");
+    print_latency_figure();
+  endtask
+
+  // register map, responses, strobes and counters
+  task automatic expect_write_strobed(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                                      input int skew, input logic [1:0] expected);
+    logic [1:0] response;
+    bit done;
+    axi_write_skewed(address, value, strobe, skew, response, done);
+    if (response !== expected)
+      fail($sformatf("write of %h/%b to %h answered %0d, expected %0d", value, strobe, address, response, expected));
+  endtask
+
+  function automatic longint sampled_between(int link, longint first_edge, longint last_edge);
+    longint count = 0;
+    foreach (records[tag])
+      if (records[tag].link == link && records[tag].sampled
+          && records[tag].sample_edge >= first_edge && records[tag].sample_edge <= last_edge) count++;
+    return count;
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] unmapped [$] = '{12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h1C0, 12'h200, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only [$] = '{ADDR_ID, ADDR_RING, ADDR_STORED, ADDR_THIRD + 12'h00C, ADDR_LATE + 12'h03C};
+    int link = 5;
+    longint low;
+    longint high;
+    longint previous = 0;
+
+    power_up();
+    read_ring_depth();
+
+    // reset values
+    expect_read(ADDR_ID, ID_VALUE, OKAY);
+    expect_read(ADDR_RING, ring_depth, OKAY);
+    expect_read(ADDR_LATENCY, 128, OKAY);
+    expect_read(ADDR_ENABLE, 32'hFFFF, OKAY);
+    expect_read(ADDR_CLEAR_STORED, 0, OKAY);
+    expect_read(ADDR_CLEAR_THIRD, 0, OKAY);
+    expect_read(ADDR_CLEAR_LATE, 0, OKAY);
+    for (int index = 0; index < LINKS; index++) begin
+      expect_read(ADDR_OFFSET + 12'(4 * index), 0, OKAY);
+      expect_read(ADDR_STORED + 12'(4 * index), 0, OKAY);
+      expect_read(ADDR_THIRD + 12'(4 * index), 0, OKAY);
+      expect_read(ADDR_LATE + 12'(4 * index), 0, OKAY);
+    end
+
+    // unmapped and read-only addresses, low address bits and protection bits
+    foreach (unmapped[index]) begin
+      expect_read(unmapped[index], 0, SLVERR);
+      expect_write(unmapped[index], 32'hFFFF_FFFF, SLVERR);
+    end
+    foreach (read_only[index]) expect_write(read_only[index], 32'h0000_0055, SLVERR);
+    expect_read(ADDR_ID, ID_VALUE, OKAY);
+    expect_read(ADDR_RING, ring_depth, OKAY);
+    expect_read(12'h001, ID_VALUE, OKAY);
+    expect_read(12'h00B, 128, OKAY);
+    s_axi_awprot = 3'b111;
+    s_axi_arprot = 3'b101;
+    expect_read(ADDR_LATENCY, 128, OKAY);
+
+    // range checks after the byte merge
+    expect_write(ADDR_LATENCY, latency_max + 1, SLVERR);
+    expect_read(ADDR_LATENCY, 128, OKAY);
+    set_latency(latency_max);
+    expect_read(ADDR_LATENCY, latency_max, OKAY);
+    set_latency(0);
+    expect_read(ADDR_LATENCY, 0, OKAY);
+    expect_write(ADDR_OFFSET + 12'h004, 3564, SLVERR);
+    expect_write(ADDR_OFFSET + 12'h004, 4095, SLVERR);
+    expect_read(ADDR_OFFSET + 12'h004, 0, OKAY);
+    set_offset(1, 3563);
+    expect_read(ADDR_OFFSET + 12'h004, 3563, OKAY);
+    set_offset(2, 12'h123);
+    expect_write_strobed(ADDR_OFFSET + 12'h008, 32'h0000_0E00, 4'b0010, 0, SLVERR);
+    expect_read(ADDR_OFFSET + 12'h008, 12'h123, OKAY);
+    expect_write_strobed(ADDR_OFFSET + 12'h008, 32'h0000_0A45, 4'b0001, 0, OKAY);
+    expect_read(ADDR_OFFSET + 12'h008, 12'h145, OKAY);
+    offset_register[2] = 12'h145;
+    expect_write_strobed(ADDR_LATENCY, 32'h0000_0077, 4'b0000, 0, OKAY);
+    expect_read(ADDR_LATENCY, 0, OKAY);
+    expect_write_strobed(ADDR_LATENCY, 32'h0000_FF00 | 32'(latency_max + 1), 4'b0001, 0, SLVERR);
+    expect_write(ADDR_OFFSET + 12'h018, 32'hABCD_0123, OKAY);
+    expect_read(ADDR_OFFSET + 12'h018, 32'h123, OKAY);
+    expect_write(ADDR_OFFSET + 12'h018, 32'hFFFF_FDEB, OKAY);
+    expect_read(ADDR_OFFSET + 12'h018, 3563, OKAY);
+    offset_register[6] = 3563;
+    expect_write(ADDR_LATENCY, 32'h0000_0132, OKAY);
+    expect_read(ADDR_LATENCY, 32'h32, OKAY);
+    latency_register = 32'h32;
+    expect_write_strobed(ADDR_ENABLE, 32'h0000_0000, 4'b0001, 0, OKAY);
+    expect_read(ADDR_ENABLE, 32'hFF00, OKAY);
+    expect_write_strobed(ADDR_ENABLE, 32'hFFFF_00FF, 4'b1111, 0, OKAY);
+    expect_read(ADDR_ENABLE, 32'h00FF, OKAY);
+    set_enable(16'hFFFF);
+
+    // address and data in either order
+    expect_write_strobed(ADDR_OFFSET + 12'h00C, 32'd17, 4'hF, 2, OKAY);
+    expect_write_strobed(ADDR_OFFSET + 12'h010, 32'd18, 4'hF, -2, OKAY);
+    expect_read(ADDR_OFFSET + 12'h00C, 17, OKAY);
+    expect_read(ADDR_OFFSET + 12'h010, 18, OKAY);
+    offset_register[3] = 17;
+    offset_register[4] = 18;
+
+    // a write and a read in the same cycle
+    test_write_and_read(ADDR_OFFSET + 12'h014, 32'd1234);
+    offset_register[5] = 1234;
+    test_write_and_read(ADDR_LATENCY, 32'd90);
+    latency_register = 90;
+    latency_force = 90;
+    test_write_and_read(ADDR_OFFSET + 12'h014, 32'd4000, 32'd1234);
+    check_registers("register writes");
+
+    // counters under load
+    set_latency(128);
+    wait_edges(30);
+    anchor_from_strobe();
+    start_tracking();
+    clear_counters();
+    late_percent = 100;
+    traffic_links = 16'h0001 << link;
+    traffic_percent = 100;
+    traffic_mode = TRAFFIC_TRACKED;
+    for (int read = 0; read < 200 && previous < 300; read++) begin
+      axi_read(ADDR_LATE + 12'(4 * link), data, response);
+      low = sampled_between(link, 0, last_ar_edge - COUNT_PATH - 1);
+      high = sampled_between(link, 0, last_r_edge);
+      if (response !== OKAY || data < low || data > high || data < previous)
+        fail($sformatf("LATE[%0d] read while counting: %0d, expected %0d to %0d, after %0d", link, data, low, high, previous));
+      previous = data;
+    end
+    if (previous < 300) fail($sformatf("LATE[%0d] reached only %0d", link, previous));
+
+    // clears while the counter runs, where a clear wins over an event in its cycle
+    for (int clear = 0; clear < 8; clear++) begin
+      longint clear_accept;
+      longint clear_response;
+      axi_write(ADDR_CLEAR_LATE, 32'h1 << link, response);
+      clear_accept = last_aw_edge;
+      clear_response = last_b_edge;
+      axi_read(ADDR_LATE + 12'(4 * link), data, response);
+      low = sampled_between(link, clear_response + 1, last_ar_edge - COUNT_PATH - 1);
+      high = sampled_between(link, clear_accept - COUNT_PATH, last_r_edge);
+      if (data < low || data > high)
+        fail($sformatf("LATE[%0d] after a clear reads %0d, expected %0d to %0d", link, data, low, high));
+      wait_edges(urandom_range_int(1, 9));
+    end
+    stop_traffic_and_drain();
+
+    // strobes on the clear registers
+    axi_read(ADDR_LATE + 12'(4 * link), data, response);
+    expect_write_strobed(ADDR_CLEAR_LATE, 32'hFFFF, 4'b0000, 0, OKAY);
+    expect_read(ADDR_LATE + 12'(4 * link), data, OKAY);
+    expect_write_strobed(ADDR_CLEAR_LATE, 32'hFFFF, 4'b0010, 0, OKAY);
+    expect_read(ADDR_LATE + 12'(4 * link), data, OKAY);
+    expect_write_strobed(ADDR_CLEAR_LATE, 32'hFFFF, 4'b0001, 0, OKAY);
+    expect_read(ADDR_LATE + 12'(4 * link), 0, OKAY);
+    expect_read(ADDR_CLEAR_LATE, 0, OKAY);
+    expected_late[link] = 0;
+    check_counters_exact("after the clears");
+    check_registers("counter traffic");
+  endtask
+
+  task automatic test_write_and_read(logic [11:0] address, logic [31:0] value, logic [31:0] after = value);
+    bit write_taken = 1'b0;
+    bit read_taken = 1'b0;
+    longint write_edge = 0;
+    longint read_edge = 0;
+    bit have_b = 1'b0;
+    bit have_r = 1'b0;
+    int waited = 0;
+    take_bus();
+    axi_drive_point();
+    s_axi_awaddr = address;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    while (!(have_b && have_r) && waited < 100) begin
+      bit write_ready = s_axi_awvalid && s_axi_awready && s_axi_wready;
+      bit read_ready = s_axi_arvalid && s_axi_arready;
+      bit b_valid = s_axi_bvalid;
+      bit r_valid = s_axi_rvalid;
+      logic [31:0] r_data = s_axi_rdata;
+      logic [1:0] r_response = s_axi_rresp;
+      logic [1:0] b_response = s_axi_bresp;
+      @(posedge axi_clk);
+      if (write_ready) begin
+        write_taken = 1'b1;
+        write_edge = core_edge;
+      end
+      if (read_ready) begin
+        read_taken = 1'b1;
+        read_edge = core_edge;
+      end
+      if (b_valid && !have_b) begin
+        have_b = 1'b1;
+        if (b_response !== (after == value ? OKAY : SLVERR))
+          fail($sformatf("same-cycle write to %h answered %0d", address, b_response));
+      end
+      if (r_valid && !have_r) begin
+        have_r = 1'b1;
+        if (r_data !== after || r_response !== OKAY)
+          fail($sformatf("same-cycle read of %h returned %h/%0d, expected %h", address, r_data, r_response, after));
+      end
+      #(core_period / 2.0);
+      if (write_taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_taken) s_axi_arvalid = 1'b0;
+      waited++;
+    end
+    if (!(have_b && have_r)) fail("same-cycle write and read did not both complete");
+    if (read_edge <= write_edge) fail($sformatf("read taken at edge %0d, write at %0d", read_edge, write_edge));
+    axi_lock = 1'b0;
+  endtask
+
+  // directed cases from the reference model
+  longint orbit_edges [$];
+  longint replay_last = 0;
+
+  function automatic bit near_orbit_start(longint at_edge);
+    foreach (orbit_edges[index])
+      if (at_edge > orbit_edges[index] && at_edge <= orbit_edges[index] + RELEASE_TO_OUTPUT + 5) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic replay_strobe(longint at_edge);
+    longint relative = at_edge - anchor;
+    logic [127:0] word;
+    if (at_edge > replay_last) return;
+    while (replay_index < replay_count && longint'(case_expected[replay_index][127:108]) < relative) begin
+      if (case_expected[replay_index][107])
+        fail($sformatf("no strobe at case edge %0d", case_expected[replay_index][127:108]));
+      replay_index++;
+    end
+    if (replay_index < replay_count && longint'(case_expected[replay_index][127:108]) == relative) begin
+      word = case_expected[replay_index];
+      replay_index++;
+      if (word[107] && (out_crossing !== word[106:95] || out_first !== word[94:58] || out_second !== word[57:21]))
+        fail($sformatf("case edge %0d: expected crossing %0d %h %h, seen %0d %h %h", relative,
+                       word[106:95], word[94:58], word[57:21], out_crossing, out_first, out_second));
+    end else if (!near_orbit_start(relative)) begin
+      fail($sformatf("strobe at case edge %0d not expected", relative));
+    end
+  endtask
+
+  task automatic replay_orbit(longint at_edge);
+    pulse_orbit_start(at_edge);
+  endtask
+
+  task automatic replay_write(logic [11:0] address, logic [31:0] value);
+    logic [1:0] response;
+    axi_write(address, value, response);
+    if (response !== OKAY) fail($sformatf("case write to %h answered %0d", address, response));
+  endtask
+
+  task automatic test_replay(string name);
+    int stimulus_count = 0;
+    longint start_edge;
+    longint end_edge;
+
+    for (int index = 0; index < CASE_WORDS; index++) case_expected[index] = 'x;
+    for (int index = 0; index < 4 * CASE_WORDS; index++) case_stimulus[index] = 'x;
+    $readmemh({"tests/cases/", name, ".config"}, case_config);
+    $readmemh({"tests/cases/", name, ".stimulus"}, case_stimulus);
+    $readmemh({"tests/cases/", name, ".expected"}, case_expected);
+    replay_count = int'(case_config[19]);
+    end_edge = case_config[20];
+    start_edge = case_config[21];
+
+    power_up();
+    anchor_timer();
+    monitor_on = 1'b0;
+    read_ring_depth();
+    if (ring_depth != int'(case_config[0]))
+      fail($sformatf("case %s was made for a ring depth of %0d, RING reads %0d", name, case_config[0], ring_depth));
+    if (case_config[1] != 128) set_latency(int'(case_config[1]));
+    latency_force = int'(case_config[1]);
+    if (case_config[2] != 32'hFFFF) set_enable(case_config[2][15:0]);
+    for (int link = 0; link < LINKS; link++)
+      if (case_config[3 + link] != 0) set_offset(link, int'(case_config[3 + link]));
+    if (core_edge > anchor + start_edge - 30) fail("setup of the case ran past its start");
+
+    replay = 1'b1;
+    check_from = anchor + start_edge + 2 + RELEASE_TO_OUTPUT;
+    replay_last = anchor + end_edge;
+    monitor_on = 1'b1;
+    for (int index = 0; index < 4 * CASE_WORDS; index++) begin
+      logic [127:0] word = case_stimulus[index];
+      longint at_edge;
+      int kind;
+      if ($isunknown(word)) break;
+      at_edge = longint'(word[127:108]);
+      kind = int'(word[107:104]);
+      if (kind == 15) break;
+      wait_until_edge(anchor + at_edge - 4);
+      if (kind == 1) begin
+        int link = int'(word[103:100]);
+        logic [43:0] data = word[99:56];
+        int crossing = wrap(longint'(data[43:32]) + offset_register[link]);
+        int tag = new_record(link, data, crossing, anchor + at_edge);
+        records[tag].check_cycle = 1'b1;
+        link_queue[link].push_back(tag);
+      end else if (kind == 2) begin
+        automatic longint orbit_edge = anchor + at_edge;
+        orbit_edges.push_back(at_edge);
+        fork
+          replay_orbit(orbit_edge);
+        join_none
+      end else if (kind == 3) begin
+        automatic logic [11:0] write_address = word[43:32];
+        automatic logic [31:0] write_value = word[31:0];
+        fork
+          replay_write(write_address, write_value);
+        join_none
+      end
+      stimulus_count++;
+    end
+    wait_until_edge(anchor + end_edge + 2);
+    while (replay_index < replay_count) begin
+      if (case_expected[replay_index][107])
+        fail($sformatf("no strobe at case edge %0d", case_expected[replay_index][127:108]));
+      replay_index++;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      expected_stored[link] = case_config[22 + link];
+      expected_third[link] = case_config[38 + link];
+      expected_late[link] = case_config[54 + link];
+    end
+    check_counters_exact({"case ", name});
+    $display("case %s: %0d events, %0d strobes checked, %0d with a valid result", name, stimulus_count,
+             replay_count, valid_count);
+  endtask
+
+  // resets alone and together, swept over the transfer between clocks
+  typedef enum int {RESET_CORE, RESET_RX, RESET_AXI, RESET_ALL} reset_kind_t;
+
+  longint core_assert_edge;
+  longint axi_assert_edge;
+  longint axi_release_edge;
+
+  function automatic longint next_axi_edge_after_ps(longint time_ps, int count);
+    longint at_edge = time_ps / core_ps + 1;
+    if (at_edge % 2 == 0) at_edge++;
+    return at_edge + 2 * (count - 1);
+  endfunction
+
+  task automatic randomize_state(bit new_latency);
+    // a flush may count late records for up to 600 cycles, so the counters are cleared after that
+    if (new_latency) begin
+      set_latency(urandom_range_int(0, latency_max));
+      wait_edges(620);
+    end
+    set_enable(16'hFFFF & ~(16'h1 << ($urandom % LINKS)));
+    for (int index = 0; index < 4; index++) set_offset(int'($urandom % LINKS), int'($urandom % ORBIT));
+    wait_edges(40);
+    have_previous = 1'b0;
+    allow_jump = 1'b0;
+    clear_counters();
+  endtask
+
+  // from the third AXI edge after the fall until the reset ends
+  task automatic axi_silence_check(longint until_ps, bit responses);
+    repeat (3) @(posedge axi_clk);
+    #(core_period / 2.0);
+    while (now_ps() < until_ps) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail("AXI ready output high during a reset");
+      if (responses && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+        fail("BVALID or RVALID high during the AXI reset");
+      axi_drive_point();
+    end
+  endtask
+
+  task automatic apply_reset(reset_kind_t kind);
+    longint start_ps = now_ps();
+    bit core = (kind == RESET_CORE || kind == RESET_ALL);
+    bit receive = (kind == RESET_RX || kind == RESET_ALL);
+    bit bus = (kind == RESET_AXI || kind == RESET_ALL);
+    if (receive) begin
+      rx_rst_n = 1'b0;
+      rx_fall_edge = rx_edge;
+    end
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_assert_edge = core_edge;
+      core_fall_rx_edge = rx_edge;
+      forbid_all_offered();
+      have_previous = 1'b0;
+      monitor_on = 1'b1;
+      fork
+        axi_silence_check(start_ps + 32 * core_ps, 1'b0);
+      join_none
+    end
+    if (bus) begin
+      axi_rst_n = 1'b0;
+      axi_abort = 1'b1;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      axi_assert_edge = core_edge;
+      fork
+        axi_silence_check(start_ps + 32 * core_ps, 1'b1);
+      join_none
+    end
+    if (receive) begin
+      #(32 * rx_period);
+      rx_rst_n = 1'b1;
+      rx_release_edge = rx_edge;
+    end
+    if (core || bus) #((32 * core_ps - (receive ? 32 * rx_ps : 0)) / 1000.0);
+    if (core) begin
+      core_rst_n = 1'b1;
+      core_release_edge = core_edge;
+      core_release_rx_edge = rx_edge;
+      first_strobe_pending = 1'b1;
+      reset_shadows();
+    end
+    if (bus) begin
+      axi_rst_n = 1'b1;
+      axi_release_edge = core_edge;
+      axi_abort = 1'b0;
+    end
+  endtask
+
+  task automatic test_resets();
+    int iterations = 16;
+    int step_offset = seed % 4;
+    power_up();
+    read_ring_depth();
+    monitor_on = 1'b1;
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      reset_kind_t kind = reset_kind_t'(iteration % 4);
+      int step = (iteration / 4) * 4 + step_offset;
+      logic [11:0] address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      logic [1:0] response;
+      bit done = 1'b0;
+      bit write_accepted_before = 1'b0;
+      longint first_allowed;
+      longint last_allowed_before;
+      int target = int'($urandom % LINKS);
+
+      randomize_state(iteration % 4 == 0);
+      traffic_links = 16'hFFFF & ~(16'h1 << target);
+      traffic_percent = urandom_range_int(30, 100);
+      traffic_mode = TRAFFIC_FREE;
+      wait_edges(urandom_range_int(60, 200));
+
+      // a register write, and the reset asserted at a swept time after it starts
+      address = ADDR_OFFSET + 12'(4 * target);
+      old_value = offset_register[target];
+      new_value = $urandom % ORBIT;
+      accept_edges.delete();
+      fork
+        begin
+          axi_write_skewed(address, new_value, 4'hF, 0, response, done);
+        end
+        begin
+          axi_drive_point();
+          #((step * core_ps + $urandom % core_ps) / 1000.0);
+          apply_reset(kind);
+        end
+      join
+
+      // the access in the first cycle after the reset ends
+      axi_read(address, data, response);
+      if (kind == RESET_CORE || kind == RESET_ALL) first_allowed = next_axi_edge_after_ps(edge_time_ps(core_release_edge) + 1, 4);
+      else if (kind == RESET_AXI) first_allowed = next_axi_edge_after_ps(edge_time_ps(axi_release_edge) + 1, 4);
+      else first_allowed = 0;
+      if (kind != RESET_RX) begin
+        longint first_after = last_ar_edge;
+        foreach (accept_edges[index]) if (accept_edges[index] >= first_allowed - 6 && accept_edges[index] < first_after)
+          first_after = accept_edges[index];
+        if (first_after != first_allowed && first_after != first_allowed + 2)
+          fail($sformatf("first access after reset kind %0d accepted at edge %0d, expected at %0d or %0d", kind,
+                         first_after, first_allowed, first_allowed + 2));
+      end
+
+      // nothing accepted while the registers or the slave are in reset
+      if (kind == RESET_CORE || kind == RESET_ALL) last_allowed_before = next_axi_edge_after_ps(edge_time_ps(core_assert_edge) + 1, 3);
+      else last_allowed_before = axi_assert_edge;
+      foreach (accept_edges[index]) begin
+        if (kind != RESET_RX && accept_edges[index] > last_allowed_before && accept_edges[index] < first_allowed)
+          fail($sformatf("transfer accepted at edge %0d during reset kind %0d (%0d to %0d)", accept_edges[index], kind,
+                         last_allowed_before, first_allowed));
+        if (kind != RESET_RX && accept_edges[index] < first_allowed && accept_edges[index] != last_ar_edge)
+          write_accepted_before = 1'b1;
+      end
+
+      // the write was applied in full or not at all
+      if (kind == RESET_RX) begin
+        if (!done || response !== OKAY) fail("register write during the receive reset failed");
+        if (data !== new_value) fail($sformatf("OFFSET[%0d] reads %h after the receive reset, expected %h", target, data, new_value));
+        offset_register[target] = new_value;
+      end else if (kind == RESET_AXI) begin
+        if (data !== old_value && data !== new_value)
+          fail($sformatf("OFFSET[%0d] reads %h after the AXI reset, expected %h or %h", target, data, old_value, new_value));
+        if (done && data !== new_value) fail("a write answered before the AXI reset was lost");
+        offset_register[target] = data;
+      end else begin
+        if (kind == RESET_CORE && write_accepted_before && !done) fail("a write accepted before the core reset got no response");
+        if (!write_accepted_before && done && data !== new_value)
+          fail($sformatf("a write accepted after the core reset is lost: %h", data));
+        if (kind == RESET_CORE && !write_accepted_before && done) offset_register[target] = new_value;
+        if (data !== offset_register[target])
+          fail($sformatf("OFFSET[%0d] reads %h after the core reset, expected %h", target, data, offset_register[target]));
+      end
+
+      traffic_links = 16'hFFFF;
+
+      // traffic after the reset, then the count and the registers
+      wait_edges(150);
+      stop_traffic_and_drain();
+      check_counters_bounded($sformatf("iteration %0d, reset kind %0d", iteration, kind));
+      check_registers($sformatf("iteration %0d", iteration));
+    end
+  endtask
+
+  // ring protocol counterexamples at full size
+  function automatic longint release_edge_of(longint crossing_index);
+    return anchor + 3 * crossing_index + 2;
+  endfunction
+
+  function automatic longint crossing_index_at(longint at_edge);
+    return (at_edge - anchor) / 3;
+  endfunction
+
+  bit protocol_used [ORBIT];
+
+  task automatic protocol_record(int link, int crossing, longint cycle, ref int tags [$]);
+    int tag;
+    if (protocol_used[crossing]) return;
+    protocol_used[crossing] = 1'b1;
+    tag = new_record(link, make_data(wrap(crossing - offset_register[link]), int'($urandom % 16)), crossing, cycle);
+    link_queue[link].push_back(tag);
+    tags.push_back(tag);
+  endtask
+
+  // every record not released is counted late exactly once
+  task automatic protocol_check(int tags [$], bit flushed, string what);
+    longint stored [LINKS];
+    longint third [LINKS];
+    longint late [LINKS];
+    longint offered_count [LINKS];
+    longint released [LINKS];
+    for (int link = 0; link < LINKS; link++) begin
+      offered_count[link] = 0;
+      released[link] = 0;
+    end
+    wait_all_released();
+    wait_edges(620);
+    foreach (tags[index]) begin
+      int tag = tags[index];
+      int link = records[tag].link;
+      offered_count[link]++;
+      if (offered[record_key(link, records[tag].crossing, records[tag].data[31:0])] == RELEASED) released[link]++;
+    end
+    read_counters(stored, third, late);
+    begin
+      longint total_offered = 0;
+      longint total_released = 0;
+      longint total_stored = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        total_offered += offered_count[link];
+        total_released += released[link];
+        total_stored += stored[link];
+      end
+      $display("%s: %0d records, %0d released, %0d stored", what, total_offered, total_released, total_stored);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (third[link] != 0 || late[link] != offered_count[link] - released[link] || stored[link] < released[link]
+          || (flushed ? stored[link] - released[link] > late[link] : stored[link] != released[link]))
+        fail($sformatf("%s: link %0d offered %0d, released %0d, counted stored/third/late %0d/%0d/%0d", what, link,
+                       offered_count[link], released[link], stored[link], third[link], late[link]));
+    end
+    clear_counters();
+    for (int crossing = 0; crossing < ORBIT; crossing++) protocol_used[crossing] = 1'b0;
+  endtask
+
+  task automatic test_ring_protocol();
+    int tags [$];
+    power_up();
+    anchor_timer();
+    read_ring_depth();
+    for (int crossing = 0; crossing < ORBIT; crossing++) protocol_used[crossing] = 1'b0;
+
+    // a record of crossing c sampled across the release edge of c, so that some land on it
+    begin
+      longint first_index = crossing_index_at(core_edge) + 12;
+      for (int index = 0; index < 96; index++) begin
+        longint target = first_index + index;
+        int crossing = wrap(target - latency_force);
+        longint cycle = release_edge_of(target) - 1 - (index * 7) % (WRITE_PATH + 3);
+        protocol_record(index % LINKS, crossing, cycle, tags);
+      end
+      protocol_check(tags, 1'b0, "records across their release edge");
+      tags.delete();
+    end
+
+    // records at the ring's far edge and near the flush edge of an orbit start in each timer phase
+    for (int episode = 0; episode < 6; episode++) begin
+      int phase = episode % 3;
+      longint orbit_edge = core_edge + 120;
+      longint jump;
+      longint flush_at;
+      while (wrap((orbit_edge - 1 - anchor) % 3) != phase) orbit_edge++;
+      jump = orbit_edge + 1;
+      while ((jump - anchor) % 3 != 0) jump++;
+      flush_at = jump + 2;
+      for (int offset = -WRITE_PATH - 10; offset <= 10; offset++) begin
+        longint cycle = flush_at + offset;
+        int link = wrap(offset + 2 * LINKS) % LINKS;
+        int old_release = release_at(cycle < jump ? cycle : jump - 1);
+        int new_release = wrap(0 - latency_force);
+        int crossing;
+        case (wrap(offset + 40) % 4)
+          0: crossing = wrap(old_release + ring_depth + episode % 2);
+          1: crossing = wrap(old_release + 1 + episode % 2);
+          2: crossing = wrap(new_release + 8 + offset + WRITE_PATH + 10);
+          default: crossing = wrap(old_release + ring_depth / 2 + offset);
+        endcase
+        protocol_record(link, crossing, cycle, tags);
+      end
+      allow_jump = 1'b1;
+      pulse_orbit_start(orbit_edge);
+      anchor = jump;
+      protocol_check(tags, 1'b1, $sformatf("orbit start in phase %0d", phase));
+      tags.delete();
+      have_previous = 1'b0;
+    end
+    print_latency_figure();
+  endtask
