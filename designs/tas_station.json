@@ -40,6 +40,8 @@
   "bench": {
     "top": "drumlin_tas_tb",
     "files": [
+      "rtl/tas_regs_reset.sv",
+      "rtl/tas_root_gate.sv",
       "rtl/tas_timer.sv",
       "rtl/tas_sector_sort.sv",
       "rtl/tas_output.sv",
