@@ -237,7 +237,7 @@ Clocks and modes
      - 0.25 ns
      - asynchronous to both
 
-Hold uncertainty is 0.05 ns on every clock. ``axi_clk`` enters as a port, so the outside master and the block agree on which core edge is an AXI edge, and its tree is balanced against the core registers that exchange data with the AXI slave. Crossings between ``rx_clk`` and ``core_clk`` are Gray pointers and reset synchronizers only, bounded at 8.0 ns (one receive period) of data-path delay.
+Hold uncertainty is 0.05 ns on every clock. ``axi_clk`` enters as a port, so the outside master and the block agree on which core edge is an AXI edge, and its tree is balanced against the core registers that exchange data with the AXI slave. Crossings between ``rx_clk`` and ``core_clk`` are the FIFOs' Gray pointers (through two-flop synchronizers), the FIFO entries, which the core side reads only once the synchronized write pointer shows them written, ``wake_pending`` (through a synchronizer at the top) and the reset synchronizers. Each is bounded at 8.0 ns (one receive period) of data-path delay.
 
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds both at 1 and drives all three clock ports at 25 MHz (40 ns). Scan is full, with the kit's scan flops, and every chain stays within one clock domain. A station has eight chains and the top four of its own. The stations' 32 chains run straight to the top's ports, chain ``k`` of station ``s`` on ``scan_in[8s + k]`` and ``scan_out[8s + k]``, and the top's own are chains 32 to 35. The scan ports exist in the RTL at both levels and the flow stitches the chains to them.
 
