@@ -74,6 +74,8 @@ Sizing
 
 ``RING_DEPTH`` is a package constant. It moves the cell count more than anything else, through the occupancy flops (``2 * RING_DEPTH`` per link) and their multiplexers. It is planned at 256 and may be set from 160 to 256. The SRAM holds 256 slots of two words in every case, and the largest ``LATENCY`` is ``RING_DEPTH - 16``. Throughput does not depend on it.
 
+At the first synthesis of the full RTL (run ``synth-depth`` in the run table, on the RTL of commit 64ce4ec), the station synthesized to 25,213 cells at ``RING_DEPTH`` 256 and to 20,272 cells at 160, and the top to about 13,000 cells with the stations as black boxes. The block's total is therefore about 114,000 cells at 256 and about 94,000 at 160, before scan, buffering and the clock tree. Both lie above the 85,000 of the plan, and 160 comes nearest, so ``RING_DEPTH`` is 160. The largest ``LATENCY`` is then 144 crossings, and the deskew window is 144 crossings (3.6 us). Nothing was padded or cut to reach a size.
+
 Partition interface
 -------------------
 

@@ -1,7 +1,7 @@
 package tas_pkg;
 
   // ring sizing
-  localparam int RING_DEPTH = 256;
+  localparam int RING_DEPTH = 160;
   localparam int POSITION_BITS = $clog2(RING_DEPTH);
   localparam int LATENCY_MAX = RING_DEPTH - 16;
 

@@ -144,7 +144,7 @@
 
     // lowered, raised, both ends of the range
     latency_phase(60, 600);
-    latency_phase(200, 600);
+    latency_phase(latency_max * 5 / 6, 600);
     latency_phase(0, 600);
     latency_phase(latency_max, 900);
     latency_phase(128, 300);
