@@ -1,7 +1,7 @@
   // simulated time allowed for each test
   task automatic watchdog();
     realtime limit = 400us;
-    if (test_name == "workload") limit = 200us;
+    if (test_name == "workload") limit = 300us;
     if (test_name == "orbit") limit = 200us;
     #(limit);
     $display("ERROR watchdog: test %s still running at %0t", test_name, $realtime);
@@ -22,6 +22,8 @@
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
+
+  typedef enum int {RESET_CORE, RESET_RX, RESET_AXI, RESET_ALL} reset_kind_t;
 
   // workload of sixteen links at the full link rate, with register traffic
   bit bus_traffic_on = 1'b0;
@@ -71,6 +73,9 @@
     start_tracking();
     read_ring_depth();
 
+    // Offsets near the top of their range put count plus offset above two orbits for counts past 3563.
+    for (int link = 0; link < LINKS; link++) set_offset(link, ORBIT - 1 - int'($urandom % 32));
+
     // idle window, after the root gates' hold count
     wait_edges(80);
     idle_start = now_ps();
@@ -115,6 +120,45 @@
     $display("FIGURE load_start_ns %0d", load_start / 1000);
     $display("FIGURE load_end_ns %0d", load_end / 1000);
     print_latency_figure();
+
+    // offset changes of one bit, a flush with full rings, and a core reset in mid-traffic
+    traffic_mode = TRAFFIC_TRACKED;
+    offset_walk();
+    stop_traffic_and_drain();
+    set_latency(latency_max / 2);
+    while (flush_pending) @(negedge core_clk);
+    traffic_mode = TRAFFIC_TRACKED;
+    wait_edges(600);
+    stop_traffic_and_drain();
+    wait_all_released();
+    check_counters_exact("after the offset changes and the flush");
+
+    tracking = 1'b0;
+    traffic_mode = TRAFFIC_FREE;
+    wait_edges(urandom_range_int(60, 200));
+    apply_reset(RESET_CORE);
+    wait_edges(150);
+    stop_traffic_and_drain();
+    wait_all_released();
+    check_counters_bounded("after the core reset");
+  endtask
+
+  // Every partition sees one changed offset bit at a time. Each write is followed by traffic on its link
+  // before the next write to the same partition, and the link is idle for the write path before its write.
+  task automatic offset_walk();
+    int flips [$] = '{11, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 10};
+    for (int step = -1; step < flips.size(); step++) begin
+      for (int position = 0; position < 4; position++) begin
+        logic [15:0] group = 16'h1111 << position;
+        traffic_links = ~group;
+        wait_edges(WRITE_PATH);
+        for (int station = 0; station < 4; station++) begin
+          int link = 4 * station + position;
+          set_offset(link, step < 0 ? 0 : offset_register[link] ^ (1 << flips[step]));
+        end
+        traffic_links = 16'hFFFF;
+      end
+    end
   endtask
 
   // latency changes and the flush
@@ -551,8 +595,6 @@
   endtask
 
   // resets alone and together, swept over the transfer between clocks
-  typedef enum int {RESET_CORE, RESET_RX, RESET_AXI, RESET_ALL} reset_kind_t;
-
   longint core_assert_edge;
   longint axi_assert_edge;
   longint axi_release_edge;
@@ -735,6 +777,67 @@
       check_counters_bounded($sformatf("iteration %0d, reset kind %0d", iteration, kind));
       check_registers($sformatf("iteration %0d", iteration));
     end
+
+    // a read swept over the fall of the core reset
+    for (int step = 0; step < 10; step++) read_across_core_reset(step);
+  endtask
+
+  // A read accepted before the slave drops its ready outputs must return the value from before the
+  // reset. The reset falls from two core cycles before the read is driven to past its response.
+  task automatic read_across_core_reset(int step);
+    int link = int'($urandom % LINKS);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] reset_value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint last_allowed_before;
+    longint first_allowed;
+
+    set_enable(16'hFFFF & ~(16'h1 << link) & 16'($urandom | 32'h0101));
+    set_offset(link, urandom_range_int(1, ORBIT - 1));
+    case (step % 3)
+      0: begin
+        address = ADDR_ENABLE;
+        old_value = {16'h0, enable_register};
+        reset_value = 32'hFFFF;
+      end
+      1: begin
+        address = ADDR_OFFSET + 12'(4 * link);
+        old_value = offset_register[link];
+        reset_value = 0;
+      end
+      default: begin
+        address = ADDR_ID;
+        old_value = ID_VALUE;
+        reset_value = ID_VALUE;
+      end
+    endcase
+    wait_edges(4);
+
+    fork
+      begin
+        axi_drive_point();
+        axi_read(address, data, response);
+      end
+      begin
+        axi_drive_point();
+        #((step * core_ps + $urandom % core_ps) / 1000.0);
+        apply_reset(RESET_CORE);
+      end
+    join
+
+    last_allowed_before = next_axi_edge_after_ps(edge_time_ps(core_assert_edge) + 1, 3);
+    first_allowed = next_axi_edge_after_ps(edge_time_ps(core_release_edge) + 1, 4);
+    if (last_ar_edge > last_allowed_before && last_ar_edge < first_allowed)
+      fail($sformatf("read accepted at edge %0d during the core reset (%0d to %0d)", last_ar_edge,
+                     last_allowed_before, first_allowed));
+    expected = last_ar_edge < first_allowed ? old_value : reset_value;
+    if (data !== expected || response !== OKAY)
+      fail($sformatf("read of %h accepted at edge %0d, core reset from edge %0d: %h/%0d, expected %h", address,
+                     last_ar_edge, core_assert_edge, data, response, expected));
+    wait_edges(20);
   endtask
 
   // ring protocol counterexamples at full size
