@@ -13,7 +13,8 @@ if {[info exists ::plan_region_prefixes] && [llength $::plan_region_prefixes]} {
   set group [odb::dbGroup_create $region write_path]
   set members 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
+    # synthesized names escape the generate brackets
+    set name [string map {\\ {}} [$inst getName]]
     foreach prefix $::plan_region_prefixes {
       if {[string first "$prefix/" $name] == 0} {
         $group addInst $inst

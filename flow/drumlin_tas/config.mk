@@ -59,7 +59,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(COMMON)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
 
 # clock tree and routing
 export CTS_CLUSTER_SIZE = 8

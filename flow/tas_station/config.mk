@@ -53,12 +53,14 @@ export SCAN_CHAIN_CLOCKS = rx_clk rx_clk rx_clk core_clk core_clk core_clk core_
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# the routability loop diverged (overflow held at 0.19 from iteration 871), and the detailed placer then
+# moved cells 24 um on average and up to 505 um; congestion is judged at global route instead
+export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(COMMON)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
 
 # clock tree and routing
 export CTS_CLUSTER_SIZE = 8
