@@ -1,3 +1,9 @@
 run,date,commit,level,stage,wns_core_ns,wns_rx_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 synth-depth,2026-12-23,64ce4ec,tas_station,synthesis,,,,,,,1040083,25213,RING_DEPTH 256; area includes four SRAMs
 synth-depth,2026-12-23,64ce4ec,tas_station,synthesis,,,,,,,968283,20272,RING_DEPTH 160 in a scratch copy of the package; area includes four SRAMs
+station-place-1,2026-12-23,8df6b18,tas_station,global placement,,,,,,,,,GPL-0304 divergence; the write-path region held no instances (escaped names)
+station-place-2,2026-12-23,8df6b18,tas_station,detailed placement,,,,,,,,,DPL crash in checkPadding on the write-path group
+station-place-3,2026-12-23,8df6b18,tas_station,placement,-4.070,,-630.73,,,,,,before setup repair; -0.01 after repair_design and repair_timing in a separate session
+station-place-4,2026-12-23,bfc0ca1,tas_station,placement,-7.739,,-102.55,,,,,,routability loop diverged at overflow 0.19; detailed placement displaced cells 23.8 um on average
+station-place-5,2026-12-23,bfc0ca1,tas_station,placement,-8.09,,,,,,,,routability loop off; fenced write-path cells spread over SRAM 0 and legalization moved them 33.9 um on average
+station-place-6,2026-12-23,bfc0ca1,tas_station,placement,0.403,1.352,0.00,,,,,26446,no fence; utilization 52.9% of 0.892 mm2; write path 68.5% in its planned area; legalization 3.2 um on average

@@ -28,11 +28,33 @@ foreach line [split $sdc_log \n] {
   }
 }
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock -loops
+check_setup -verbose -unconstrained_endpoints -no_clock -loops
 set setup_log [string trim [sta::redirect_string_end]]
-if {$setup_log ne ""} {
-  fail "check_setup: [lindex [split $setup_log \n] 0]"
-  puts $setup_log
+
+# A reset port sampled by a synchronizer is bounded by set_max_delay alone, which check_setup counts
+# as unconstrained, so such an endpoint passes when every startpoint behind it is a reset port.
+set reset_ports {rx_rst_n core_rst_n axi_rst_n}
+set unexplained {}
+foreach line [split $setup_log \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning:*" $line]} {
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  set only_resets [expr {[llength $pin] == 1}]
+  if {$only_resets} {
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_full_name $start] ni $reset_ports} {
+        set only_resets 0
+      }
+    }
+  }
+  if {!$only_resets} {
+    lappend unexplained $line
+  }
+}
+if {[llength $unexplained]} {
+  fail "check_setup: [llength $unexplained] unconstrained endpoints or other problems, first [lindex $unexplained 0]"
 }
 
 # macros: inside the die, on the manufacturing grid, apart, in R0 and flush with the north and east edges

@@ -1,29 +1,10 @@
 source $::env(RULES_DIR)/rules.tcl
 source $::env(PLAN_TCL)
 
-# write-path fence
-if {[info exists ::plan_region_prefixes] && [llength $::plan_region_prefixes]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block write_path]
-  foreach box $::plan_region_boxes {
-    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-  }
-  set group [odb::dbGroup_create $region write_path]
-  set members 0
-  foreach inst [$block getInsts] {
-    # synthesized names escape the generate brackets
-    set name [string map {\\ {}} [$inst getName]]
-    foreach prefix $::plan_region_prefixes {
-      if {[string first "$prefix/" $name] == 0} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  utl::info FLW 3 "write_path region holds $members instances"
-}
+# The write path is not fenced. A fence of the west column and the channel below SRAM 0 was tried, and
+# global placement spread the fenced cells over the fence's bounding box, on top of SRAM 0, so that
+# legalization moved them 34 um on average and up to 560 um. The link pins on the west edge and the
+# rings below their SRAMs pull the write path into the planned area, and the check after placement
+# reports how much of it lies there.
 
 rules_block_reserved_tracks

@@ -7,7 +7,10 @@ LEVEL_BUILD = $(PROJECT_ROOT)/build/drumlin_tas
 COMMON = $(PROJECT_ROOT)/flow/common
 export RULES_DIR = $(PROJECT_ROOT)/build/rules
 
-export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+# the top's own RTL: the station is read from its Liberty view as a black box, so files used only
+# inside the station are left out
+TOP_FILES = $(shell python3 -c "import json; top = json.load(open('$(PROJECT_ROOT)/design.json'))['files']; station = json.load(open('$(PROJECT_ROOT)/designs/tas_station.json'))['files']; shared = ('rtl/tas_pkg.sv', 'rtl/tas_clock_gate.sv', 'rtl/tas_sync.sv', 'rtl/tas_reset_sync.sv'); print(' '.join(f for f in top if f not in station or f in shared))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(TOP_FILES))
 export SDC_FILE = $(LEVEL_BUILD)/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 export FLOW_TEST_FREE = 1
@@ -20,8 +23,7 @@ export ADDITIONAL_LIBS = $(STATION_VIEWS)/tas_station_slow.lib $(MEMORY_LIB)
 export ADDITIONAL_SLOW_LIBS = $(STATION_VIEWS)/tas_station_slow.lib
 export ADDITIONAL_FAST_LIBS = $(STATION_VIEWS)/tas_station_fast.lib
 export CORNERS = slow fast
-# the SRAM's view lets synthesis read the station's RTL, which is then kept as a black box
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS) $(MEMORY_LIB)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
