@@ -246,9 +246,9 @@ Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds bot
 Floorplan
 ---------
 
-The die is 3,400 by 2,080 um (1.63:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. Channels between stations are 20 um wide. The top's logic fills an east column of about 290 um beside the output and AXI pins.
+The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins.
 
-A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel about 265 um high that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path takes that column and about 430 um of the channel below SRAM 0. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
+A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel about 265 um high that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path is planned in that column and about 430 um of the channel below SRAM 0. It is not fenced there, because a fence of that shape let global placement spread its cells over SRAM 0 (run record Station placement). The link pins and the rings hold it in place, and 68.5% of its cell area lies in the planned area. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
 
 .. list-table::
    :header-rows: 1
@@ -258,19 +258,19 @@ A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.
      - top
    * - die or partition area
      - 1.525 mm2 (3,050 by 500 um)
-     - 7.072 mm2 (3,400 by 2,080 um)
+     - 7.069 mm2 (3,400.32 by 2,079.0 um)
    * - macro area
      - 0.603 mm2 (four SRAMs)
      - 6.100 mm2 (four stations)
    * - area free for cells
      - 0.881 mm2, after the SRAMs and a 15 um halo along 2,742 um of pin edge
-     - 0.603 mm2 in the east column, 0.062 mm2 in the west channel
+     - 0.667 mm2 in the east column, 0.061 mm2 in the west channel
    * - planned cell area
-     - 0.45 mm2 (about 18,000 cells, 4,700 flops of 69 um2 with scan)
+     - 0.45 mm2 planned (18,000 cells); 0.472 mm2 placed (26,446 cells, 5,322 flops of 69 um2 with scan)
      - 0.30 mm2 (about 13,000 cells, 2,130 flops)
    * - start utilization
-     - 51%
-     - 50% in the east column
+     - 52.9% placed (run station-place-6)
+     - 50% in the east column planned
    * - signal pins
      - 182 west (four links, clock, reset), 179 east
      - 722 west, 278 east
