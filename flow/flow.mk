@@ -63,7 +63,7 @@ station-check: $(STATION)/3_place.odb
 STATION_VIEWS := $(BUILD)/tas_station/views
 
 $(STATION_VIEWS)/tas_station.lef: $(STATION)/3_place.odb flow/common/abstract.tcl
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		FLOW_VIEW=1 $(call orfs,tas_station) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=3_place \
 			VIEWS_DIR=$(STATION_VIEWS) || exit 1; \

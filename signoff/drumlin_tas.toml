@@ -24,4 +24,35 @@ load_ff = 20
 name = "tas_station"
 lef = "build/tas_station/views/tas_station.lef"
 gds = "build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.gds"
-lib = { slow = "build/tas_station/views/tas_station_slow.lib", fast = "build/tas_station/views/tas_station_fast.lib" }
+lib = { slow = "build/tas_station/views/tas_station_slow.lib", typical = "build/tas_station/views/tas_station_typ.lib", fast = "build/tas_station/views/tas_station_fast.lib" }
+
+# the orbit start comes from the chip's timing decoder on core_clk, registered at the east edge
+[[timing.port]]
+name = ["orbit_start"]
+input_ns = [0.0, 3.3]
+
+# scan ports, about half a shift period's worth of the core cycle on each side
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+
+# shift mode keeps the functional budgets on the ports, against its 40 ns clocks
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
