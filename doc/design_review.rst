@@ -160,7 +160,7 @@ Review of the changed plan
      - several rules could not be verified from the documents: the event-to-counter bound, ``LINK_ENABLE`` changes in flight, reset values of the outputs, the first crossing after reset, ``orbit_start`` held high, and ``test_mode`` on the delayed resets
      - low
      - each is now stated in the interface; counter saturation cannot be reached in simulation and stays untested
-     - ``test=registers``, ``test=orbit``, scan shift simulation
+     - ``test=registers``, ``test=orbit``; the test-mode bypass of the delayed resets has no test yet
    * - C-12
      - the write-path bound of 12 core cycles left 0.8 cycle of margin once a stopped clock must be woken
      - low

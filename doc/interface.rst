@@ -6,7 +6,7 @@ Drumlin-TAS takes trigger primitives from sixteen drift-tube chamber links, alig
 Units and notation
 ------------------
 
-A core cycle is one period of ``core_clk`` (8.316 ns). Three core cycles make one crossing. Crossing numbers run from 0 to 3563, and all crossing arithmetic is modulo 3564. ``RING_DEPTH`` is the ring depth in crossings, a package constant of the RTL (planned 256, allowed 160 to 256). ``LATENCY_MAX`` is ``RING_DEPTH - 16``. The AXI register ``RING`` reads back ``RING_DEPTH``.
+A core cycle is one period of ``core_clk`` (8.316 ns). Three core cycles make one crossing. Crossing numbers run from 0 to 3563, and all crossing arithmetic is modulo 3564. ``RING_DEPTH`` is the ring depth in crossings, a package constant of the RTL, set to 160 (the allowed range is 160 to 256, and the specification gives the reason for the choice). ``LATENCY_MAX`` is ``RING_DEPTH - 16``. The AXI register ``RING`` reads back ``RING_DEPTH``.
 
 Ports
 -----
