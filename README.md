@@ -8,19 +8,24 @@ The picture shows `tas_station` after placement (run `station-place-6`): the fou
 
 ## Status
 
-The design is **not signed off**. Both levels have RTL, a bench that passes, constraints by mode and a flow; the station is placed at full size. Routing, GDS and a whole `signoff` run have not been done. Each known miss is listed in `signoff/pending`.
+The design is **not signed off**. Both levels have RTL, a bench that passes all twelve runs, constraints by mode and a flow, and both are placed at full size on the designed floorplan with setup met at the slow corner. Clock trees, routing, GDS, the hand-off views and a whole `signoff` run have not been done, and RTL freeze is not declared. Each known miss is listed in `signoff/pending`.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock | 120.24 MHz (8.316 ns) | see runs/runs.csv | |
+| core clock, slow corner, placed, ideal clocks | 8.316 ns, slack no worse than -0.42 ns at placement | station +0.403 ns, top +0.442 ns | station-place-6, top-place-2 |
+| receive clock, same conditions | 8.0 ns | station +1.352 ns, top +0.580 ns | station-place-6, top-place-2 |
 | records at full link rate handled | 100% | 100% | bench `test=workload` |
-| release read to block output | at most 13 core cycles | 10 cycles | bench, all runs that measure it |
-| cells | about 85,000 placed | see below | |
-| flops behind clock gates | at least 90% | 97.7% (station), 93.7% (top), generic synthesis | RTL at commit 64ce4ec |
-| setup and hold, every mode, three clocks | met | not yet measured after routing | |
+| release read to block output | at most 13 core cycles | 10 cycles | bench, every run that measures it |
+| placed cells | about 85,000 | 121,385 (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160 | synth-depth, station-place-6, top-place-2 |
+| station start utilization | 53% | 52.9% of 0.892 mm2 | station-place-6 |
+| flops behind clock gates | at least 90% | 97.7% station, 93.7% top (generic synthesis of the RTL) | RTL of commit 64ce4ec |
+| mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 17 of 20; top 25 of 30 (miss) and 17 of 20 | CI function checks |
+| setup and hold in every mode at both corners, routed | met | not measured | |
 | static IR drop | 3% per rail (2% station, 1% top) | not measured | |
 | idle power | at most 16% of full load | not measured | |
-| rule reports (trunks, reserved tracks, padding) | empty | placed database only | |
+| rule reports (trunks, reserved tracks, padding) | empty on the routed design | empty on the placed station; not run on a routed design | CI flow |
+
+The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. Figures from placement rest on ideal clocks and estimated wire parasitics. The top's figure is timed against the station's Liberty view and leaves out paths inside the stations.
 
 ## Tools
 
@@ -30,7 +35,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
     make ci
 
-This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock,design,bench,mutants`) at both levels, the four-state check, the station's flow through placement with its checks, and `signoff run --early` on both levels.
+This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock,design,bench,mutants`) at both levels, the four-state check, the station's flow through placement with the placed-design check and the three rule reports, the station's timing views, the top's synthesis, and `signoff run --early` on the placed station and the synthesized top. It takes about 15 minutes on 15 cores. The top's mutant figure is a listed miss, so its check reports OPEN.
 
 ## Make targets
 
