@@ -1,9 +1,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-.PHONY: help model ci
+.PHONY: help model ci signoff
 
 help:
-	@echo "targets: model bench early place signoff views"
+	@echo "targets: ci model rules station-place station-route station-detail-route station-views top-place early signoff"
 
 # protocol models, outside CI
 model:
@@ -20,3 +20,10 @@ ci:
 	bash tests/four_state/run.sh
 	$(MAKE) ci-flow
 	$(MAKE) early
+
+# every level from a clean checkout, then the whole sign-off; the top's routing stages are not written yet,
+# so this stops at the first level whose layout is missing and reports what failed
+signoff:
+	$(MAKE) station-detail-route station-views top-place
+	signoff run signoff/tas_station.toml --out build/signoff/tas_station
+	signoff run signoff/drumlin_tas.toml --out build/signoff/drumlin_tas

@@ -11,7 +11,7 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 
-.PHONY: rules station-synth station-floorplan station-place station-route station-check station-views \
+.PHONY: rules station-synth station-floorplan station-place station-route station-detail-route station-check station-views \
 	top-synth top-floorplan top-place ci-flow early early-station early-top rule-reports
 
 # generated rule set
@@ -48,10 +48,14 @@ $(STATION)/3_place.odb: $(STATION)/2_floorplan.odb
 $(STATION)/5_1_grt.odb: $(STATION)/3_place.odb
 	$(call orfs,tas_station) do-cts do-5_1_grt
 
+$(STATION)/5_route.odb: $(STATION)/5_1_grt.odb
+	$(call orfs,tas_station) do-5_2_route do-5_3_fillcell do-5_route
+
 station-synth: $(STATION)/1_synth.odb
 station-floorplan: $(STATION)/2_floorplan.odb
 station-place: $(STATION)/3_place.odb
 station-route: $(STATION)/5_1_grt.odb
+station-detail-route: $(STATION)/5_route.odb
 
 station-check: $(STATION)/3_place.odb
 	rm -f $(STATION)/check_placed.ok

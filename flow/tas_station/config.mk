@@ -69,3 +69,7 @@ export HOLD_SLACK_MARGIN = 0.03
 export PRE_CTS_TCL = $(COMMON)/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/padding.tcl
 export SKIP_REPORT_METRICS = 1
+
+# fill
+# decap cells break M1.b, so only plain fill cells are used
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
