@@ -8,7 +8,7 @@ The picture shows `tas_station` after placement (run `station-place-6`): the fou
 
 ## Status
 
-The design is **not signed off**. Both levels have RTL, a bench that passes all twelve runs, constraints by mode and a flow, and both are placed at full size on the designed floorplan with setup met at the slow corner. Clock trees, routing, GDS, the hand-off views and a whole `signoff` run have not been done, and RTL freeze is not declared. Each known miss is listed in `signoff/pending`.
+The design is **not signed off**. Both levels have RTL, a bench that passes all twelve runs, constraints by mode and a flow, and both are placed at full size on the designed floorplan with setup met at the slow corner. The station has also been taken through its clock tree and global route with no overflow (run station-route-1). Detailed routing, GDS, the top's clock tree and routing, the hand-off views and a whole `signoff` run have not been done, and RTL freeze is not declared. Each known miss is listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,12 +44,13 @@ This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock
 | `ci` | the test command above |
 | `model` | the Murphi models of the ring (outside CI) |
 | `rules` | the rule set and track file from the kit's LEF |
-| `station-synth`, `station-floorplan`, `station-place`, `station-route` | the station's flow by stage |
+| `station-synth`, `station-floorplan`, `station-place`, `station-route`, `station-detail-route` | the station's flow by stage |
 | `station-check` | floorplan and scan targets held on the placed station |
 | `station-views` | the station's LEF and Liberty views, one corner a session |
 | `top-synth`, `top-floorplan`, `top-place` | the top's flow by stage |
 | `rule-reports` | the three rule reports (`ODB=` for another database) |
 | `early` | `signoff run --early` on both levels |
+| `signoff` | every level from a clean checkout, then `signoff run` on both; it stops where the top's routing stages are still missing |
 
 ## Documents
 
