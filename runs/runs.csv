@@ -9,3 +9,4 @@ station-place-5,2026-12-23,bfc0ca1,tas_station,placement,-8.09,,,,,,,,routabilit
 station-place-6,2026-12-23,bfc0ca1,tas_station,placement,0.403,1.352,0.00,,,,,26446,no fence; utilization 52.9% of 0.892 mm2; write path 68.5% in its planned area; legalization 3.2 um on average
 top-place-2,2026-12-23,d377574,drumlin_tas,placement,0.442,0.580,0.00,,,,,,stations as hardened macros from station-place-6 views; legalization 4.4 um on average; 14185 cells at synthesis with four station instances
 station-route-1,2026-12-23,1eeaeb3,tas_station,global route,-0.673,,-1.0,0.030,0,,,,after the flow's tree and repair; worst path ends at scan_out[3] (output budget 4.0 ns); 1364 hold buffers; Metal3 63% and Metal5 44% used
+station-droute-1,2026-12-23,320c469,tas_station,detailed route,,,,,,0,,,router violations 0; 1918871 um of wire and 213312 vias in 20 min on 8 threads; reserved-track report clean; trunk report 9569 um on Metal1 to Metal3; padding report 10 misses

@@ -163,9 +163,16 @@ proc rules_wire_rects {net} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
-        foreach box [$shape getViaBoxes] {
-          if {[[$box getTechLayer] getType] eq "ROUTING"} {
-            lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] via_x via_y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            lappend rects [list [$layer getName] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+              [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
           }
         }
       } else {
