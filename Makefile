@@ -19,7 +19,7 @@ ci:
 	signoff run signoff/tas_station.toml --only lock,design,bench,mutants --out build/ci/station_function
 	bash tests/four_state/run.sh
 	$(MAKE) ci-flow
-	$(MAKE) early
+	$(MAKE) early VIEW_SOURCE=3_place
 
 # every level from a clean checkout, then the whole sign-off; the top's routing stages are not written yet,
 # so this stops at the first level whose layout is missing and reports what failed

@@ -11,41 +11,69 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 
-.PHONY: rules station-synth station-floorplan station-place station-route station-detail-route station-check station-views \
-	top-synth top-floorplan top-place ci-flow early early-station early-top rule-reports
+# A stage depends on a stamp of its source inputs, which flow/stamp.py rewrites only when their content
+# changes. Stage results depend on each other by date, since the flow writes them in order.
+stamps = $(BUILD)/$(1)/stamps
+.PHONY: FORCE
+FORCE:
+
+.PHONY: rules station-synth station-floorplan station-place station-route station-detail-route station-final station-check \
+	station-views top-synth top-floorplan top-place top-route top-detail-route top-final top-views handoff ci-flow early early-station early-top rule-reports
 
 # generated rule set
+$(BUILD)/stamps/rules: FORCE
+	python3 flow/stamp.py $@ flow/rules/generate_rules.py flow/rules/rules_procs.tcl
+
 rules: $(RULES_DIR)/rules.tcl
 
-$(RULES_DIR)/rules.tcl: flow/rules/generate_rules.py flow/rules/rules_procs.tcl
+$(RULES_DIR)/rules.tcl: $(BUILD)/stamps/rules
 	python3 flow/rules/generate_rules.py --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 		--cell-lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --out $(RULES_DIR)
 
 # station
 STATION := $(call results,tas_station)
 STATION_SDC := flow/constraints/tas_station.func.sdc flow/constraints/tas_station.scan.sdc
-STATION_HOOKS := $(wildcard flow/common/*.tcl) flow/tas_station/config.mk $(RULES_DIR)/rules.tcl
+STATION_STAMPS := $(call stamps,tas_station)
+FLOORPLAN_INPUTS := flow/floorplan/plan.py flow/common/footprint.tcl flow/common/scan_replace.tcl \
+	flow/common/tapcell.tcl flow/common/pdn.tcl flow/common/pdn_cut.tcl flow/common/fastroute.tcl \
+	flow/rules/generate_rules.py flow/rules/rules_procs.tcl
+PLACE_INPUTS := flow/common/padding.tcl flow/common/scan_stitch.tcl flow/common/detail_place.tcl
+STATION_ROUTE_INPUTS := flow/common/padding.tcl flow/common/post_cts.tcl flow/common/antennas.tcl
 
-$(BUILD)/tas_station/flow.sdc: $(STATION_SDC)
+$(STATION_STAMPS)/synth: FORCE
+	python3 flow/stamp.py $@ $(call design_files,designs/tas_station.json) $(STATION_SDC) flow/tas_station/config.mk:synthesis,*
+
+$(STATION_STAMPS)/floorplan: FORCE
+	python3 flow/stamp.py $@ $(FLOORPLAN_INPUTS) flow/tas_station/config.mk:floorplan
+
+$(STATION_STAMPS)/place: FORCE
+	python3 flow/stamp.py $@ $(PLACE_INPUTS) flow/tas_station/config.mk:placement,scan
+
+$(STATION_STAMPS)/route: FORCE
+	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) 'flow/tas_station/config.mk:clock tree and routing,fill'
+
+$(STATION_STAMPS)/views: FORCE
+	python3 flow/stamp.py $@ flow/common/abstract.tcl
+
+$(BUILD)/tas_station/flow.sdc: $(STATION_STAMPS)/synth
 	mkdir -p $(@D)
-	cat $^ > $@
+	cat $(STATION_SDC) > $@
 
-$(STATION)/1_synth.odb: $(call design_files,designs/tas_station.json) $(BUILD)/tas_station/flow.sdc \
-		flow/tas_station/config.mk
+$(STATION)/1_synth.odb: $(STATION_STAMPS)/synth $(BUILD)/tas_station/flow.sdc
 	rm -f $(STATION)/clock_period.txt
 	$(call orfs,tas_station) $(STATION)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
 
-$(BUILD)/tas_station/plan.tcl: $(STATION)/1_synth.odb flow/floorplan/plan.py
+$(BUILD)/tas_station/plan.tcl: $(STATION)/1_synth.odb $(STATION_STAMPS)/floorplan
 	openroad -python -exit flow/floorplan/plan.py --level station --odb $< \
 		--netlist $(STATION)/1_2_yosys.v --die "3049.92 498.96" --out $@
 
-$(STATION)/2_floorplan.odb: $(BUILD)/tas_station/plan.tcl $(STATION_HOOKS)
+$(STATION)/2_floorplan.odb: $(BUILD)/tas_station/plan.tcl $(STATION_STAMPS)/floorplan $(RULES_DIR)/rules.tcl
 	$(call orfs,tas_station) do-floorplan
 
-$(STATION)/3_place.odb: $(STATION)/2_floorplan.odb
+$(STATION)/3_place.odb: $(STATION)/2_floorplan.odb $(STATION_STAMPS)/place
 	$(call orfs,tas_station) do-place
 
-$(STATION)/5_1_grt.odb: $(STATION)/3_place.odb
+$(STATION)/5_1_grt.odb: $(STATION)/3_place.odb $(STATION_STAMPS)/route
 	$(call orfs,tas_station) do-cts do-5_1_grt
 
 $(STATION)/5_route.odb: $(STATION)/5_1_grt.odb
@@ -63,15 +91,25 @@ station-check: $(STATION)/3_place.odb
 		RUN_LOG_NAME_STEM=check_placed CHECK_ODB=3_place.odb CHECK_MAX_UTILIZATION=60
 	test -f $(STATION)/check_placed.ok
 
-# station timing views and abstract, from the placed database, one corner a session
+# station finishing: fill, final netlist and SPEF, GDS
+$(STATION)/6_final.odb: $(STATION)/5_route.odb
+	$(call orfs,tas_station) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+station-final: $(STATION)/6_final.odb
+
+# station timing views and abstract, one corner a session, from the routed database (VIEW_SOURCE = 3_place
+# gives placed views with estimated wires, for CI)
+VIEW_SOURCE ?= 6_final
 STATION_VIEWS := $(BUILD)/tas_station/views
 
-$(STATION_VIEWS)/tas_station.lef: $(STATION)/3_place.odb flow/common/abstract.tcl
+$(STATION_VIEWS)/tas_station.lef: $(STATION)/$(VIEW_SOURCE).odb $(STATION_STAMPS)/views
+	rm -f $(STATION_VIEWS)/*
 	for corner in slow typ fast; do \
 		FLOW_VIEW=1 $(call orfs,tas_station) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=3_place \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(VIEW_SOURCE) \
 			VIEWS_DIR=$(STATION_VIEWS) || exit 1; \
 	done
+	echo $(VIEW_SOURCE) > $(STATION_VIEWS)/source.txt
 	test -f $(STATION_VIEWS)/tas_station_fast.lib
 
 station-views: $(STATION_VIEWS)/tas_station.lef
@@ -79,37 +117,97 @@ station-views: $(STATION_VIEWS)/tas_station.lef
 # top
 TOP := $(call results,drumlin_tas)
 TOP_SDC := flow/constraints/drumlin_tas.func.sdc flow/constraints/drumlin_tas.scan.sdc
-TOP_HOOKS := $(wildcard flow/common/*.tcl) flow/drumlin_tas/config.mk $(RULES_DIR)/rules.tcl
+TOP_STAMPS := $(call stamps,drumlin_tas)
 
-$(BUILD)/drumlin_tas/flow.sdc: $(TOP_SDC)
+$(TOP_STAMPS)/synth: FORCE
+	python3 flow/stamp.py $@ $(call design_files,design.json) $(TOP_SDC) flow/drumlin_tas/config.mk:synthesis,*
+
+$(TOP_STAMPS)/floorplan: FORCE
+	python3 flow/stamp.py $@ $(FLOORPLAN_INPUTS) flow/drumlin_tas/config.mk:floorplan
+
+$(TOP_STAMPS)/place: FORCE
+	python3 flow/stamp.py $@ $(PLACE_INPUTS) flow/common/root_gates.tcl flow/drumlin_tas/config.mk:placement,scan
+
+$(TOP_STAMPS)/route: FORCE
+	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
+
+$(BUILD)/drumlin_tas/flow.sdc: $(TOP_STAMPS)/synth
 	mkdir -p $(@D)
-	cat $^ > $@
+	cat $(TOP_SDC) > $@
 
-$(TOP)/1_synth.odb: $(call design_files,design.json) $(BUILD)/drumlin_tas/flow.sdc \
-		flow/drumlin_tas/config.mk $(STATION_VIEWS)/tas_station.lef
+$(TOP)/1_synth.odb: $(TOP_STAMPS)/synth $(BUILD)/drumlin_tas/flow.sdc $(STATION_VIEWS)/tas_station.lef
 	rm -f $(TOP)/clock_period.txt
 	$(call orfs,drumlin_tas) $(TOP)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
 
-$(BUILD)/drumlin_tas/plan.tcl: $(TOP)/1_synth.odb flow/floorplan/plan.py
+$(BUILD)/drumlin_tas/plan.tcl: $(TOP)/1_synth.odb $(TOP_STAMPS)/floorplan
 	openroad -python -exit flow/floorplan/plan.py --level top --odb $< \
 		--netlist $(TOP)/1_2_yosys.v --die "3400.32 2079.0" --out $@
 
-$(TOP)/2_floorplan.odb: $(BUILD)/drumlin_tas/plan.tcl $(TOP_HOOKS)
+$(TOP)/2_floorplan.odb: $(BUILD)/drumlin_tas/plan.tcl $(TOP_STAMPS)/floorplan $(RULES_DIR)/rules.tcl
 	$(call orfs,drumlin_tas) do-floorplan
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(call orfs,drumlin_tas) do-place
+
+$(TOP)/5_1_grt.odb: $(TOP)/3_place.odb $(TOP_STAMPS)/route
+	$(call orfs,drumlin_tas) do-cts do-5_1_grt
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(call orfs,drumlin_tas) do-5_2_route do-5_3_fillcell do-5_route
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION)/6_final.odb
+	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# the top's own views for the chip, one corner a session
+TOP_VIEWS := $(BUILD)/drumlin_tas/views
+
+$(TOP_VIEWS)/drumlin_tas.lef: $(TOP)/6_final.odb $(STATION_STAMPS)/views
+	rm -f $(TOP_VIEWS)/*
+	for corner in slow typ fast; do \
+		FLOW_VIEW=1 $(call orfs,drumlin_tas) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
+	done
+	test -f $(TOP_VIEWS)/drumlin_tas_fast.lib
+
+top-views: $(TOP_VIEWS)/drumlin_tas.lef
+
+# hand-off views for the chip
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TOP_VIEWS)/drumlin_tas.lef station-views rules
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/6_final.gds $(HANDOFF)/drumlin_tas.gds
+	cp $(TOP_VIEWS)/drumlin_tas.lef $(TOP_VIEWS)/drumlin_tas_*.lib $(TOP_VIEWS)/drumlin_tas_*.spef $(HANDOFF)/
+	cp $(TOP)/6_final.v $(HANDOFF)/drumlin_tas.v
+	cp $(STATION)/6_final.v $(HANDOFF)/tas_station.v
+	cp $(STATION_VIEWS)/tas_station_*.spef $(HANDOFF)/
+	cp flow/constraints/drumlin_tas.*.sdc $(HANDOFF)/
+	cp $(RULES_DIR)/rules.tcl $(RULES_DIR)/tracks.tcl $(HANDOFF)/
+	cp -r $(BUILD)/reports $(HANDOFF)/rule_reports
+	ls -l $(HANDOFF)
 
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-route: $(TOP)/5_1_grt.odb
+top-detail-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
 
-# rule reports on the station's placed database, or a routed one given as ODB
-rule-reports: $(STATION)/3_place.odb rules
+# rule reports on one level's database: LEVEL is tas_station or drumlin_tas, ODB defaults to its placed database
+LEVEL ?= tas_station
+REPORT_ODB = $(or $(ODB),$(call results,$(LEVEL))/3_place.odb)
+
+rule-reports: rules $(if $(ODB),,$(call results,$(LEVEL))/3_place.odb)
+	mkdir -p $(BUILD)/reports/$(LEVEL)
+	status=0; \
 	for report in trunk_layers reserved_tracks padding; do \
-		RULES_DIR=$(RULES_DIR) ODB=$(or $(ODB),$<) openroad -exit -no_splash \
-			flow/rules/report_$$report.tcl || exit 1; \
-	done
+		RULES_DIR=$(RULES_DIR) ODB=$(REPORT_ODB) openroad -exit -no_splash flow/rules/report_$$report.tcl \
+			> $(BUILD)/reports/$(LEVEL)/$$report.txt 2>&1 || status=1; \
+		tail -1 $(BUILD)/reports/$(LEVEL)/$$report.txt; \
+	done; \
+	exit $$status
 
 # continuous integration: the station from synthesis through global placement, with its checks
 ci-flow: station-check rule-reports

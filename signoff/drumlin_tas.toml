@@ -1,4 +1,4 @@
-include = "signoff/drumlin_tas.limits.toml"
+include = ["signoff/drumlin_tas.limits.toml", "signoff/drumlin_tas.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/tas_station.limits.toml"
+include = ["signoff/tas_station.limits.toml", "signoff/tas_station.sources.toml"]
 design = "designs/tas_station.json"
 
 [files]

@@ -18,6 +18,7 @@ export FLOW_TEST_FREE = 1
 # station views, written from the station's placed database one corner at a time
 STATION_VIEWS = $(PROJECT_ROOT)/build/tas_station/views
 export ADDITIONAL_LEFS = $(STATION_VIEWS)/tas_station.lef
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.gds
 MEMORY_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_LIBS = $(STATION_VIEWS)/tas_station_slow.lib $(MEMORY_LIB)
 export ADDITIONAL_SLOW_LIBS = $(STATION_VIEWS)/tas_station_slow.lib
@@ -59,7 +60,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export PRE_GLOBAL_PLACE_TCL = $(COMMON)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(COMMON)/root_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
 
@@ -68,5 +69,14 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
 export PRE_CTS_TCL = $(COMMON)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/padding.tcl
+# timing repair after the tree runs in the hook, once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/station_antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
 export SKIP_REPORT_METRICS = 1
+
+# fill
+# decap cells break M1.b, so only plain fill cells are used
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -67,7 +67,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
 export PRE_CTS_TCL = $(COMMON)/padding.tcl
+# timing repair after the tree runs in the hook, once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/padding.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
 export SKIP_REPORT_METRICS = 1
 
 # fill
