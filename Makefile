@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .PHONY: help model ci signoff
 
 help:
-	@echo "targets: ci model rules station-place station-route station-detail-route station-views top-place early signoff"
+	@echo "targets: ci model signoff handoff own-checks station-place station-route station-detail-route station-final station-views top-place top-route top-detail-route top-final early"
 
 # protocol models, outside CI
 model:
@@ -21,9 +21,13 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) early VIEW_SOURCE=3_place
 
-# every level from a clean checkout, then the whole sign-off; the top's routing stages are not written yet,
-# so this stops at the first level whose layout is missing and reports what failed
+# every level from a clean checkout to GDS and the hand-off views, the whole sign-off of each level, then the
+# project's own scripts; takes hours, so it runs outside CI
 signoff:
-	$(MAKE) station-detail-route station-views top-place
+	$(MAKE) station-final
+	$(MAKE) station-views
+	$(MAKE) top-final
+	$(MAKE) handoff
 	signoff run signoff/tas_station.toml --out build/signoff/tas_station
 	signoff run signoff/drumlin_tas.toml --out build/signoff/drumlin_tas
+	$(MAKE) -k own-checks

@@ -294,3 +294,5 @@ Test mode
 ---------
 
 With ``test_mode`` high, every reset synchronizer and every delayed reset (the registers' reset and the receive side's synchronous reset) is bypassed, and each reset port drives its flip-flops directly. With ``scan_en`` high, every clock gate is open and the scan chains shift on all three clocks at 25 MHz. Each chain stays within one clock domain. Functional mode holds both at 0.
+
+Test mode is for manufacturing test, where the block is judged by scan patterns. The reset windows, the minimum lengths and the timer's start in the Resets table hold in functional mode only. With ``test_mode`` high a reset acts from its port's edge, so an AXI response that is held when ``axi_rst_n`` falls is dropped at once, and the registers are reset while ``core_rst_n`` is low. The AXI slave's sample of ``core_rst_n``, which tells it when the registers are in reset, is a plain synchronizer and is not bypassed.

@@ -18,7 +18,7 @@ stamps = $(BUILD)/$(1)/stamps
 FORCE:
 
 .PHONY: rules station-synth station-floorplan station-place station-route station-detail-route station-final station-check \
-	station-views top-synth top-floorplan top-place top-route top-detail-route top-final top-views handoff ci-flow early early-station early-top rule-reports
+	station-views top-synth top-floorplan top-place top-route top-detail-route top-final top-views handoff scan ci-flow early early-station early-top rule-reports
 
 # generated rule set
 $(BUILD)/stamps/rules: FORCE
@@ -129,7 +129,7 @@ $(TOP_STAMPS)/place: FORCE
 	python3 flow/stamp.py $@ $(PLACE_INPUTS) flow/common/root_gates.tcl flow/drumlin_tas/config.mk:placement,scan
 
 $(TOP_STAMPS)/route: FORCE
-	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
+	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl flow/common/station_trunks.tcl 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
 
 $(BUILD)/drumlin_tas/flow.sdc: $(TOP_STAMPS)/synth
 	mkdir -p $(@D)
@@ -220,3 +220,7 @@ early-station: $(STATION)/3_place.odb
 
 early-top: $(TOP)/1_synth.odb
 	signoff run signoff/drumlin_tas.toml --early $(TOP)/1_2_yosys.v --out $(BUILD)/signoff/drumlin_tas.early
+
+# scan shift through every chain of the routed netlists at both levels
+scan:
+	bash tests/scan/run.sh

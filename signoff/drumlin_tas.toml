@@ -56,3 +56,10 @@ name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 8.3]
 output_ns = [0.0, 8.3]
+
+# scan flops are swapped in after the floorplan and the chains stitched to the RTL's scan ports after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow, so the RTL's scan outputs are tied low and its scan inputs unread"

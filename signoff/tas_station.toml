@@ -33,3 +33,10 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["event_*", "result_*", "wake_*", "scan_out*"]
 output_ns = [0.0, 4.0]
+
+# scan flops are swapped in after the floorplan and the chains stitched to the RTL's scan ports after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow, so the RTL's scan outputs are tied low and its scan inputs unread"

@@ -780,6 +780,8 @@
 
     // a read swept over the fall of the core reset
     for (int step = 0; step < 10; step++) read_across_core_reset(step);
+
+    test_mode_bypass();
   endtask
 
   // A read accepted before the slave drops its ready outputs must return the value from before the
@@ -838,6 +840,210 @@
       fail($sformatf("read of %h accepted at edge %0d, core reset from edge %0d: %h/%0d, expected %h", address,
                      last_ar_edge, core_assert_edge, data, response, expected));
     wait_edges(20);
+  endtask
+
+  // test mode, where each reset port drives its flops with no synchronizer or delay
+  task automatic anchor_after_test_reset();
+    int waited = 0;
+    while (out_strobe !== 1'b1 && waited < 40) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (out_strobe !== 1'b1) begin
+      fail("no strobe after the core reset in test mode");
+      return;
+    end
+    if (out_crossing != wrap(-latency_force))
+      fail($sformatf("first strobe after the core reset in test mode shows crossing %0d, expected %0d", out_crossing,
+                     wrap(-latency_force)));
+    $display("test mode: first strobe %0d edges after the core reset rises", core_edge - core_release_edge);
+    anchor = core_edge - 12;
+    timer_known = 1'b1;
+    check_from = core_edge + 1;
+    have_previous = 1'b0;
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic enter_test_mode();
+    longint start_ps;
+    stop_traffic_and_drain();
+    wait (!axi_lock);
+    @(negedge rx_clk);
+    start_ps = now_ps();
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    rx_fall_edge = rx_edge;
+    core_assert_edge = core_edge;
+    core_fall_rx_edge = rx_edge;
+    forbid_all_offered();
+    have_previous = 1'b0;
+    fork
+      axi_silence_check(start_ps + 32 * core_ps, 1'b1);
+    join_none
+    wait_edges(4);
+    test_mode = 1'b1;
+    wait_edges(36);
+    core_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    rx_release_edge = rx_edge;
+    core_release_edge = core_edge;
+    core_release_rx_edge = rx_edge;
+    reset_shadows();
+    anchor_after_test_reset();
+  endtask
+
+  // The functional windows around a port edge do not hold once the synchronizers are bypassed,
+  // so no record is sampled within three receive edges of either edge of the reset.
+  task automatic bypass_port_reset(bit core);
+    int length = core ? 36 : 34;
+    int mode = traffic_mode;
+    traffic_mode = TRAFFIC_OFF;
+    repeat (4) @(negedge rx_clk);
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_assert_edge = core_edge;
+      core_fall_rx_edge = rx_edge;
+      forbid_all_offered();
+      have_previous = 1'b0;
+      fork
+        axi_silence_check(now_ps() + 32 * core_ps, 1'b0);
+      join_none
+    end else begin
+      rx_rst_n = 1'b0;
+      rx_fall_edge = rx_edge;
+    end
+    repeat (3) @(negedge rx_clk);
+    traffic_mode = mode;
+    repeat (length - 6) @(negedge rx_clk);
+    traffic_mode = TRAFFIC_OFF;
+    repeat (3) @(negedge rx_clk);
+    if (core) begin
+      core_rst_n = 1'b1;
+      core_release_edge = core_edge;
+      core_release_rx_edge = rx_edge;
+      reset_shadows();
+    end else begin
+      rx_rst_n = 1'b1;
+      rx_release_edge = rx_edge;
+    end
+    repeat (4) @(negedge rx_clk);
+    traffic_mode = mode;
+  endtask
+
+  function automatic bit axi_outputs_quiet();
+    return s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0
+        && s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0;
+  endfunction
+
+  // A response is held with its ready low, and axi_rst_n falls in the middle of an AXI cycle.
+  // With the engine reset straight from the port, the outputs fall before the next AXI edge.
+  task automatic held_response_reset(bit write, logic [11:0] address, logic [31:0] value);
+    int waited = 0;
+    string kind = write ? "write" : "read";
+    take_bus();
+    axi_drive_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    forever begin
+      bit ready = write ? (s_axi_awready && s_axi_wready) : s_axi_arready;
+      @(posedge axi_clk);
+      if (ready) break;
+      #(core_period / 2.0);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("%s of %h never accepted in test mode", kind, address));
+        break;
+      end
+    end
+    #(core_period / 2.0);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+
+    waited = 0;
+    while ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 && waited < 20) begin
+      axi_drive_point();
+      waited++;
+    end
+    axi_drive_point();
+    if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1)
+      fail($sformatf("no held response to the %s of %h in test mode", kind, address));
+
+    axi_rst_n = 1'b0;
+    #(core_period / 4.0);
+    if (!axi_outputs_quiet())
+      fail($sformatf("test mode: AXI outputs %b%b%b%b%b a quarter cycle after axi_rst_n falls with a %s response held",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, kind));
+    repeat (16) begin
+      axi_drive_point();
+      if (!axi_outputs_quiet()) fail("test mode: AXI output high during the AXI reset");
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    axi_rst_n = 1'b1;
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic test_mode_bypass();
+    int link = int'($urandom % LINKS);
+    logic [31:0] value = $urandom % ORBIT;
+
+    // raised under a reset of all three domains
+    enter_test_mode();
+    check_registers("the core reset in test mode");
+    for (int index = 0; index < LINKS; index++) begin
+      expected_stored[index] = 0;
+      expected_third[index] = 0;
+      expected_late[index] = 0;
+    end
+    check_counters_exact("the core reset in test mode");
+
+    // tracked records through the datapath
+    start_tracking();
+    late_percent = 10;
+    depth_low = 8;
+    depth_high = 0;
+    traffic_links = 16'hFFFF;
+    traffic_percent = 50;
+    traffic_mode = TRAFFIC_TRACKED;
+    wait_edges(400);
+    stop_traffic_and_drain();
+    wait_all_released();
+    check_counters_exact("tracked traffic in test mode");
+    tracking = 1'b0;
+
+    // engine reset straight from the port
+    held_response_reset(1'b1, ADDR_OFFSET + 12'(4 * link), value);
+    offset_register[link] = value;
+    held_response_reset(1'b0, ADDR_LATENCY, 0);
+    wait_edges(8);
+    check_registers("the AXI resets in test mode");
+
+    // receive and core resets alone in mid-traffic
+    for (int core = 0; core < 2; core++) begin
+      clear_counters();
+      traffic_percent = urandom_range_int(30, 100);
+      traffic_mode = TRAFFIC_FREE;
+      wait_edges(urandom_range_int(60, 200));
+      bypass_port_reset(core[0]);
+      if (core) anchor_after_test_reset();
+      wait_edges(150);
+      stop_traffic_and_drain();
+      check_counters_bounded(core ? "the core reset in test mode" : "the receive reset in test mode");
+      check_registers(core ? "the core reset in test mode" : "the receive reset in test mode");
+    end
   endtask
 
   // ring protocol counterexamples at full size

@@ -68,7 +68,7 @@ export PRE_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
-export PRE_CTS_TCL = $(COMMON)/padding.tcl
+export PRE_CTS_TCL = $(COMMON)/station_trunks.tcl
 # timing repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON)/post_cts.tcl
