@@ -10,3 +10,8 @@ station-place-6,2026-12-23,bfc0ca1,tas_station,placement,0.403,1.352,0.00,,,,,26
 top-place-2,2026-12-23,d377574,drumlin_tas,placement,0.442,0.580,0.00,,,,,,stations as hardened macros from station-place-6 views; legalization 4.4 um on average; 14185 cells at synthesis with four station instances
 station-route-1,2026-12-23,1eeaeb3,tas_station,global route,-0.673,,-1.0,0.030,0,,,,after the flow's tree and repair; worst path ends at scan_out[3] (output budget 4.0 ns); 1364 hold buffers; Metal3 63% and Metal5 44% used
 station-droute-1,2026-12-23,320c469,tas_station,detailed route,,,,,,0,,,router violations 0; 1918871 um of wire and 213312 vias in 20 min on 8 threads; reserved-track report clean; trunk report 9569 um on Metal1 to Metal3; padding report 10 misses
+station-route-2,2026-12-23,a2f3db9,tas_station,global route,,,0.00,0.030,0,,,,budgets after the tree: no setup violation; 473 hold buffers after the tree and 37 after global route; 46 jumpers and 18 diodes legalized with padding
+station-droute-2,2026-12-23,a2f3db9,tas_station,detailed route,,,,,,0,,,1878521 um and 207707 vias in 28 min on 8 threads; reserved tracks clean; trunk report 9798 um; padding 6 misses from the router's diodes
+station-trunk-guides,2026-12-23,a2f3db9,tas_station,detailed route,,,,,,,,,guides of trunk nets cut to the pin on Metal1 to Metal3 on a copy; the router stopped with DRT-0218 and DRT-0229
+top-cts-1,2026-12-23,a2f3db9,drumlin_tas,clock tree,-6.94,,,,,,,,station trunks unbuffered; 406 delay buffers; core_clk latency 2.64 to 8.28 ns; repair stopped by hand
+top-cts-2,2026-12-23,ea16d03,drumlin_tas,clock tree,-3.10,-0.66,,,,,,,station trunks buffered every 250 um; 189 delay buffers; latency 1.03 to 4.45 ns; before repair; repair stopped by hand
