@@ -15,8 +15,8 @@ model:
 # continuous integration: the README's test command
 ci:
 	signoff lock
-	signoff run signoff/drumlin_tas.toml --only lock,design,bench,mutants --out build/ci/top_function
-	signoff run signoff/tas_station.toml --only lock,design,bench,mutants --out build/ci/station_function
+	signoff run signoff/drumlin_tas.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
+	signoff run signoff/tas_station.toml --only lock,design,bench,mutants,coverage --out build/ci/station_function
 	bash tests/four_state/run.sh
 	$(MAKE) ci-flow
 	$(MAKE) early VIEW_SOURCE=3_place

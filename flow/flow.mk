@@ -38,7 +38,8 @@ FLOORPLAN_INPUTS := flow/floorplan/plan.py flow/common/footprint.tcl flow/common
 	flow/common/tapcell.tcl flow/common/pdn.tcl flow/common/pdn_cut.tcl flow/common/fastroute.tcl \
 	flow/rules/generate_rules.py flow/rules/rules_procs.tcl
 PLACE_INPUTS := flow/common/padding.tcl flow/common/scan_stitch.tcl flow/common/detail_place.tcl
-STATION_ROUTE_INPUTS := flow/common/padding.tcl flow/common/post_cts.tcl flow/common/antennas.tcl
+STATION_ROUTE_INPUTS := flow/common/padding.tcl flow/common/post_cts.tcl flow/common/antennas.tcl \
+	flow/common/diode_padding.tcl
 
 $(STATION_STAMPS)/synth: FORCE
 	python3 flow/stamp.py $@ $(call design_files,designs/tas_station.json) $(STATION_SDC) flow/tas_station/config.mk:synthesis,*
@@ -77,7 +78,7 @@ $(STATION)/5_1_grt.odb: $(STATION)/3_place.odb $(STATION_STAMPS)/route
 	$(call orfs,tas_station) do-cts do-5_1_grt
 
 $(STATION)/5_route.odb: $(STATION)/5_1_grt.odb
-	$(call orfs,tas_station) do-5_2_route do-5_3_fillcell do-5_route
+	$(call orfs,tas_station) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 station-synth: $(STATION)/1_synth.odb
 station-floorplan: $(STATION)/2_floorplan.odb
@@ -153,7 +154,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/3_place.odb $(TOP_STAMPS)/route
 	$(call orfs,drumlin_tas) do-cts do-5_1_grt
 
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
-	$(call orfs,drumlin_tas) do-5_2_route do-5_3_fillcell do-5_route
+	$(call orfs,drumlin_tas) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION)/6_final.odb
 	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -29,10 +29,11 @@ if {![info exists ::env(FLOW_TEST_FREE)]} {
 
 # The flow leaves them free so that shift paths get hold repair. They settle long before any shift
 # edge, so they get a plain bound instead of a budget on one clock, which would make them crossings.
-# The bound leaves out clock latency, because the station pins that they reach are also timed against the
-# gated receive clock, whose latency has nothing to do with when the port changes.
+# The bound leaves out clock latency, the reference pin's included, because the station pins that they
+# reach are also timed against the gated receive clock, whose latency has nothing to do with when the port
+# changes.
 if {[info exists ::env(FLOW_TEST_FREE)]} {
-  set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock core_clk 0.0 [get_ports {scan_en test_mode}]
   set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }

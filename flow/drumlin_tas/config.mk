@@ -75,6 +75,7 @@ export POST_CTS_TCL = $(COMMON)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/station_antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON)/diode_padding.tcl
 export SKIP_REPORT_METRICS = 1
 
 # fill
