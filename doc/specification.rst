@@ -212,7 +212,7 @@ Clock gates
 Each station has two root gates at the top, built from ``tas_clock_gate``.
 
 - The ``rx_clk`` gate stands in the west channel beside the station's link pins. Its enable is the OR of the station's four ``link_valid`` ports, taken straight from the ports, of the station's ``wake_pending``, of either reset port being low, and of a hold counter on the always-on receive branch. The counter is reloaded with 32 in every cycle in which one of the other reasons holds, so the gate stays open for 32 receive cycles after the last of them. The receive side's reset synchronizers therefore see the end of every reset, and the write side keeps its clock until the core side has drained the FIFO and its read pointer has come back.
-- The ``core_clk`` gate stands beside the block's ``core_clk`` pin. Its enable is the OR of ``wake_pending`` synchronized on the always-on core branch, ``wake_busy``, the core reset (the port low or its synchronizer not yet released), and a hold counter reloaded with 32 in every cycle in which one of these holds. The hold covers the reset synchronizers, the FIFO pointer synchronizers, the release pipeline and the event registers.
+- The ``core_clk`` gate stands beside the block's ``core_clk`` pin, so the long runs to the stations are gated. Each gate's output runs up the east column to its station's ``core_clk`` pin through a clock buffer every 250 um, placed by the flow before the tree is built, because the tree builder leaves a net with one sink unbuffered and then delays every other branch to match it. Its enable is the OR of ``wake_pending`` synchronized on the always-on core branch, ``wake_busy``, the core reset (the port low or its synchronizer not yet released), and a hold counter reloaded with 32 in every cycle in which one of these holds. The hold covers the reset synchronizers, the FIFO pointer synchronizers, the release pipeline and the event registers.
 
 Inside each unit, FIFO entries, occupancy groups, capture and sorter stages, configuration registers and counters are behind gates of their own, each with its own enable. The crossing timer, the wake logic and the synchronizers run on the always-on branch. Every gate's test enable is ``scan_en``.
 
@@ -246,7 +246,7 @@ Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds bot
 Floorplan
 ---------
 
-The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins.
+The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins. The stations' abstracts block every signal layer, so the channels between and beside the stations carry all of the top's wiring between the east column and the west channel, and no cell is placed in them (run record Top clock tree).
 
 A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel about 265 um high that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path is planned in that column and about 430 um of the channel below SRAM 0. It is not fenced there, because a fence of that shape let global placement spread its cells over SRAM 0 (run record Station placement). The link pins and the rings hold it in place, and 68.5% of its cell area lies in the planned area. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
 

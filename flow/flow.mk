@@ -225,3 +225,30 @@ early-top: $(TOP)/1_synth.odb
 # scan shift through every chain of the routed netlists at both levels
 scan:
 	bash tests/scan/run.sh
+
+# the project's own checks on the routed levels, each failing on a miss or on input that it can't read
+.PHONY: own-checks gated-flops utilization clock-arrivals power-report flat-timing rule-reports-routed
+own-checks: rule-reports-routed scan flat-timing gated-flops utilization clock-arrivals power-report
+
+rule-reports-routed:
+	$(MAKE) rule-reports LEVEL=tas_station ODB=$(STATION)/6_final.odb
+	$(MAKE) rule-reports LEVEL=drumlin_tas ODB=$(TOP)/6_final.odb
+
+flat-timing:
+	bash flow/reports/flat_timing.sh $(BUILD)/reports/flat_timing
+
+gated-flops:
+	ODB=$(STATION)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
+	ODB=$(TOP)/6_final.odb STATION_ODB=$(STATION)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
+
+# start utilization is judged where the plan sets it, after placement
+utilization:
+	ODB=$(STATION)/3_place.odb openroad -exit -no_splash flow/reports/utilization.tcl
+	ODB=$(TOP)/3_place.odb openroad -exit -no_splash flow/reports/utilization.tcl
+
+clock-arrivals:
+	ODB=$(STATION)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
+	ODB=$(TOP)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
+
+power-report:
+	bash flow/reports/power/run.sh

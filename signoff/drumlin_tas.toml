@@ -1,5 +1,9 @@
 include = ["signoff/drumlin_tas.limits.toml", "signoff/drumlin_tas.sources.toml"]
 design = "design.json"
+# axi_clk is core_clk divided by two outside the block, with rising edges aligned
+related_clocks = [["core_clk", "axi_clk"]]
+# four placed stations and their SRAMs make the flat layout large
+patience = 3
 
 [files]
 synth = "build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/base/1_2_yosys.v"

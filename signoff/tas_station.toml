@@ -40,3 +40,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow, so the RTL's scan outputs are tied low and its scan inputs unread"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_fifo.read_gray", "g_link[*].u_fifo.write_gray", "g_link[*].u_fifo.write_pointer"]
+reason = "link FIFO pointers in Gray code through two-flop synchronizers; synthesis merges the top bit of each write Gray count with the binary pointer's, so that register feeds a first stage too"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_link[*].u_fifo.g_entry[*].entry_data"]
+to = ["g_link[*].u_fifo.pop_record"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset ports drive the flops directly, past the synchronizers, and scan patterns hold them still"

@@ -24,6 +24,31 @@ proc root_gate_place {inst x y} {
   utl::error FLW 41 "no row at [$inst getName]"
 }
 
+# The channels between stations carry the top's wiring to the west channel, and the stations block every
+# signal layer, so global placement keeps cells out of them. The blockages are soft, so that repair buffers on
+# the long wires through a channel can still be legalized there.
+set stations {}
+foreach inst [$block getInsts] {
+  if {[rules_is_partition [$inst getMaster]]} {
+    lappend stations [list [[$inst getBBox] yMin] [$inst getBBox]]
+  }
+}
+set stations [lmap item [lsort -integer -index 0 $stations] {lindex $item 1}]
+set die [$block getDieArea]
+set low [$die yMin]
+foreach box [concat $stations [list NULL]] {
+  set high [expr {$box eq "NULL" ? [$die yMax] : [$box yMin]}]
+  set first [lindex $stations 0]
+  if {$high > $low} {
+    set blockage [odb::dbBlockage_create $block [$first xMin] $low [$first xMax] $high]
+    $blockage setSoft
+  }
+  if {$box ne "NULL"} {
+    set low [$box yMax]
+  }
+}
+utl::info FLW 48 "blocked placement in [expr {[llength $stations] + 1}] channels beside the stations"
+
 set core_port [$block findBTerm core_clk]
 set core_y [[$core_port getBBox] yMin]
 set core_x [expr {[[$block getDieArea] xMax] - round(24.0 * $dbu / $site_width) * $site_width}]
