@@ -17,7 +17,7 @@ stamps = $(BUILD)/$(1)/stamps
 .PHONY: FORCE
 FORCE:
 
-.PHONY: rules station-synth station-floorplan station-place station-route station-detail-route station-final station-check \
+.PHONY: rules station-synth station-floorplan station-place station-route station-detail-route station-route-final station-final station-check \
 	station-views top-synth top-floorplan top-place top-route top-detail-route top-final top-views handoff scan ci-flow early early-station early-top rule-reports
 
 # generated rule set
@@ -96,17 +96,39 @@ station-check: $(STATION)/3_place.odb
 $(STATION)/6_final.odb: $(STATION)/5_route.odb
 	$(call orfs,tas_station) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-station-final: $(STATION)/6_final.odb
+# station ECO: slew, capacitance and hold repair with extracted wires on the routed database, as the variant
+# eco, whose 6_final is the station's final layout
+STATION_FINAL := $(BUILD)/tas_station/results/ihp-sg13g2/tas_station/eco
+
+$(STATION_FINAL)/6_final.odb: $(STATION)/6_final.odb $(STATION_STAMPS)/eco
+	rm -rf $(STATION_FINAL)
+	mkdir -p $(STATION_FINAL)
+	for step in extract repair; do \
+		$(call orfs,tas_station) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco.tcl \
+			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(STATION) || exit 1; \
+	done
+	cp $(STATION)/6_final.sdc $(STATION_FINAL)/6_1_fill.sdc
+	cp $(STATION)/6_final.sdc $(STATION_FINAL)/6_final.sdc
+	$(call orfs,tas_station) FLOW_VARIANT=eco do-6_report do-gds
+
+$(STATION_STAMPS)/eco: FORCE
+	python3 flow/stamp.py $@ flow/eco/eco.tcl
+
+station-route-final: $(STATION)/6_final.odb
+station-final: $(STATION_FINAL)/6_final.odb
 
 # station timing views and abstract, one corner a session, from the routed database (VIEW_SOURCE = 3_place
 # gives placed views with estimated wires, for CI)
 VIEW_SOURCE ?= 6_final
 STATION_VIEWS := $(BUILD)/tas_station/views
 
-$(STATION_VIEWS)/tas_station.lef: $(STATION)/$(VIEW_SOURCE).odb $(STATION_STAMPS)/views
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_SOURCE)),eco,base)
+
+$(STATION_VIEWS)/tas_station.lef: $(BUILD)/tas_station/results/ihp-sg13g2/tas_station/$(VIEW_VARIANT)/$(VIEW_SOURCE).odb \
+		$(STATION_STAMPS)/views
 	rm -f $(STATION_VIEWS)/*
 	for corner in slow typ fast; do \
-		FLOW_VIEW=1 $(call orfs,tas_station) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+		FLOW_VIEW=1 $(call orfs,tas_station) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(VIEW_SOURCE) \
 			VIEWS_DIR=$(STATION_VIEWS) || exit 1; \
 	done
@@ -130,7 +152,8 @@ $(TOP_STAMPS)/place: FORCE
 	python3 flow/stamp.py $@ $(PLACE_INPUTS) flow/common/root_gates.tcl flow/drumlin_tas/config.mk:placement,scan
 
 $(TOP_STAMPS)/route: FORCE
-	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl flow/common/station_trunks.tcl 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
+	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl flow/common/station_trunks.tcl \
+		flow/common/axi_balance.tcl 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
 
 $(BUILD)/drumlin_tas/flow.sdc: $(TOP_STAMPS)/synth
 	mkdir -p $(@D)
@@ -156,7 +179,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/3_place.odb $(TOP_STAMPS)/route
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	$(call orfs,drumlin_tas) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION)/6_final.odb
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
 	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # the top's own views for the chip, one corner a session
@@ -182,7 +205,7 @@ handoff: $(TOP_VIEWS)/drumlin_tas.lef station-views rules
 	cp $(TOP)/6_final.gds $(HANDOFF)/drumlin_tas.gds
 	cp $(TOP_VIEWS)/drumlin_tas.lef $(TOP_VIEWS)/drumlin_tas_*.lib $(TOP_VIEWS)/drumlin_tas_*.spef $(HANDOFF)/
 	cp $(TOP)/6_final.v $(HANDOFF)/drumlin_tas.v
-	cp $(STATION)/6_final.v $(HANDOFF)/tas_station.v
+	cp $(STATION_FINAL)/6_final.v $(HANDOFF)/tas_station.v
 	cp $(STATION_VIEWS)/tas_station_*.spef $(HANDOFF)/
 	cp flow/constraints/drumlin_tas.*.sdc $(HANDOFF)/
 	cp $(RULES_DIR)/rules.tcl $(RULES_DIR)/tracks.tcl $(HANDOFF)/
@@ -231,15 +254,23 @@ scan:
 own-checks: rule-reports-routed scan flat-timing gated-flops utilization clock-arrivals power-report
 
 rule-reports-routed:
-	$(MAKE) rule-reports LEVEL=tas_station ODB=$(STATION)/6_final.odb
+	$(MAKE) rule-reports LEVEL=tas_station ODB=$(STATION_FINAL)/6_final.odb
 	$(MAKE) rule-reports LEVEL=drumlin_tas ODB=$(TOP)/6_final.odb
 
+# the final netlists leave out the antenna diodes that the SPEF carries, so timing netlists are written here
 flat-timing:
-	bash flow/reports/flat_timing.sh $(BUILD)/reports/flat_timing
+	mkdir -p $(BUILD)/reports/flat_netlists
+	ODB=$(TOP)/6_final.odb NETLIST=$(BUILD)/reports/flat_netlists/drumlin_tas.v \
+		openroad -exit -no_splash flow/reports/timing_netlist.tcl
+	ODB=$(STATION_FINAL)/6_final.odb NETLIST=$(BUILD)/reports/flat_netlists/tas_station.v \
+		openroad -exit -no_splash flow/reports/timing_netlist.tcl
+	bash flow/reports/flat_timing.sh $(BUILD)/reports/flat_timing \
+		--top-netlist $(BUILD)/reports/flat_netlists/drumlin_tas.v --top-spef $(TOP)/6_final.spef \
+		--station-netlist $(BUILD)/reports/flat_netlists/tas_station.v --station-spef $(STATION_FINAL)/6_final.spef
 
 gated-flops:
-	ODB=$(STATION)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
-	ODB=$(TOP)/6_final.odb STATION_ODB=$(STATION)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
+	ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
+	ODB=$(TOP)/6_final.odb STATION_ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
 
 # start utilization is judged where the plan sets it, after placement
 utilization:
@@ -247,7 +278,7 @@ utilization:
 	ODB=$(TOP)/3_place.odb openroad -exit -no_splash flow/reports/utilization.tcl
 
 clock-arrivals:
-	ODB=$(STATION)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
+	ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
 	ODB=$(TOP)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
 
 power-report:

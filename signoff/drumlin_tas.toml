@@ -27,7 +27,7 @@ load_ff = 20
 [[macro]]
 name = "tas_station"
 lef = "build/tas_station/views/tas_station.lef"
-gds = "build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.gds"
+gds = "build/tas_station/results/ihp-sg13g2/tas_station/eco/6_final.gds"
 lib = { slow = "build/tas_station/views/tas_station_slow.lib", typical = "build/tas_station/views/tas_station_typ.lib", fast = "build/tas_station/views/tas_station_fast.lib" }
 
 # the orbit start comes from the chip's timing decoder on core_clk, registered at the east edge

@@ -3,8 +3,8 @@ design = "designs/tas_station.json"
 
 [files]
 synth = "build/tas_station/results/ihp-sg13g2/tas_station/base/1_2_yosys.v"
-odb = "build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.odb"
-gds = "build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.gds"
+odb = "build/tas_station/results/ihp-sg13g2/tas_station/eco/6_final.odb"
+gds = "build/tas_station/results/ihp-sg13g2/tas_station/eco/6_final.gds"
 
 [[mode]]
 name = "func"

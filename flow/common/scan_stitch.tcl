@@ -90,6 +90,22 @@ proc scan_loads {net} {
   return $count
 }
 
+# a buffer between each scan port and its chain, as at every other port, placed at the port for the legalizer
+proc scan_port_buffer {block port name net} {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set inst [odb::dbInst_create $block $master "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_buffered"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set die [$block getDieArea]
+  set x [expr {min(max([$pin xMin], [$die xMin]), [$die xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$die yMin]), [$die yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
 # free a scan output from its placeholder driver and the port buffer in front of it
 proc scan_clear_output {block name} {
   set bterm [$block findBTerm $name]
@@ -133,13 +149,15 @@ foreach clock [lsort -unique $chain_clocks] {
   foreach chain $chains {
     set members [scan_order [lrange $flops 0 [expr {$per_chain - 1}]]]
     set flops [lrange $flops $per_chain end]
-    set previous [scan_port_net $block "scan_in\[$chain\]"]
+    set previous [scan_port_buffer $block "scan_in\[$chain\]" scan_in_$chain \
+      [scan_port_net $block "scan_in\[$chain\]"]]
     foreach inst $members {
       [$inst findITerm SCD] connect $previous
       set previous [[$inst findITerm Q] getNet]
     }
     scan_clear_output $block "scan_out\[$chain\]"
-    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    [$block findBTerm "scan_out\[$chain\]"] connect \
+      [scan_port_buffer $block "scan_out\[$chain\]" scan_out_$chain $previous]
     utl::info FLW 8 "scan chain $chain on $clock: [llength $members] flops"
   }
 }
@@ -148,3 +166,4 @@ foreach clock [dict keys $domains] {
     utl::error FLW 9 "[llength [dict get $domains $clock]] scan flops on $clock have no chain"
   }
 }
+global_connect

@@ -18,7 +18,7 @@ export FLOW_TEST_FREE = 1
 # station views, written from the station's placed database one corner at a time
 STATION_VIEWS = $(PROJECT_ROOT)/build/tas_station/views
 export ADDITIONAL_LEFS = $(STATION_VIEWS)/tas_station.lef
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/tas_station/results/ihp-sg13g2/tas_station/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/tas_station/results/ihp-sg13g2/tas_station/eco/6_final.gds
 MEMORY_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_LIBS = $(STATION_VIEWS)/tas_station_slow.lib $(MEMORY_LIB)
 export ADDITIONAL_SLOW_LIBS = $(STATION_VIEWS)/tas_station_slow.lib
@@ -63,15 +63,19 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON)/root_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
+# sign-off's extracted loads ran 15% over the flow's estimates on the SRAM pins, so repair keeps 20% in hand
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # clock tree and routing
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+# 0.03 ns left scan inputs 0.1 ns short of hold at sign-off's fast corner
+export HOLD_SLACK_MARGIN = 0.1
 export PRE_CTS_TCL = $(COMMON)/station_trunks.tcl
 # timing repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON)/post_cts.tcl
+export POST_CTS_TCL = $(COMMON)/axi_balance.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/station_antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl

@@ -26,8 +26,9 @@ LEVELS = {
 
 
 def stripe_centres(width, offset, net):
-    first = offset + STRIPE_WIDTH / 2
-    if net == "VSS":
+    # pdngen centres the first stripe of each pair, VSS, on the offset, and VDD follows one spacing east
+    first = offset
+    if net == "VDD":
         first += STRIPE_WIDTH + STRIPE_SPACING
     centres = []
     x = first

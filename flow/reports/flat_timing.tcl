@@ -105,6 +105,11 @@ foreach line [split $sdc_log \n] {
 }
 set_propagated_clock [all_clocks]
 
+# The stations bound their read-pointer synchronizers from core_clk to rx_clk. The top's own constraints
+# can't name those paths, since the top sees a station as a block, so the flat run adds the same bound.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
 sta::redirect_string_begin
 check_setup -verbose
 set setup_log [string trim [sta::redirect_string_end]]

@@ -61,11 +61,15 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = $(COMMON)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON)/detail_place.tcl
+# sign-off's extracted loads ran 15% over the flow's estimates on the SRAM pins, so repair keeps 20% in hand
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # clock tree and routing
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+# 0.03 ns left scan inputs 0.1 ns short of hold at sign-off's fast corner
+export HOLD_SLACK_MARGIN = 0.1
 export PRE_CTS_TCL = $(COMMON)/padding.tcl
 # timing repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1

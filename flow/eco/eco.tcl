@@ -1,0 +1,138 @@
+# slew, capacitance and hold repair on a routed level, with its extracted wires, as a scripted stage
+source $::env(RULES_DIR)/rules.tcl
+set base $::env(BASE_RESULTS)
+set eco $::env(RESULTS_DIR)
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $base/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted with the kit's nominal rules, and scaled by 11% either way for the slow and fast corners. The
+# extractor drops the router's patches from the wires it reads, so it runs in a session of its own.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+  write_spef $eco/eco_slow.spef
+  set factor [expr {0.89 / 1.11}]
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $eco/eco_fast.spef
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco/eco_$corner.spef
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The rows ran right up to the SRAMs' side edges, and sign-off's rule deck then found cells' wells within
+# 3.2 um of the SRAMs' buried n-layer (NBL.c, NBL.d, NW.b1, NW.d). Rows are cut back 4.8 um from each side
+# edge, and the cells on the cut sites are legalized again.
+remove_fillers
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(4.8 * $dbu)}]
+set moved {}
+foreach memory [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} {
+    continue
+  }
+  set box [$memory getBBox]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMax] <= [$box yMin] || [$rbox yMin] >= [$box yMax]} {
+      continue
+    }
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] x y
+    set count [$row getSiteCount]
+    set end [expr {$x + $count * $width}]
+    if {$end > [$box xMin] - $halo && $x < [$box xMin]} {
+      set count [expr {([$box xMin] - $halo - $x) / $width}]
+    } elseif {$x < [$box xMax] + $halo && $end > [$box xMax]} {
+      set start [expr {(([$box xMax] + $halo - $x + $width - 1) / $width) * $width + $x}]
+      set count [expr {($end - $start) / $width}]
+      set x $start
+    } else {
+      continue
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$count > 0} {
+      odb::dbRow_create $block $name $site $x $y $orient $direction $count $width
+    }
+  }
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    if {[[$inst getMaster] isCore] && [$ibox yMax] > [$box yMin] && [$ibox yMin] < [$box yMax]
+        && (([$ibox xMax] > [$box xMin] - $halo && [$ibox xMin] < [$box xMin])
+            || ([$ibox xMin] < [$box xMax] + $halo && [$ibox xMax] > [$box xMax]))} {
+      lappend moved [$inst getName]
+    }
+  }
+}
+utl::info FLW 52 "rows cut back beside the SRAMs; [llength $moved] cells to legalize again"
+
+# repairs
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin 0.02 -skip_pin_swap
+
+# only new and resized cells move in legalization
+rules_apply_padding
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && $name ni $moved
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of every new, resized or moved cell are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 51 "routing [dict size $changed] nets again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $eco/6_1_fill.odb
