@@ -342,3 +342,8 @@ Budgets
    * - idle power
      - 16% of full load at most
      - root gates on every station clock pin, at least 90% of flops behind gates
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8df6b18, the RTL from which every layout in the run table was built. The first full pass through routing, GDS and sign-off at both levels called for no RTL change: its misses are settled in the flow, the constraints and the ECO stage, or stand in the pending list. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. From the freeze on, CI also runs the coverage check at both levels.

@@ -15,3 +15,5 @@ station-droute-2,2026-12-23,a2f3db9,tas_station,detailed route,,,,,,0,,,1878521 
 station-trunk-guides,2026-12-23,a2f3db9,tas_station,detailed route,,,,,,,,,guides of trunk nets cut to the pin on Metal1 to Metal3 on a copy; the router stopped with DRT-0218 and DRT-0229
 top-cts-1,2026-12-23,a2f3db9,drumlin_tas,clock tree,-6.94,,,,,,,,station trunks unbuffered; 406 delay buffers; core_clk latency 2.64 to 8.28 ns; repair stopped by hand
 top-cts-2,2026-12-23,ea16d03,drumlin_tas,clock tree,-3.10,-0.66,,,,,,,station trunks buffered every 250 um; 189 delay buffers; latency 1.03 to 4.45 ns; before repair; repair stopped by hand
+station-route-3,2026-12-24,f6a53b5,tas_station,GDS,,,0.00,,0,81,,,scan port buffers and 20% repair margins; 725 hold buffers after the tree; no overflow; router clean in 32 min; signoff: 25 checks pass; DRC 81 markers at SRAM 0's west edge; 2 SRAM input slews
+station-eco-1,2026-12-24,,tas_station,GDS,,,,,,,,,rows cut 4.8 um from SRAM side edges; 2 buffers and 1 hold buffer; 44 nets routed again with no router violation; padding report clean
