@@ -149,7 +149,7 @@ $(TOP_STAMPS)/floorplan: FORCE
 	python3 flow/stamp.py $@ $(FLOORPLAN_INPUTS) flow/drumlin_tas/config.mk:floorplan
 
 $(TOP_STAMPS)/place: FORCE
-	python3 flow/stamp.py $@ $(PLACE_INPUTS) flow/common/root_gates.tcl flow/drumlin_tas/config.mk:placement,scan
+	python3 flow/stamp.py $@ $(PLACE_INPUTS) flow/common/root_gates.tcl flow/common/station_supply_bridges.tcl flow/common/edge_stripe.tcl flow/drumlin_tas/config.mk:placement,scan
 
 $(TOP_STAMPS)/route: FORCE
 	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl flow/common/station_trunks.tcl \

@@ -51,28 +51,11 @@ utl::info FLW 48 "blocked placement in [expr {[llength $stations] + 1}] channels
 
 # The top's VDD stripe at x = 3080.9 um stands 0.5 um east of the stations' east edge, where the station
 # pins' wires run on Metal3, and the router could not clear the spacing to the rails' via stacks under it
-# (41 Metal3 spacing markers). Those stacks are removed, and the rails there are fed at the next stripe.
-set edge [[lindex $stations 0] xMax]
-set reach [expr {$edge + round(3.0 * [$block getDbUnitsPerMicron])}]
-set removed 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] || [$box xMin] < $edge - 1000 || [$box xMax] > $reach} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[regexp {^via[123]_} [$via getName]]} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-}
-utl::info FLW 53 "removed $removed rail via stacks beside the stations' east edge"
+# (41 Metal3 spacing markers). That stripe, its straps, vias and pin shape are removed; the rails there are
+# fed at the next stripe pair, 75.6 um east.
+source [file join [file dirname [info script]] edge_stripe.tcl]
+
+source [file join [file dirname [info script]] station_supply_bridges.tcl]
 
 set core_port [$block findBTerm core_clk]
 set core_y [[$core_port getBBox] yMin]
