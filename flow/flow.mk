@@ -250,11 +250,16 @@ scan:
 	bash tests/scan/run.sh
 
 # the project's own checks on the routed levels, each failing on a miss or on input that it can't read
-.PHONY: own-checks gated-flops utilization clock-arrivals power-report flat-timing rule-reports-routed
+.PHONY: own-checks gated-flops utilization clock-arrivals power-report flat-timing rule-reports-routed \
+	rule-reports-station rule-reports-top
 own-checks: rule-reports-routed scan flat-timing gated-flops utilization clock-arrivals power-report
 
-rule-reports-routed:
+rule-reports-routed: rule-reports-station rule-reports-top
+
+rule-reports-station:
 	$(MAKE) rule-reports LEVEL=tas_station ODB=$(STATION_FINAL)/6_final.odb
+
+rule-reports-top:
 	$(MAKE) rule-reports LEVEL=drumlin_tas ODB=$(TOP)/6_final.odb
 
 # the final netlists leave out the antenna diodes that the SPEF carries, so timing netlists are written here

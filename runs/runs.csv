@@ -17,3 +17,4 @@ top-cts-1,2026-12-23,a2f3db9,drumlin_tas,clock tree,-6.94,,,,,,,,station trunks 
 top-cts-2,2026-12-23,ea16d03,drumlin_tas,clock tree,-3.10,-0.66,,,,,,,station trunks buffered every 250 um; 189 delay buffers; latency 1.03 to 4.45 ns; before repair; repair stopped by hand
 station-route-3,2026-12-24,f6a53b5,tas_station,GDS,,,0.00,,0,81,,,scan port buffers and 20% repair margins; 725 hold buffers after the tree; no overflow; router clean in 32 min; signoff: 25 checks pass; DRC 81 markers at SRAM 0's west edge; 2 SRAM input slews
 station-eco-1,2026-12-24,,tas_station,GDS,,,,,,,,,rows cut 4.8 um from SRAM side edges; 2 buffers and 1 hold buffer; 44 nets routed again with no router violation; padding report clean
+top-route-1,2026-12-24,,drumlin_tas,GDS,-1.194,,-8.756,-0.086,0,,,,station trunks buffered; 45 axi_clk root buffers; soft blockages in station channels; router clean; 648 supply bridges added after routing; signoff slack misses on clock-gate enables and station-to-sorter hold; LVS clean; scan 36 chains pass

@@ -67,3 +67,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow, so the RTL's scan outputs are tied low and its scan inputs unread"
+
+# AXI bits that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are 32-bit aligned and writable in their low 16 bits only (Drumlin-TAS interface, Registers); protection is not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low response bit is always 0"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station*.wake_pending"]
+reason = "each station's pending flag, a receive-domain flop, through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_axi_slave.u_core_sync.stage1", "u_regs_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset's level is sampled as data by two-flop synchronizers, which tell the AXI slave and the register reset sequencer that a core reset has begun"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n"]
+to = ["u_root_gate*.u_core_gate.u_gate.GATE", "u_root_gate*.u_rx_gate.u_gate.GATE"]
+modes = ["func"]
+reason = "a reset opens the root gates at once; the gate's latch holds its enable while the clock is high, so an early opening only passes clock edges to logic that is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n"]
+to = ["u_station*.core_rst_n", "u_station*.rx_rst_n"]
+modes = ["func"]
+reason = "passed to the stations, whose own reset synchronizers release them; the station's sign-off checks those"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a synchronizer in each domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset ports drive the flops directly, past the synchronizers, and scan patterns hold them still"

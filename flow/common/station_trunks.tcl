@@ -37,7 +37,7 @@ foreach station [$block getInsts] {
   set number 0
   foreach point $points {
     set inst [odb::dbInst_create $block $buffer "${name}_core_trunk_$number"]
-    set downstream [odb::dbNet_create $block "${name}_core_trunk_$number"]
+    set downstream [odb::dbNet_create $block "${name}_core_trunk_net_$number"]
     $downstream setSigType CLOCK
     [$inst findITerm A] connect $upstream
     [$inst findITerm X] connect $downstream

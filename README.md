@@ -2,30 +2,35 @@
 
 Drumlin-TAS is the trigger datapath of a barrel sector-collector ASIC, in IHP SG13G2 at 120.24 MHz. Sixteen drift-tube chamber links, four per station, deliver trigger primitives on a 125 MHz receive clock. Each record is aligned to its bunch crossing in a ring buffer of its own link, held in one of sixteen 512x32 two-port SRAMs, and released a programmed number of crossings later. A station sorter keeps the best two of each station, a sector sorter the best two of the sector, and the output stage sends them with their crossing once per crossing (every three core cycles). An AXI4-Lite slave holds the offsets, the latency and 48 per-link counters. The station partition `tas_station` is hardened once and placed four times in the top level `drumlin_tas`.
 
-![Placed station partition](doc/images/tas_station_placed.png)
+![Routed station partition](doc/images/tas_station_routed.png)
 
-The picture shows `tas_station` after placement (run `station-place-6`): the four SRAMs (dark) along the north edge with their pins facing south, the write path (blue: FIFOs, cyan: crossing computations) at the west edge, each ring (orange) below its SRAM, and the station sorter (magenta) in the channel.
+The picture shows the routed station `tas_station` from its final GDS (run station-eco-1): the four SRAMs (yellow) along the north edge with their pins facing south into the channel, the write path in the west column, and the TopMetal1 supply stripes over the whole partition.
 
 ## Status
 
-The design is **not signed off**. Both levels have RTL, a bench that passes all twelve runs, constraints by mode and a flow, and both are placed at full size on the designed floorplan with setup met at the slow corner. The station has also been taken through its clock tree and global route with no overflow (run station-route-1). Detailed routing, GDS, the top's clock tree and routing, the hand-off views and a whole `signoff` run have not been done, and RTL freeze is not declared. Each known miss is listed in `signoff/pending`.
+The design is **not signed off**. RTL is frozen at commit 8df6b18. The station is routed to GDS and has had a whole `signoff` run; the top is routed with the station's final views, and its whole `signoff` run is recorded under runs/. Each known miss is listed in `signoff/pending`.
+
+The top's sign-off run (run top-route-1) passes equivalence, RTL comparison, the netlist bench, LVS, routing, antennas, the supply grid, power and electrical checks; it misses setup by 1.194 ns on 18 clock-gate enables fed by the AXI slave and hold by 0.086 ns at the fast corner on 41 station-to-sorter paths. No ECO has been run on the top yet. The scan shift check passes through all 36 chains of the routed netlists.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed, ideal clocks | 8.316 ns, slack no worse than -0.42 ns at placement | station +0.403 ns, top +0.442 ns | station-place-6, top-place-2 |
-| receive clock, same conditions | 8.0 ns | station +1.352 ns, top +0.580 ns | station-place-6, top-place-2 |
+| setup, station, every mode, slow/typical/fast, extracted | met | met (39 of 39 slack items) | signoff on station-eco-1 |
+| hold, station, same | met | met | signoff on station-eco-1 |
+| setup and hold, top | met | setup -1.194 ns (18 endpoints), hold -0.086 ns at the fast corner (41 endpoints) | signoff on top-route-1 |
 | records at full link rate handled | 100% | 100% | bench `test=workload` |
 | release read to block output | at most 13 core cycles | 10 cycles | bench, every run that measures it |
-| placed cells | about 85,000 | 121,385 (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160 | synth-depth, station-place-6, top-place-2 |
-| station start utilization | 53% | 52.9% of 0.892 mm2 | station-place-6 |
-| flops behind clock gates | at least 90% | 97.7% station, 93.7% top (generic synthesis of the RTL) | RTL of commit 64ce4ec |
-| mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 17 of 20; top 25 of 30 (miss) and 17 of 20 | CI function checks |
-| setup and hold in every mode at both corners, routed | met | not measured | |
-| static IR drop | 3% per rail (2% station, 1% top) | not measured | |
-| idle power | at most 16% of full load | not measured | |
-| rule reports (trunks, reserved tracks, padding) | empty on the routed design | empty on the placed station; not run on a routed design | CI flow |
+| placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160 | synth-depth, station-place-6, top-place-2 |
+| station start utilization | 53% | 53.0% of the rows | station-route-3 (placed) |
+| flops behind clock gates | at least 90% | station 97.4% (routed), top 93.4% of its own flops and 99.2% with the stations (placed) | `make gated-flops` |
+| static IR drop | 2% in a station, 1% at the top | station 0.09% (sign-off `ir`); top see run top-route-1 | signoff |
+| idle standard-cell power | at most 16% of full load | 0.26% for one routed station; 2.67% for the placed top without parasitics (estimate) | `make power-report` |
+| mutants caught | 85% of 30, 70% of 20 in control | station passes; top 25 of 30 (miss) | signoff `mutants` |
+| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports-routed` on station-eco-1 and top-route-1 |
+| listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,859 at the top | same |
+| clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,992 um at the station, 10,075 um at the top (misses) | same |
+| DRC, LVS | clean | station: both clean; top: LVS clean, DRC see run top-route-1 | signoff on station-eco-1 and top-route-1 |
 
-The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. Figures from placement rest on ideal clocks and estimated wire parasitics. The top's figure is timed against the station's Liberty view and leaves out paths inside the stations.
+The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session; flat timing across the hierarchy is the project's own script (`make flat-timing`).
 
 ## Tools
 
@@ -35,27 +40,32 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
     make ci
 
-This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock,design,bench,mutants`) at both levels, the four-state check, the station's flow through placement with the placed-design check and the three rule reports, the station's timing views, the top's synthesis, and `signoff run --early` on the placed station and the synthesized top. It takes about 15 minutes on 15 cores. The top's mutant figure is a listed miss, so its check reports OPEN.
+This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock,design,bench,mutants,coverage`) at both levels, the four-state check, the station's flow through placement with the placed-design check and the three rule reports, the station's placed timing views, the top's synthesis, and `signoff run --early` on the placed station and the synthesized top. It takes about 15 minutes on 15 cores. The top's mutant figure is a listed miss, so its check reports OPEN.
 
 ## Make targets
 
 | target | what it does |
 |---|---|
 | `ci` | the test command above |
+| `signoff` | every level from a clean checkout to GDS, the hand-off views, `signoff run` on both levels and the project's own checks; it takes hours |
 | `model` | the Murphi models of the ring (outside CI) |
 | `rules` | the rule set and track file from the kit's LEF |
-| `station-synth`, `station-floorplan`, `station-place`, `station-route`, `station-detail-route` | the station's flow by stage |
-| `station-check` | floorplan and scan targets held on the placed station |
-| `station-views` | the station's LEF and Liberty views, one corner a session |
-| `top-synth`, `top-floorplan`, `top-place` | the top's flow by stage |
-| `rule-reports` | the three rule reports (`ODB=` for another database) |
+| `station-synth` ... `station-detail-route`, `station-route-final` | the station's flow by stage, to its routed GDS |
+| `station-final` | the station's ECO stage on the routed database, whose result is the station's final layout |
+| `station-views` | the station's LEF, Liberty and SPEF views, one corner a session |
+| `top-synth` ... `top-final` | the top's flow by stage, to GDS |
+| `top-views`, `handoff` | the top's views, and every hand-off file collected in `build/handoff` |
+| `own-checks` | rule reports on both routed levels, scan shift, flat timing, gated flops, utilization, clock arrivals and idle power |
+| `rule-reports` | the three rule reports (`LEVEL=`, `ODB=`) |
 | `early` | `signoff run --early` on both levels |
-| `signoff` | every level from a clean checkout, then `signoff run` on both; it stops where the top's routing stages are still missing |
+
+Stages rerun when the content of their inputs changes (`flow/stamp.py`), not their dates.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with floorplan, clocking, resets and budgets.
+- `doc/specification.rst`: the plan, with floorplan, clocking, resets, budgets and the RTL freeze.
 - `doc/interface.rst`: ports, registers, timing and the outcome wherever requests meet.
+- `doc/integration.rst`: supply, reserved tracks, clocks and hand-off views for the chip.
 - `doc/ring_protocol.rst`: the ring's ordering rules and their model checking.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table, the sign-off record (`runs/signoff.csv`) and a record of each run that decided something.
