@@ -160,9 +160,53 @@ Review of the changed plan
      - several rules could not be verified from the documents: the event-to-counter bound, ``LINK_ENABLE`` changes in flight, reset values of the outputs, the first crossing after reset, ``orbit_start`` held high, and ``test_mode`` on the delayed resets
      - low
      - each is now stated in the interface; counter saturation cannot be reached in simulation and stays untested
-     - ``test=registers``, ``test=orbit``; the test-mode bypass of the delayed resets has no test yet
+     - ``test=registers``, ``test=orbit``; the test-mode bypass is checked at the ports by the test-mode pass of ``test=resets`` (an AXI response dropped at once on ``axi_rst_n``)
    * - C-12
      - the write-path bound of 12 core cycles left 0.8 cycle of margin once a stopped clock must be woken
      - low
      - the bound is 16 core cycles, derived in the specification
      - ``test=idle_wake``
+
+Review of the clock and supply changes after the first layout
+-------------------------------------------------------------
+
+The first pass through layout changed the clock structure and the supply grid: the stations' gated trunks are buffered up the east column, the ``axi_clk`` root is delayed to the core registers' insertion, the receive gates are fixed in the west channel, one supply stripe beside the stations is removed and their stripes are bridged to the top's, and placement is kept out of the channels between stations. A reviewer with only the requirements, the specification and the integration notes worked these through on the routed top (run top-route-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L-1
+     - hold at the fast corner from ``u_station0/result_first[2]`` into the sector sorter: the station's launch and the sorter's delayed capture share only the port buffer, and hold was repaired at the slow corner only (-0.086 ns on 41 endpoints)
+     - high
+     - none yet; hold repair with the fast corner loaded in an ECO on the top is the next step
+     - sign-off ``slack`` on top-route-1, listed in the pending table
+   * - L-2
+     - setup from the AXI request registers into the enables of the registers' clock gates: the ``axi_clk`` root is matched to the core flops' mean arrival, but each gate is clocked at the head of its subtree, 1.3 ns earlier (-1.194 ns on 18 endpoints); the match also drifted to 0.45 ns once routed
+     - high
+     - none yet; either balance ``axi_clk`` to the gates' arrival on extracted wires, or drive the gate enables from core-domain copies one core cycle later, which is an RTL change with this report as its reason
+     - sign-off ``slack`` on top-route-1, listed in the pending table
+   * - L-3
+     - the idle-power estimate of 2.67% came from a placed top without its clock tree; the top's delay buffers ahead of every gate and the ``axi_clk`` chain draw about 3.3 mW when idle, which gives about 11% of full load
+     - medium
+     - still under the 16% target; the figure is to be taken on the routed netlist with its SPEF
+     - ``make power-report`` on the routed top
+   * - L-4
+     - the receive gate's enable budget in the specification ignores that the gate is clocked 1.7 ns before the mean arrival that the link budget counts from; the real budget is about 2.2 ns, and the routed path passes with 0.65 ns to spare
+     - low
+     - the budget table now states the derivation
+     - sign-off ``slack`` on top-route-1 (met)
+   * - L-5
+     - the integration notes placed the first VDD stripe at 48.3 um, which is the VSS stripe, and did not list the removed stripe
+     - low
+     - corrected
+     - sign-off ``ir`` with the generated feed points
+   * - L-6
+     - the specification said no cell is placed in the channels between stations; the soft blockages steer only global placement, and 12 repair buffers stand there
+     - low
+     - the sentence now says so; nothing fails because of them
+     - top-route-1 global and detailed route without overflow or violation

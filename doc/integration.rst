@@ -39,9 +39,9 @@ Hand-off views
 Supply
 ------
 
-The block's supply pins are its TopMetal1 stripes, VDD and VSS in pairs every 75.6 um, 2.2 um wide and 6.4 um apart, the first VDD stripe starting 48.3 um from the west edge. The chip's horizontal TopMetal2 straps cross them, and the current enters only at those crossings. The static IR-drop analysis assumes straps every 150 um for each net, VDD and VSS alternating every 75 um (VDD at y = 37.5 um plus multiples of 150 um, VSS 75 um above each). The feed points are generated from that assumption and listed in the block's sign-off configuration. A chip with a wider strap pitch must repeat the analysis, because the drop grows with the distance between feed points.
+The block's supply pins are its TopMetal1 stripes, VSS and VDD in pairs every 75.6 um, 2.2 um wide and 6.4 um apart, the first VSS stripe centred 48.3 um and the first VDD stripe 56.9 um from the west edge. The chip's horizontal TopMetal2 straps cross them, and the current enters only at those crossings. The static IR-drop analysis assumes straps every 150 um for each net, VDD and VSS alternating every 75 um (VDD at y = 37.5 um plus multiples of 150 um, VSS 75 um above each). The feed points are generated from that assumption and listed in the block's sign-off configuration. A chip with a wider strap pitch must repeat the analysis, because the drop grows with the distance between feed points.
 
-The drop limit of 3% per rail is shared between the levels: 2.0% inside a station and 1.0% at the top.
+The VDD stripe that would stand 0.5 um east of the stations' east edge (x = 3,080.9 um) is left out, because its rail via stacks crowded the stations' pin wires, so the chip finds no supply pin there. The drop limit of 3% per rail is shared between the levels: 2.0% inside a station and 1.0% at the top.
 
 Reserved tracks
 ---------------

@@ -246,7 +246,7 @@ Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds bot
 Floorplan
 ---------
 
-The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins. The stations' abstracts block every signal layer, so the channels between and beside the stations carry all of the top's wiring between the east column and the west channel, and no cell is placed in them (run record Top clock tree).
+The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins. The stations' abstracts block every signal layer, so the channels between and beside the stations carry all of the top's wiring between the east column and the west channel, and global placement keeps cells out of them with soft blockages. Repair buffers on the long wires through a channel may still be legalized there (12 in run top-route-1).
 
 A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel about 265 um high that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path is planned in that column and about 430 um of the channel below SRAM 0. It is not fenced there, because a fence of that shape let global placement spread its cells over SRAM 0 (run record Station placement). The link pins and the rings hold it in place, and 68.5% of its cell area lies in the planned area. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
 
@@ -316,8 +316,8 @@ Budgets
      - 3.6 ns of 8.0 ns
      - captured in the station's west column
    * - ``rx_clk`` root gate enable
-     - 3.6 ns of 8.0 ns, less the gate's setup
-     - OR of four ``link_valid`` ports in the west channel
+     - about 2.2 ns: 8.0 ns less the 3.6 ns link budget, the 0.25 ns uncertainty, the gate's setup and the 1.7 ns by which the gate is clocked ahead of the registers' mean arrival
+     - OR of four ``link_valid`` ports in the west channel; the gate stands at the root of the station's receive tree
    * - station boundary
      - one core cycle each way
      - every input registered once, every output from a flop; the top's boundary registers are clocked at the station's insertion delay, read from its timing view
