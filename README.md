@@ -20,14 +20,16 @@ The top's sign-off run (run top-route-1) passes equivalence, RTL comparison, the
 | records at full link rate handled | 100% | 100% | bench `test=workload` |
 | release read to block output | at most 13 core cycles | 10 cycles | bench, every run that measures it |
 | placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160 | synth-depth, station-place-6, top-place-2 |
-| station start utilization | 53% | 53.0% of the rows | station-route-3 (placed) |
-| flops behind clock gates | at least 90% | station 97.4% (routed), top 93.4% of its own flops and 99.2% with the stations (placed) | `make gated-flops` |
+| start utilization | station 53%, top 50% | station 53.1%, top 40.1% of the rows | `make utilization` on station-route-3 and top-route-1 |
+| flops behind clock gates | at least 90% | station 97.4%, top 99.2% with the stations' flops | `make gated-flops` on station-eco-1 and top-route-1 |
 | static IR drop | 2% in a station, 1% at the top | station 0.09% (sign-off `ir`); top see run top-route-1 | signoff |
-| idle standard-cell power | at most 16% of full load | 0.26% for one routed station; 2.67% for the placed top without parasitics (estimate) | `make power-report` |
+| idle standard-cell power | at most 16% of full load | 8.90% (9.25 mW against 103.96 mW at the slow corner), routed netlists with SPEF | `make power-report` on top-route-1 |
 | mutants caught | 85% of 30, 70% of 20 in control | station passes; top 25 of 30 (miss) | signoff `mutants` |
 | reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports-routed` on station-eco-1 and top-route-1 |
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,859 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,992 um at the station, 10,075 um at the top (misses) | same |
+| flat timing across the hierarchy | met | setup -0.940 ns, hold -0.112 ns (miss) | `make flat-timing` on top-route-1 |
+| scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on top-route-1 |
 | DRC, LVS | clean | station: both clean; top: LVS clean, DRC see run top-route-1 | signoff on station-eco-1 and top-route-1 |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session; flat timing across the hierarchy is the project's own script (`make flat-timing`).
