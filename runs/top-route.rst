@@ -29,8 +29,10 @@ Sign-off
    * - equiv, rtl, gatesim, bench, coverage, power, grid, antenna, routing, placement, macros, clocks, electrical, sdc, constrained, exceptions, corners
      - pass
    * - structure, crossings
-     - failed on AXI bits that the register map leaves unused and on unlisted crossings; both are now listed in the configuration
+     - failed in the first run on AXI bits that the register map leaves unused and on unlisted crossings; both are listed in the configuration and pass in the second run
+   * - lvs, levels (second run)
+     - errors only because the station's sign-off folder was being rewritten by a station run at the same time; the first run passed LVS
    * - drc
-     - run on its own, see the sign-off log excerpt in the README
+     - run on its own (runs/excerpts/signoff_drumlin_tas_drc.txt): about 4,200 markers in 13 rules, all along the stations' east edges and station 0's north edge, where the top's rows and fill run up to the stations with no halo; the fix is the same cut of the rows as beside the SRAMs, before placement
 
 Own checks on the routed top: scan shift through all 36 chains passes, reserved tracks clean, padding 0 of 3,859, trunk wire on Metal1 to Metal3 10,075 um (a miss, as in the station).

@@ -30,7 +30,7 @@ The top's sign-off run (run top-route-1) passes equivalence, RTL comparison, the
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,992 um at the station, 10,075 um at the top (misses) | same |
 | flat timing across the hierarchy | met | setup -0.940 ns, hold -0.112 ns (miss) | `make flat-timing` on top-route-1 |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on top-route-1 |
-| DRC, LVS | clean | station: both clean; top: LVS clean, DRC see run top-route-1 | signoff on station-eco-1 and top-route-1 |
+| DRC, LVS | clean | station: both clean; top: LVS clean, DRC about 4,200 markers along the stations' east and north edges (miss) | signoff on station-eco-1 and top-route-1 |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session; flat timing across the hierarchy is the project's own script (`make flat-timing`).
 
