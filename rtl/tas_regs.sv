@@ -62,6 +62,7 @@ module tas_regs
   logic [5:0]               counter_index;
 
   logic [31:0]        read_value;
+  logic [15:0]        write_old;
   logic [15:0]        byte_mask;
   logic [15:0]        merged;
   logic               in_range;
@@ -107,7 +108,7 @@ module tas_regs
   assign mapped = is_id || is_ring || is_latency || is_link_enable || is_clear || is_offset || is_counter;
   assign writable = is_latency || is_link_enable || is_clear || is_offset;
 
-  // read value, also the old value under a partial write
+  // read value
   always_comb begin
     read_value = '0;
     if (is_id) begin
@@ -125,11 +126,25 @@ module tas_regs
     end
   end
 
+  // old value under a partial write
+  // only writable words are muxed here, to keep the counters' mux off the write
+  // path
+  always_comb begin
+    write_old = '0;
+    if (is_latency) begin
+      write_old = 16'(latency);
+    end else if (is_link_enable) begin
+      write_old = 16'(link_enable);
+    end else if (is_offset) begin
+      write_old = 16'(offset_value[link]);
+    end
+  end
+
   // byte merge and range checks on the used bits
   // no writable register uses bits above 15, so the request carries only the
   // lower two byte lanes
   assign byte_mask = {{8{request_strobe[1]}}, {8{request_strobe[0]}}};
-  assign merged = (request_data & byte_mask) | (read_value[15:0] & ~byte_mask);
+  assign merged = (request_data & byte_mask) | (write_old & ~byte_mask);
 
   always_comb begin
     in_range = 1'b1;
@@ -176,9 +191,12 @@ module tas_regs
   end
 
   // latency and link enables
+  // an out-of-range value is dropped at the register and not at its gate,
+  // because the gates are clocked ahead of the registers and the range check
+  // on their enables missed setup by 1.19 ns
   tas_clock_gate u_latency_gate (
     .clk         (clk),
-    .enable      ((write_take && is_latency && in_range) || !rst_n),
+    .enable      ((write_take && is_latency) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (latency_clk)
   );
@@ -186,7 +204,7 @@ module tas_regs
   always_ff @(posedge latency_clk or negedge rst_n) begin
     if (!rst_n) begin
       latency <= 8'(LATENCY_RESET);
-    end else begin
+    end else if (in_range) begin
       latency <= merged[7:0];
     end
   end
@@ -213,7 +231,7 @@ module tas_regs
 
     tas_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_take && is_offset && link == 4'(i) && in_range) || !rst_n),
+      .enable      ((write_take && is_offset && link == 4'(i)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (offset_clk)
     );
@@ -221,7 +239,7 @@ module tas_regs
     always_ff @(posedge offset_clk or negedge rst_n) begin
       if (!rst_n) begin
         offset_word <= '0;
-      end else begin
+      end else if (in_range) begin
         offset_word <= merged[CROSSING_BITS-1:0];
       end
     end
