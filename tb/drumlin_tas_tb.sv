@@ -92,6 +92,7 @@ module drumlin_tas_tb;
   // clock state
   longint core_edge = 0;
   longint rx_edge = 0;
+  bit     core_clock_held = 1'b0;
 
   // ring and register shadows
   int ring_depth = 256;
@@ -226,8 +227,11 @@ module drumlin_tas_tb;
   task automatic run_core_clock();
     #(core_period);
     forever begin
-      core_clk = 1'b1;
-      axi_clk = ~axi_clk;
+      // a held clock still counts its edges, which keeps edge numbers tied to time
+      if (!core_clock_held) begin
+        core_clk = 1'b1;
+        axi_clk = ~axi_clk;
+      end
       core_edge++;
       #(core_period / 2.0);
       core_clk = 1'b0;
@@ -629,7 +633,12 @@ module drumlin_tas_tb;
         if (out_strobe === 1'b1 && first_strobe_pending) begin
           if (core_edge != core_release_edge + 14 && core_edge != core_release_edge + 15)
             fail($sformatf("first strobe %0d edges after the core reset rises", core_edge - core_release_edge));
+          if (out_crossing !== wrap(-latency_force) || {out_first, out_second} !== '0)
+            fail($sformatf("first strobe after the core reset shows crossing %0d with %h %h, expected %0d and no result",
+                           out_crossing, out_first, out_second, wrap(-latency_force)));
           first_strobe_pending = 1'b0;
+        end else if (first_strobe_pending && {out_strobe, out_crossing, out_first, out_second} !== '0) begin
+          fail("out_* not zero between the core reset and the first strobe");
         end
       end
       if (core_rst_n && monitor_on) begin

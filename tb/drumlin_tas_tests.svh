@@ -996,6 +996,72 @@
     axi_lock = 1'b0;
   endtask
 
+  // A core reset pulse with core_clk, and so axi_clk, held low. The bypassed synchronizers leave
+  // the pulse alone to clear the core side, while rx_clk runs and clears the FIFO write pointers.
+  task automatic reset_with_core_clock_held();
+    longint held_ps;
+    longint restart_ps;
+    stop_traffic_and_drain();
+    wait (!axi_lock);
+    @(negedge core_clk);
+    held_ps = now_ps();
+    core_clock_held = 1'b1;
+    #(core_period);
+    core_rst_n = 1'b0;
+    core_assert_edge = core_edge;
+    core_fall_rx_edge = rx_edge;
+    forbid_all_offered();
+    have_previous = 1'b0;
+    #(core_period / 4.0);
+    if ({out_strobe, out_crossing, out_first, out_second} !== '0)
+      fail("out_* not zero after core_rst_n falls with core_clk held");
+    #(8 * rx_period);
+    core_rst_n = 1'b1;
+    core_release_edge = core_edge;
+    core_release_rx_edge = rx_edge;
+    reset_shadows();
+    for (int index = 0; index < LINKS; index++) begin
+      expected_stored[index] = 0;
+      expected_third[index] = 0;
+      expected_late[index] = 0;
+    end
+
+    // restart after an even number of held edges, so that axi_clk keeps its phase
+    restart_ps = held_ps + 2 * core_ps;
+    while (restart_ps < now_ps() + 4 * rx_ps) restart_ps += 2 * core_ps;
+    #((restart_ps - now_ps()) / 1000.0);
+    core_clock_held = 1'b0;
+    anchor_after_test_reset();
+  endtask
+
+  // Each round passes three or four records through every link FIFO, which leaves no write
+  // pointer at zero for the next reset.
+  task automatic held_clock_resets();
+    for (int round = 0; round < 2; round++) begin
+      reset_with_core_clock_held();
+      check_registers("a core reset with core_clk held");
+      wait_edges(60);
+      check_counters_exact("a core reset with core_clk held");
+
+      // tracked records on every link
+      start_tracking();
+      late_percent = 0;
+      depth_low = 8;
+      depth_high = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        for (int index = 0; index < 3 + round; index++) begin
+          int tag = tracked_record(link, core_edge + 2 + 2 * index);
+          if (tag < 0) fail($sformatf("no record made for link %0d", link));
+          else link_queue[link].push_back(tag);
+        end
+      end
+      wait_edges(40);
+      wait_all_released();
+      check_counters_exact("records after a core reset with core_clk held");
+      tracking = 1'b0;
+    end
+  endtask
+
   task automatic test_mode_bypass();
     int link = int'($urandom % LINKS);
     logic [31:0] value = $urandom % ORBIT;
@@ -1044,6 +1110,9 @@
       check_counters_bounded(core ? "the core reset in test mode" : "the receive reset in test mode");
       check_registers(core ? "the core reset in test mode" : "the receive reset in test mode");
     end
+
+    // core resets with the core clock held
+    held_clock_resets();
   endtask
 
   // ring protocol counterexamples at full size
