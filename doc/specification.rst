@@ -346,4 +346,14 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8df6b18, the RTL from which every layout in the run table was built. The first full pass through routing, GDS and sign-off at both levels called for no RTL change: its misses are settled in the flow, the constraints and the ECO stage, or stand in the pending list. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. From the freeze on, CI also runs the coverage check at both levels.
+The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run table and of the top up to run top-route-1. The first full pass through routing, GDS and sign-off at both levels called for one RTL change, in the register block, listed below with its report line. Its other misses are settled in the flow, the constraints and the ECO stage, or stand in the pending list. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. From the freeze on, CI also runs the coverage check at both levels.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ca60e09
+     - ``tas_regs``: the range check of a write acts on the register's data instead of its clock gate's enable, and the byte merge reads only the writable words
+     - sign-off ``slack`` on top-route-1: ``u_regs/g_offset[4].u_gate/u_gate`` -1.194 ns, one of 18 gate enables fed from the AXI request registers; every output is unchanged in every cycle

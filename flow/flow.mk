@@ -18,7 +18,7 @@ stamps = $(BUILD)/$(1)/stamps
 FORCE:
 
 .PHONY: rules station-synth station-floorplan station-place station-route station-detail-route station-route-final station-final station-check \
-	station-views top-synth top-floorplan top-place top-route top-detail-route top-final top-views handoff scan ci-flow early early-station early-top rule-reports
+	station-views top-synth top-floorplan top-place top-route top-detail-route top-final top-eco top-views handoff scan ci-flow early early-station early-top rule-reports
 
 # generated rule set
 $(BUILD)/stamps/rules: FORCE
@@ -182,13 +182,33 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
 	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# top ECO: the station's scripted stage with strong buffers from repair_design; the variant eco holds the
+# top's final layout
+TOP_FINAL := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
+
+$(TOP_FINAL)/6_final.odb: $(TOP)/6_final.odb $(TOP_STAMPS)/eco
+	rm -rf $(TOP_FINAL)
+	mkdir -p $(TOP_FINAL)
+	for step in extract repair; do \
+		$(call orfs,drumlin_tas) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco.tcl \
+			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP) || exit 1; \
+	done
+	cp $(TOP)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
+	cp $(TOP)/6_final.sdc $(TOP_FINAL)/6_final.sdc
+	$(call orfs,drumlin_tas) FLOW_VARIANT=eco do-6_report do-gds
+
+$(TOP_STAMPS)/eco: FORCE
+	python3 flow/stamp.py $@ flow/eco/eco.tcl flow/eco/top_eco.tcl
+
+top-eco: $(TOP_FINAL)/6_final.odb
+
 # the top's own views for the chip, one corner a session
 TOP_VIEWS := $(BUILD)/drumlin_tas/views
 
-$(TOP_VIEWS)/drumlin_tas.lef: $(TOP)/6_final.odb $(STATION_STAMPS)/views
+$(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(STATION_STAMPS)/views
 	rm -f $(TOP_VIEWS)/*
 	for corner in slow typ fast; do \
-		FLOW_VIEW=1 $(call orfs,drumlin_tas) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+		FLOW_VIEW=1 $(call orfs,drumlin_tas) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
 	done
@@ -202,9 +222,9 @@ HANDOFF := $(BUILD)/handoff
 handoff: $(TOP_VIEWS)/drumlin_tas.lef station-views rules
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/6_final.gds $(HANDOFF)/drumlin_tas.gds
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/drumlin_tas.gds
 	cp $(TOP_VIEWS)/drumlin_tas.lef $(TOP_VIEWS)/drumlin_tas_*.lib $(TOP_VIEWS)/drumlin_tas_*.spef $(HANDOFF)/
-	cp $(TOP)/6_final.v $(HANDOFF)/drumlin_tas.v
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/drumlin_tas.v
 	cp $(STATION_FINAL)/6_final.v $(HANDOFF)/tas_station.v
 	cp $(STATION_VIEWS)/tas_station_*.spef $(HANDOFF)/
 	cp flow/constraints/drumlin_tas.*.sdc $(HANDOFF)/
@@ -217,7 +237,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-route: $(TOP)/5_1_grt.odb
 top-detail-route: $(TOP)/5_route.odb
-top-final: $(TOP)/6_final.odb
+top-final: $(TOP_FINAL)/6_final.odb
 
 # rule reports on one level's database: LEVEL is tas_station or drumlin_tas, ODB defaults to its placed database
 LEVEL ?= tas_station
@@ -260,22 +280,22 @@ rule-reports-station:
 	$(MAKE) rule-reports LEVEL=tas_station ODB=$(STATION_FINAL)/6_final.odb
 
 rule-reports-top:
-	$(MAKE) rule-reports LEVEL=drumlin_tas ODB=$(TOP)/6_final.odb
+	$(MAKE) rule-reports LEVEL=drumlin_tas ODB=$(TOP_FINAL)/6_final.odb
 
 # the final netlists leave out the antenna diodes that the SPEF carries, so timing netlists are written here
 flat-timing:
 	mkdir -p $(BUILD)/reports/flat_netlists
-	ODB=$(TOP)/6_final.odb NETLIST=$(BUILD)/reports/flat_netlists/drumlin_tas.v \
+	ODB=$(TOP_FINAL)/6_final.odb NETLIST=$(BUILD)/reports/flat_netlists/drumlin_tas.v \
 		openroad -exit -no_splash flow/reports/timing_netlist.tcl
 	ODB=$(STATION_FINAL)/6_final.odb NETLIST=$(BUILD)/reports/flat_netlists/tas_station.v \
 		openroad -exit -no_splash flow/reports/timing_netlist.tcl
 	bash flow/reports/flat_timing.sh $(BUILD)/reports/flat_timing \
-		--top-netlist $(BUILD)/reports/flat_netlists/drumlin_tas.v --top-spef $(TOP)/6_final.spef \
+		--top-netlist $(BUILD)/reports/flat_netlists/drumlin_tas.v --top-spef $(TOP_FINAL)/6_final.spef \
 		--station-netlist $(BUILD)/reports/flat_netlists/tas_station.v --station-spef $(STATION_FINAL)/6_final.spef
 
 gated-flops:
 	ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
-	ODB=$(TOP)/6_final.odb STATION_ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
+	ODB=$(TOP_FINAL)/6_final.odb STATION_ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
 
 # start utilization is judged where the plan sets it, after placement
 utilization:
@@ -284,7 +304,7 @@ utilization:
 
 clock-arrivals:
 	ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
-	ODB=$(TOP)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
+	ODB=$(TOP_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/clock_arrivals.tcl
 
 power-report:
 	bash flow/reports/power/run.sh

@@ -42,8 +42,11 @@ export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(COMMON)/footprint.tcl
 export PLAN_TCL ?= $(LEVEL_BUILD)/plan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_replace.tcl
-export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0
+# The top's rows ran up to the stations' east edges and to station 0's north edge, and the rule deck then
+# found about 4,200 well, buried-layer and Metal1 spacing markers there (run top-route-1): rows stop 4.8 um
+# from each station, as the station's own rows do beside its SRAMs
+export MACRO_ROWS_HALO_X = 4.8
+export MACRO_ROWS_HALO_Y = 4.8
 export TAPCELL_TCL = $(COMMON)/tapcell.tcl
 export PDN_TCL = $(COMMON)/pdn.tcl
 # the station's stripe offset of 18.9 um, moved by its origin at x = 29.4 um

@@ -26,6 +26,8 @@ if {$::env(ECO_STEP) eq "extract"} {
   write_spef $eco/eco_fast.spef
   exit
 }
+# Repair reads unchanged nets from the extraction and the nets it changes from wire-load models (EST-0027).
+# A placement estimate made under the extraction stops repair_design with EST-0104.
 foreach corner {slow fast} {
   read_spef -corner $corner $eco/eco_$corner.spef
 }
@@ -89,7 +91,47 @@ utl::info FLW 52 "rows cut back beside the SRAMs; [llength $moved] cells to lega
 # repairs
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin 5 -cap_margin 5
+
+# Setup repair needs the kit's wire values (RSZ-0089). They are loaded only after repair_design, which
+# otherwise splits long nets by length and judges the new pieces by wire-load models: one such buffer drove
+# an SRAM input at 0.653 ns (run station-eco-2).
+source $::env(PLATFORM_DIR)/setRC.tcl
+# On the top's routed database, a gate enable that the flow's wire estimate passed drove 112 fF from a
+# single-strength gate with a slew of 1.69 ns, 1.19 ns short of setup at sign-off (run top-route-1).
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.02 -skip_pin_swap
+
+# Hold delay cells placed far from an SRAM drive its inputs slowly, and two SRAM data inputs stood at 0.608
+# and 0.626 ns against the SRAM view's limit of 0.595 ns on sign-off's extraction (run station-eco-1). Each
+# SRAM input whose extracted slew is over 0.5 ns, or whose driver stands over 200 um away on a net that
+# repair changed and so reads from wire-load models, gets a buffer halfway along its net.
+set halfway 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==input"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok lx ly
+  set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+  set source [[sta::sta_to_db_pin $driver] getInst]
+  set changed [expr {![dict exists $before [$source getName]]
+                     || [lindex [dict get $before [$source getName]] 0] ne [[$source getMaster] getName]}]
+  if {$changed ? $distance <= 200 : [get_property $pin slew_max] <= 0.5} {
+    continue
+  }
+  set name eco_slew_buffer_$halfway
+  set slew [get_property $pin slew_max]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name $net] -load_pins [list [get_full_name $pin]] \
+    -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  utl::info FLW 53 "buffer $name on [get_full_name $pin], slew [format %.3f $slew] ns, driver [format %.0f $distance] um away"
+  incr halfway
+}
 
 # only new and resized cells move in legalization
 rules_apply_padding
