@@ -183,13 +183,13 @@ The first pass through layout changed the clock structure and the supply grid: t
    * - L-1
      - hold at the fast corner from ``u_station0/result_first[2]`` into the sector sorter: the station's launch and the sorter's delayed capture share only the port buffer, and hold was repaired at the slow corner only (-0.086 ns on 41 endpoints)
      - high
-     - none yet; hold repair with the fast corner loaded in an ECO on the top is the next step
-     - sign-off ``slack`` on top-route-1, listed in the pending table
+     - on the rebuilt top (run top-route-2) one endpoint of this kind is left, -0.007 ns at the fast corner (``u_station0/result_second[1]`` into ``u_sector_sort/second[106]``); the ECO's fast-corner hold repair is not used while the ECO leaves nets unrouted (L-7)
+     - sign-off ``slack`` on top-route-2, listed in the pending table
    * - L-2
      - setup from the AXI request registers into the enables of the registers' clock gates: the ``axi_clk`` root is matched to the core flops' mean arrival, but each gate is clocked at the head of its subtree, 1.3 ns earlier (-1.194 ns on 18 endpoints); the match also drifted to 0.45 ns once routed
      - high
-     - none yet; either balance ``axi_clk`` to the gates' arrival on extracted wires, or drive the gate enables from core-domain copies one core cycle later, which is an RTL change with this report as its reason
-     - sign-off ``slack`` on top-route-1, listed in the pending table
+     - the register block's range check and its counter read mux were taken off the gate enables (commit ca60e09, every output unchanged in every cycle); on a placed trial the worst gate enable went from 0.12 to 2.41 ns of slack, and no gate enable misses on top-route-2, but the range check now ends on five offset register inputs that miss setup there with the counters of L-8
+     - sign-off ``slack`` on top-route-2; bench ``test=registers`` for the range checks and partial writes
    * - L-3
      - the idle-power estimate of 2.67% came from a placed top without its clock tree; the top's delay buffers ahead of every gate and the ``axi_clk`` chain draw about 3.3 mW when idle, which gives about 11% of full load
      - medium
@@ -210,3 +210,13 @@ The first pass through layout changed the clock structure and the supply grid: t
      - low
      - the sentence now says so; nothing fails because of them
      - top-route-1 global and detailed route without overflow or violation
+   * - L-7
+     - the ECO stage reads the extracted wires, but its repairs judge every net that they create or resize by wire-load models: it left SRAM inputs over their slew limit at the station, split top nets for fanout with single-strength buffers, and read +0.068 ns on a top counter chain that sign-off finds 0.371 ns short
+     - high
+     - at the station, SRAM inputs are buffered on extracted slew or on the driver's distance, and sign-off passes (run station-eco-3); at the top, no ECO round has yet given a layout that routes every net, so the top's final layout is its routed database (runs top-eco-1 to top-eco-7)
+     - sign-off ``electrical`` on station-eco-3; runs/top-route-2.rst
+   * - L-8
+     - each of the 48 event counters is a 32-bit saturating incrementer, which the area script maps to a ripple of single-strength gates; on the routed top one counter's chain is the worst setup path
+     - medium
+     - none yet; a counter with a faster carry, or setup repair that resizes on extracted wires, is the next step
+     - sign-off ``slack`` on top-route-2, listed in the pending table

@@ -182,25 +182,26 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
 	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# top ECO: the station's scripted stage with strong buffers from repair_design; the variant eco holds the
-# top's final layout
-TOP_FINAL := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
+# top ECO: the station's scripted stage in the variant eco. Its rounds so far left nets unrouted or stopped
+# (runs top-eco-1 to top-eco-7), so the top's final layout is the routed database itself.
+TOP_ECO := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
+TOP_FINAL := $(TOP)
 
-$(TOP_FINAL)/6_final.odb: $(TOP)/6_final.odb $(TOP_STAMPS)/eco
-	rm -rf $(TOP_FINAL)
-	mkdir -p $(TOP_FINAL)
+$(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb $(TOP_STAMPS)/eco
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
 	for step in extract repair; do \
 		$(call orfs,drumlin_tas) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco.tcl \
 			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP) || exit 1; \
 	done
-	cp $(TOP)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
-	cp $(TOP)/6_final.sdc $(TOP_FINAL)/6_final.sdc
+	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_final.sdc
 	$(call orfs,drumlin_tas) FLOW_VARIANT=eco do-6_report do-gds
 
 $(TOP_STAMPS)/eco: FORCE
 	python3 flow/stamp.py $@ flow/eco/eco.tcl flow/eco/top_eco.tcl
 
-top-eco: $(TOP_FINAL)/6_final.odb
+top-eco: $(TOP_ECO)/6_final.odb
 
 # the top's own views for the chip, one corner a session
 TOP_VIEWS := $(BUILD)/drumlin_tas/views
@@ -208,7 +209,7 @@ TOP_VIEWS := $(BUILD)/drumlin_tas/views
 $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(STATION_STAMPS)/views
 	rm -f $(TOP_VIEWS)/*
 	for corner in slow typ fast; do \
-		FLOW_VIEW=1 $(call orfs,drumlin_tas) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+		FLOW_VIEW=1 $(call orfs,drumlin_tas) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
 	done

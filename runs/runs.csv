@@ -18,3 +18,13 @@ top-cts-2,2026-12-23,ea16d03,drumlin_tas,clock tree,-3.10,-0.66,,,,,,,station tr
 station-route-3,2026-12-24,f6a53b5,tas_station,GDS,,,0.00,,0,81,,,scan port buffers and 20% repair margins; 725 hold buffers after the tree; no overflow; router clean in 32 min; signoff: 25 checks pass; DRC 81 markers at SRAM 0's west edge; 2 SRAM input slews
 station-eco-1,2026-12-24,,tas_station,GDS,,,,,,,,,rows cut 4.8 um from SRAM side edges; 2 buffers and 1 hold buffer; 44 nets routed again with no router violation; padding report clean
 top-route-1,2026-12-24,,drumlin_tas,GDS,-1.194,,-8.756,-0.086,0,,,,station trunks buffered; 45 axi_clk root buffers; soft blockages in station channels; router clean; 648 supply bridges added after routing; signoff slack misses on clock-gate enables and station-to-sorter hold; LVS clean; scan 36 chains pass
+station-eco-2,2026-12-24,ca60e09,tas_station,GDS,,,,,,,,,SRAM input buffers on extracted slew; setup repair with the kit's wire values loaded made repair_design split nets by length on wire-load models; signoff electrical 1 SRAM input at 0.653 ns; stopped before the whole run
+station-eco-3,2026-12-24,e04e6c1,tas_station,GDS,,,,0.000,0,0,559650,29030,8 SRAM input buffers; 1 resize; 1 hold buffer; router clean; whole signoff SIGNOFF PASS (28 checks)
+top-route-2,2026-12-24,e04e6c1,drumlin_tas,GDS,-0.695,,-16.45,-0.007,0,0,344872,19716,rows 4.8 um from the stations; register block change; 785 hold buffers after the tree; global route flow WNS -0.388 on scan_out[35]; detailed route clean in 31 min; whole signoff SIGNOFF OPEN (29 pass; slack open; DRC and LVS clean); final layout of the top
+top-eco-1,2026-12-24,e04e6c1,drumlin_tas,GDS,-0.464,,,0.010,0,,,,ECO with the station's script: 3 fanout buffers of single strength on wire-load models; 13 resizes; 3 hold buffers; signoff slack on the read path
+top-eco-2,2026-12-24,e04e6c1,drumlin_tas,GDS,-0.371,,-7.499,0.010,0,,,,repair_design buffers set to sg13g2_buf_8; setup miss left on a counter's carry chain (29 endpoints)
+top-eco-3,2026-12-24,e04e6c1,drumlin_tas,GDS,-0.371,,,0.010,,,,,setup repair repeated on re-read extraction; no change; whole signoff stopped: 2 nets without wire and an antenna ratio of 218
+top-eco-4,2026-12-24,e04e6c1,drumlin_tas,ECO,,,,,,,,,repair_design reporting only; setup repair stopped on signal 11
+top-eco-5,2026-12-24,e04e6c1,drumlin_tas,ECO,,,,,,,,,setup repair resizing only with 0.5 ns margin; signal 11
+top-eco-6,2026-12-24,e04e6c1,drumlin_tas,ECO,,,,,,,,,nets over fanout only by diodes held; signal 11
+top-eco-7,2026-12-24,e04e6c1,drumlin_tas,GDS,,,,,,,,,top-eco-2 script with wireless nets marked for incremental route; the same 2 nets stayed without wire; not used

@@ -30,5 +30,7 @@ Run station-eco-3
      - 1 (0.653 ns)
      - 0
    * - station-eco-3
-     - see the sign-off record below
+     - none
      - 0
+
+The whole sign-off run on station-eco-3 ended in SIGNOFF PASS with 28 checks (runs/excerpts/signoff_tas_station.txt): setup +0.164 ns and hold +0.046 ns over both modes and three corners, IR drop 0.09%, power 23.0 mW, DRC and LVS clean, mutants 26 of 30 and 17 of 20. A first run on the same layout failed only the electrical check, because the pending list still held the station's slew row.

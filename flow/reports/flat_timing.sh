@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-top=$root/build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
+top=$root/build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/base
 station=$root/build/tas_station/results/ihp-sg13g2/tas_station/base
 
 if [ $# -lt 1 ]; then
