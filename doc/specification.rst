@@ -246,7 +246,7 @@ Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds bot
 Floorplan
 ---------
 
-The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins. The stations' abstracts block every signal layer, so the channels between and beside the stations carry all of the top's wiring between the east column and the west channel, and global placement keeps cells out of them with soft blockages. Repair buffers on the long wires through a channel may still be legalized there (12 in run top-route-1).
+The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins. The stations' abstracts block every signal layer, so the channels between and beside the stations carry all of the top's wiring between the east column and the west channel, and global placement keeps cells out of them with soft blockages. Repair buffers on the long wires through a channel may still be legalized there (12 in run top-route-1). The top's rows stop 4.8 um from every station, as the station's own rows do beside its SRAMs, so that no well or Metal1 rail of the top comes within the deck's spacing of a station's edge.
 
 A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel about 265 um high that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path is planned in that column and about 430 um of the channel below SRAM 0. It is not fenced there, because a fence of that shape let global placement spread its cells over SRAM 0 (run record Station placement). The link pins and the rings hold it in place, and 68.5% of its cell area lies in the planned area. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
 
