@@ -69,3 +69,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 13
+
+# outline at RTL freeze: 3,400.32 by 2,079.0 um, with the stations at their start utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+max = 7070000

@@ -34,3 +34,8 @@ uncertainty_ns = [0.05, 0.25]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# outline at RTL freeze: 3,049.92 by 498.96 um, at a start utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+max = 1522000
