@@ -346,7 +346,7 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run table and of the top up to run top-route-1. The first full pass through routing, GDS and sign-off at both levels called for one RTL change, in the register block, listed below with its report line. Its other misses are settled in the flow, the constraints and the ECO stage, or stand in the pending list. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. From the freeze on, CI also runs the coverage check at both levels.
+The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run table and of the top up to run top-route-1. The first two passes through routing, GDS and sign-off at both levels called for two RTL changes, both in the register block, listed below with their report lines. Its other misses are settled in the flow, the constraints and the ECO stage, or stand in the pending list. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. From the freeze on, CI also runs the coverage check at both levels.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -357,3 +357,6 @@ The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run 
    * - ca60e09
      - ``tas_regs``: the range check of a write acts on the register's data instead of its clock gate's enable, and the byte merge reads only the writable words
      - sign-off ``slack`` on top-route-1: ``u_regs/g_offset[4].u_gate/u_gate`` -1.194 ns, one of 18 gate enables fed from the AXI request registers; every output is unchanged in every cycle
+   * - (this change)
+     - ``tas_regs``: each event counter is split into two 16-bit halves, with the carry into the high half held in a flop that is set exactly while the low half is all ones
+     - sign-off ``slack`` on top-route-2: ``u_regs/g_counter[8].count[3]`` -0.695 ns, through 13 gates of the 32-bit carry and saturation chain; every output is unchanged in every cycle (k-induction proof ``tests/formal/counter_split.sby``)

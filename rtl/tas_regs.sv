@@ -271,7 +271,10 @@ module tas_regs
 
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
     logic        counter_clk;
-    logic [31:0] count;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;
+    logic        saturated;
 
     tas_clock_gate u_gate (
       .clk         (clk),
@@ -280,18 +283,30 @@ module tas_regs
       .gated_clk   (counter_clk)
     );
 
+    // The carry into the high half is kept in a flop (low_full, set exactly while the low half is all ones),
+    // so no path runs through all 32 bits. A 32-bit ripple missed setup by 0.69 ns at sign-off.
+    assign saturated = low_full && high == '1;
+
     // a clear in the cycle of an event wins
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
-        count <= '0;
+        low      <= '0;
+        high     <= '0;
+        low_full <= 1'b0;
       end else if (clear[n]) begin
-        count <= '0;
-      end else if (count != '1) begin
-        count <= count + 1'b1;
+        low      <= '0;
+        high     <= '0;
+        low_full <= 1'b0;
+      end else if (!saturated) begin
+        low      <= low + 1'b1;
+        low_full <= low == 16'hfffe;
+        if (low_full) begin
+          high <= high + 1'b1;
+        end
       end
     end
 
-    assign counter_value[n] = count;
+    assign counter_value[n] = {high, low};
   end
 
 endmodule
