@@ -357,6 +357,6 @@ The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run 
    * - ca60e09
      - ``tas_regs``: the range check of a write acts on the register's data instead of its clock gate's enable, and the byte merge reads only the writable words
      - sign-off ``slack`` on top-route-1: ``u_regs/g_offset[4].u_gate/u_gate`` -1.194 ns, one of 18 gate enables fed from the AXI request registers; every output is unchanged in every cycle
-   * - (this change)
+   * - a6c8468
      - ``tas_regs``: each event counter is split into two 16-bit halves, with the carry into the high half held in a flop that is set exactly while the low half is all ones
      - sign-off ``slack`` on top-route-2: ``u_regs/g_counter[8].count[3]`` -0.695 ns, through 13 gates of the 32-bit carry and saturation chain; every output is unchanged in every cycle (k-induction proof ``tests/formal/counter_split.sby``)
