@@ -103,7 +103,7 @@ STATION_FINAL := $(BUILD)/tas_station/results/ihp-sg13g2/tas_station/eco
 $(STATION_FINAL)/6_final.odb: $(STATION)/6_final.odb $(STATION_STAMPS)/eco
 	rm -rf $(STATION_FINAL)
 	mkdir -p $(STATION_FINAL)
-	for step in extract repair; do \
+	for step in extract repair extract_final report_slow report_fast; do \
 		$(call orfs,tas_station) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco.tcl \
 			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(STATION) || exit 1; \
 	done
@@ -182,15 +182,14 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
 	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# top ECO: the station's scripted stage in the variant eco. Its rounds so far left nets unrouted or stopped
-# (runs top-eco-1 to top-eco-7), so the top's final layout is the routed database itself.
+# top ECO: the station's scripted stage in the variant eco, whose 6_final is the top's final layout
 TOP_ECO := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
-TOP_FINAL := $(TOP)
+TOP_FINAL := $(TOP_ECO)
 
 $(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb $(TOP_STAMPS)/eco
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
-	for step in extract repair; do \
+	for step in extract repair extract_final report_slow report_fast; do \
 		$(call orfs,drumlin_tas) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco.tcl \
 			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP) || exit 1; \
 	done

@@ -1,7 +1,51 @@
-# slew, capacitance and hold repair on a routed level, with its extracted wires, as a scripted stage
+# slew, capacitance, setup and hold repair on a routed level, with its extracted wires, as a scripted stage
 source $::env(RULES_DIR)/rules.tcl
 set base $::env(BASE_RESULTS)
 set eco $::env(RESULTS_DIR)
+set step $::env(ECO_STEP)
+
+# Extracted with the kit's nominal rules, and scaled by 11% either way for the slow and fast corners, as
+# sign-off's corners are. The extractor drops the router's patches from the wires it reads, so it runs in a
+# session of its own, before the repair on the routed database and again on the ECO's result.
+if {$step in {extract extract_final}} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  set stem [dict get {extract eco extract_final final} $step]
+  read_db [expr {$step eq "extract" ? "$base/6_final.odb" : "$eco/6_1_fill.odb"}]
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+  write_spef $eco/${stem}_slow.spef
+  set factor [expr {0.89 / 1.11}]
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $eco/${stem}_fast.spef
+  exit
+}
+
+# Final report, one corner a session and in the functional mode with the test inputs held, as sign-off
+# times it, on the ECO's own extraction.
+if {$step in {report_slow report_fast}} {
+  set corner [string range $step 7 end]
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $eco/6_1_fill.odb
+  read_spef $eco/final_$corner.spef
+  unset -nocomplain ::env(FLOW_TEST_FREE)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set delay [dict get {slow max fast min} $corner]
+  set report $::env(REPORTS_DIR)/eco_final_$corner.rpt
+  report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end -digits 4 > $report
+  report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  utl::info FLW 57 "ECO result at the $corner corner: worst [dict get {max setup min hold} $delay] slack [format %.4f [expr {[sta::worst_slack_cmd $delay] * 1e9}]] ns"
+  exit
+}
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -14,18 +58,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extracted with the kit's nominal rules, and scaled by 11% either way for the slow and fast corners. The
-# extractor drops the router's patches from the wires it reads, so it runs in a session of its own.
-if {$::env(ECO_STEP) eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-  write_spef $eco/eco_slow.spef
-  set factor [expr {0.89 / 1.11}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef $eco/eco_fast.spef
-  exit
-}
 # Repair reads unchanged nets from the extraction and the nets it changes from wire-load models (EST-0027).
 # A placement estimate made under the extraction stops repair_design with EST-0104.
 foreach corner {slow fast} {
@@ -88,6 +120,10 @@ foreach memory [$block getInsts] {
 }
 utl::info FLW 52 "rows cut back beside the SRAMs; [llength $moved] cells to legalize again"
 
+# Every net that repair makes or changes from here on gets a guide from the incremental global route.
+# Started after the repairs, it left two new nets without guides and unrouted (run top-eco-3).
+global_route -start_incremental
+
 # repairs
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin 5 -cap_margin 5
@@ -144,7 +180,6 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -173,6 +208,20 @@ utl::info FLW 51 "routing [dict size $changed] nets again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
+
+# no signal net may be left without wire
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  utl::error FLW 56 "[llength $open] signal nets without wire after the ECO's routing: [lrange $open 0 19]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
