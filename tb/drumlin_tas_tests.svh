@@ -3,6 +3,7 @@
     realtime limit = 400us;
     if (test_name == "workload") limit = 300us;
     if (test_name == "orbit") limit = 200us;
+    if (test_name == "reset_cases") limit = 1500us;
     #(limit);
     $display("ERROR watchdog: test %s still running at %0t", test_name, $realtime);
     $display("BENCH FAIL");
@@ -19,6 +20,12 @@
       "orbit": test_replay("orbit");
       "registers": test_registers();
       "ring_protocol": test_ring_protocol();
+      "reset_ports": test_reset_ports();
+      "reset_fifo": test_reset_fifo();
+      "reset_wake": test_reset_wake();
+      "reset_bus": test_reset_bus();
+      "reset_start": test_reset_start();
+      "reset_cases": test_reset_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1228,4 +1235,631 @@
       have_previous = 1'b0;
     end
     print_latency_figure();
+  endtask
+
+  // reset cases: first accesses, resets swept over the transfers between clocks, random start states
+  localparam byte SAMPLED_HANDLED = 1;
+  localparam byte SAMPLED_EITHER = 2;
+  localparam byte SAMPLED_IGNORED = 3;
+
+  byte    sample_window [int];
+  int     directed [$];
+  longint crossing_busy_until [ORBIT];
+  bit     window_sampler_running = 1'b0;
+  bit     reset_cases_started = 1'b0;
+  longint normal_read_delay = -1;
+  longint normal_write_delay = -1;
+  logic [1:0]  held_response;
+  logic [31:0] held_data;
+  bit     held_done;
+
+  // the record windows of the Resets section, as the scoreboard applies them
+  function automatic byte window_of(int link);
+    bit ignored = 1'b0;
+    bit either = 1'b0;
+    if (!rx_rst_n) begin
+      if (rx_edge - rx_fall_edge <= 2) either = 1'b1;
+      else ignored = 1'b1;
+    end else if (rx_edge - rx_release_edge <= 3) begin
+      either = 1'b1;
+    end
+    if (!core_rst_n) begin
+      if (rx_edge - core_fall_rx_edge <= 2) either = 1'b1;
+      else ignored = 1'b1;
+    end else if (rx_edge - core_release_rx_edge <= 3) begin
+      either = 1'b1;
+    end
+    if (!enable_register[link]) ignored = 1'b1;
+    if (ignored) return SAMPLED_IGNORED;
+    if (either) return SAMPLED_EITHER;
+    return SAMPLED_HANDLED;
+  endfunction
+
+  task automatic window_sampler();
+    forever begin
+      @(posedge rx_clk);
+      for (int link = 0; link < LINKS; link++)
+        if (drove[link] && link_valid[link]) sample_window[driving_tag[link]] = window_of(link);
+    end
+  endtask
+
+  function automatic void free_crossings();
+    for (int crossing = 0; crossing < ORBIT; crossing++) crossing_busy_until[crossing] = 0;
+  endfunction
+
+  // Only the best two records of a crossing leave the block, so a record that must be seen at the output
+  // gets a crossing that no other reserved record of any link uses until it has been released.
+  function automatic int directed_record(int link, int distance, bit reserve);
+    longint index = core_edge > anchor ? (core_edge - anchor) / 3 : 0;
+    int crossing;
+    int tag;
+    if (!reserve) begin
+      crossing = wrap(index + distance - latency_force);
+    end else begin
+      crossing = -1;
+      for (int step = 0; distance + step <= ring_depth - 14 && crossing < 0; step++) begin
+        int candidate = wrap(index + distance + step - latency_force);
+        if (crossing_busy_until[candidate] <= core_edge) begin
+          crossing = candidate;
+          crossing_busy_until[candidate] = core_edge + 3 * (distance + step) + WRITE_PATH + RELEASE_TO_OUTPUT + 30;
+        end
+      end
+      if (crossing < 0) begin
+        fail($sformatf("no free crossing for a record of link %0d", link));
+        crossing = wrap(index + distance - latency_force);
+      end
+    end
+    tag = new_record(link, make_data(count_for(link, crossing), int'($urandom % 16)), crossing, 0);
+    directed.push_back(tag);
+    return tag;
+  endfunction
+
+  // a record of a crossing released 40 crossings ago, which is counted late
+  function automatic int late_directed_record(int link);
+    longint index = core_edge > anchor ? (core_edge - anchor) / 3 : 0;
+    int crossing = wrap(index - 40 - latency_force);
+    return new_record(link, make_data(count_for(link, crossing), int'($urandom % 16)), crossing, 0);
+  endfunction
+
+  // One record on each free link at the next receive edge, so every link carries one every second edge.
+  // A distance of zero gives late records, which only the counters show.
+  task automatic feed_links(int edges, int distance, bit reserve, logic [15:0] links = 16'hFFFF);
+    for (int edge_index = 0; edge_index < edges; edge_index++) begin
+      for (int link = 0; link < LINKS; link++)
+        if (links[link] && !drove[link] && link_queue[link].size() == 0)
+          link_queue[link].push_back(distance == 0 ? late_directed_record(link) : directed_record(link, distance, reserve));
+      @(posedge rx_clk);
+    end
+  endtask
+
+  function automatic bit must_come_out(int tag);
+    logic [47:0] key = record_key(records[tag].link, records[tag].crossing, records[tag].data[31:0]);
+    if (!records[tag].sampled) return 1'b1;
+    if (!sample_window.exists(tag) || sample_window[tag] != SAMPLED_HANDLED) return 1'b0;
+    // a core reset discards what it finds in the block
+    if (offered.exists(key) && offered[key] == FORBIDDEN) return 1'b0;
+    return !(offered.exists(key) && offered[key] == RELEASED);
+  endfunction
+
+  // every directed record sampled outside the reset windows must be released
+  task automatic wait_directed(string where);
+    int waited = 0;
+    int missing = 1;
+    int reported = 0;
+    while (missing != 0 && waited < 3 * ring_depth + 80) begin
+      missing = 0;
+      foreach (directed[index]) if (must_come_out(directed[index])) missing++;
+      if (missing != 0) begin
+        wait_edges(3);
+        waited += 3;
+      end
+    end
+    foreach (directed[index]) begin
+      int tag = directed[index];
+      if (must_come_out(tag) && reported < 4) begin
+        reported++;
+        if (!records[tag].sampled)
+          fail($sformatf("%s: a record for link %0d was never driven", where, records[tag].link));
+        else
+          fail($sformatf("%s: record %h of link %0d for crossing %0d, sampled outside the reset windows in core cycle %0d, was not released",
+                         where, records[tag].data, records[tag].link, records[tag].crossing, records[tag].sample_edge));
+      end
+    end
+    directed.delete();
+  endtask
+
+  task automatic check_link_counters(int link, string where);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint total = 0;
+    axi_read(ADDR_STORED + 12'(4 * link), data, response);
+    total += data;
+    axi_read(ADDR_THIRD + 12'(4 * link), data, response);
+    total += data;
+    axi_read(ADDR_LATE + 12'(4 * link), data, response);
+    total += data;
+    if (total < counted_min[link] || total > counted_max[link])
+      fail($sformatf("%s: link %0d counted %0d records, expected %0d to %0d", where, link, total,
+                     counted_min[link], counted_max[link]));
+  endtask
+
+  task automatic reset_cases_begin();
+    if (!reset_cases_started) begin
+      power_up();
+    end else begin
+      traffic_mode = TRAFFIC_OFF;
+      tracking = 1'b0;
+      wait (!axi_lock);
+      @(negedge core_clk);
+      apply_reset(RESET_ALL);
+    end
+    reset_cases_started = 1'b1;
+    anchor_timer();
+    read_ring_depth();
+    tracking = 1'b0;
+    allow_jump = 1'b0;
+    traffic_mode = TRAFFIC_OFF;
+    traffic_links = 16'hFFFF;
+    for (int link = 0; link < LINKS; link++) begin
+      expected_stored[link] = 0;
+      expected_third[link] = 0;
+      expected_late[link] = 0;
+      counted_min[link] = 0;
+      counted_max[link] = 0;
+    end
+    free_crossings();
+    directed.delete();
+    if (!window_sampler_running) begin
+      window_sampler_running = 1'b1;
+      fork
+        window_sampler();
+      join_none
+    end
+  endtask
+
+  task automatic reset_cases_end(string where);
+    traffic_mode = TRAFFIC_OFF;
+    wait (!axi_lock);
+    wait_directed(where);
+    wait_all_released();
+    check_counters_bounded(where);
+    check_registers(where);
+  endtask
+
+  // after a core reset the timer restarts two or three edges after the rise, and the rings are empty
+  task automatic after_core_reset();
+    anchor = core_release_edge + 2;
+    latency_force = latency_register;
+    free_crossings();
+  endtask
+
+  // The bench samples the outputs at the falling core edge and the netlists' flops answer a reset after
+  // 100 ps, so a reset is moved 1 ns away when it would fall within 0.5 ns of a core edge.
+  function automatic longint clear_of_core_edges(longint delay_ps);
+    longint phase = (now_ps() + delay_ps) % (core_ps / 2);
+    if (phase < 500 || phase > core_ps / 2 - 500) return delay_ps + 1000;
+    return delay_ps;
+  endfunction
+
+  function automatic longint first_allowed_after(longint release_edge);
+    return next_axi_edge_after_ps(edge_time_ps(release_edge) + 1, 4);
+  endfunction
+
+  task automatic measure_bus_delays();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint first_edge;
+    wait (!axi_lock);
+    wait_edges(3);
+    first_edge = next_axi_edge_after_ps(now_ps(), 1);
+    axi_read(ADDR_ID, data, response);
+    normal_read_delay = last_ar_edge - first_edge;
+    wait_edges(3);
+    first_edge = next_axi_edge_after_ps(now_ps(), 1);
+    axi_write(ADDR_ENABLE, 32'hFFFF, response);
+    normal_write_delay = last_aw_edge - first_edge;
+  endtask
+
+  // a request that waits at the port from inside the reset until it is taken
+  task automatic held_request(bit write, logic [11:0] address, logic [31:0] value);
+    bit done;
+    longint answered = last_r_edge;
+    held_done = 1'b0;
+    if (write) begin
+      axi_write_skewed(address, value, 4'hF, 0, held_response, done);
+      held_done = done;
+    end else begin
+      axi_read(address, held_data, held_response);
+      held_done = last_r_edge != answered;
+    end
+  endtask
+
+  // Every port is offered a transfer in the first cycles after each reset ends: a record on every link at
+  // each receive edge (each link every second edge), a request on the AXI port, and an orbit start in the
+  // first core cycle. While the reset lasts, records keep arriving, an AXI request waits at the port
+  // (core reset), and orbit_start pulses once; none of them may be taken.
+  task automatic port_round(reset_kind_t kind, int round);
+    bit core = (kind == RESET_CORE || kind == RESET_ALL);
+    bit bus = (kind == RESET_AXI || kind == RESET_ALL);
+    bit write = round[2];
+    int target = (3 * round + 1) % LINKS;
+    logic [11:0] address = ADDR_OFFSET + 12'(4 * target);
+    logic [31:0] value = 1 + $urandom % (ORBIT - 1);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint call_edge;
+    bit locked;
+    longint first_allowed;
+    longint last_allowed_before;
+    longint accepted;
+    longint start_ps = 1000 + longint'($urandom % 6000);
+    // the written link carries no records, since a new offset moves them to other crossings
+    logic [15:0] others = 16'hFFFF & ~(16'h1 << target);
+    string where = $sformatf("first accesses, round %0d, reset kind %0d", round, kind);
+
+    // records on every link up to the reset
+    feed_links(urandom_range_int(8, 30), 0, 1'b0, others);
+    @(posedge core_clk);
+    start_ps = clear_of_core_edges(start_ps);
+    #(start_ps / 1000.0);
+    accept_edges.delete();
+    fork
+      apply_reset(kind);
+      begin
+        fork
+          begin
+            wait_edges(10);
+            if (core && !bus) begin
+              fork
+                held_request(write, address, value);
+              join_none
+            end
+          end
+          begin
+            repeat (3) @(posedge rx_clk);
+            feed_links(22, kind == RESET_AXI ? 0 : 40, 1'b0, others);
+          end
+          begin
+            if (core) begin
+              wait_edges(urandom_range_int(4, 26));
+              orbit_start = 1'b1;
+              @(negedge core_clk);
+              orbit_start = 1'b0;
+            end
+          end
+        join
+      end
+    join
+
+    // the first cycle after the rise
+    if (core) begin
+      orbit_start = 1'b1;
+      after_core_reset();
+    end
+    call_edge = next_axi_edge_after_ps(now_ps(), 1);
+    locked = axi_lock;
+    fork
+      begin
+        if (core) begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          orbit_start = 1'b0;
+        end
+      end
+      feed_links(8, 12, 1'b1, others);
+      begin
+        if (core) anchor_timer();
+      end
+      begin
+        if (!(core && !bus)) begin
+          if (write) begin
+            axi_write(address, value, response);
+            accepted = last_aw_edge;
+          end else begin
+            axi_read(address, data, response);
+            accepted = last_ar_edge;
+          end
+        end
+      end
+    join
+    if (core && !bus) begin
+      wait (!axi_lock);
+      accepted = write ? last_aw_edge : last_ar_edge;
+      response = held_response;
+      data = held_data;
+      if (!held_done) fail($sformatf("%s: the request held through the reset was not answered", where));
+    end
+
+    // the request's edge
+    if (kind == RESET_RX) begin
+      if (accepted - call_edge != (write ? normal_write_delay : normal_read_delay))
+        fail($sformatf("%s: request taken at edge %0d, %0d edges after edge %0d where it was raised (%0d without a reset, bus %s)",
+                       where, accepted, accepted - call_edge, call_edge, write ? normal_write_delay : normal_read_delay,
+                       locked ? "busy" : "free"));
+    end else begin
+      first_allowed = first_allowed_after(core ? core_release_edge : axi_release_edge);
+      last_allowed_before = core ? next_axi_edge_after_ps(edge_time_ps(core_assert_edge) + 1, 3) : axi_assert_edge;
+      foreach (accept_edges[index])
+        if (accept_edges[index] > last_allowed_before && accept_edges[index] < first_allowed)
+          fail($sformatf("%s: transfer taken at edge %0d while the reset lasts (%0d to %0d)", where,
+                         accept_edges[index], last_allowed_before, first_allowed));
+      if (accepted != first_allowed && accepted != first_allowed + 2)
+        fail($sformatf("%s: first request taken at edge %0d, expected %0d or %0d", where, accepted,
+                       first_allowed, first_allowed + 2));
+    end
+
+    // its outcome
+    if (response !== OKAY) fail($sformatf("%s: first request answered %0d", where, response));
+    if (write) begin
+      offset_register[target] = value;
+    end else if (data !== offset_register[target]) begin
+      fail($sformatf("%s: OFFSET[%0d] reads %h, expected %h", where, target, data, offset_register[target]));
+    end
+    expect_read(address, offset_register[target], OKAY);
+    wait_directed(where);
+    check_link_counters((target + 1) % LINKS, where);
+  endtask
+
+  task automatic test_reset_ports();
+    reset_kind_t order [4] = '{RESET_CORE, RESET_ALL, RESET_RX, RESET_AXI};
+    reset_cases_begin();
+    measure_bus_delays();
+    for (int round = 0; round < 16; round++) port_round(order[round % 4], round);
+    reset_cases_end("first accesses");
+  endtask
+
+  // The reset falls in each half receive cycle from two cycles before a record's sampling edge to 14 after it,
+  // while every link FIFO holds a different pointer value and three records pass through it.
+  task automatic fifo_round(reset_kind_t kind, int step);
+    int shift = step + 4;
+    longint delay_ps = 3 * rx_ps + longint'(step) * rx_ps / 2 + 1000;
+    string where = $sformatf("link FIFO, reset kind %0d, %0d half receive cycles after the record", kind, step);
+    for (int round = 0; round < 15; round++) begin
+      @(posedge rx_clk);
+      for (int link = 0; link < LINKS; link++)
+        if (round < (link + shift) % 16 && !drove[link] && link_queue[link].size() == 0)
+          link_queue[link].push_back(late_directed_record(link));
+      @(posedge rx_clk);
+    end
+    wait_edges(24);
+
+    @(posedge rx_clk);
+    delay_ps = clear_of_core_edges(delay_ps);
+    fork
+      begin
+        #(delay_ps / 1000.0);
+        apply_reset(kind);
+      end
+      begin
+        @(posedge rx_clk);
+        for (int index = 0; index < 3; index++) begin
+          @(posedge rx_clk);
+          for (int link = 0; link < LINKS; link++)
+            link_queue[link].push_back(index == 2 ? late_directed_record(link) : directed_record(link, 12, 1'b1));
+          @(posedge rx_clk);
+        end
+      end
+    join
+
+    if (kind == RESET_CORE) begin
+      after_core_reset();
+      anchor_timer();
+    end else begin
+      wait_edges(8);
+    end
+    for (int index = 0; index < 2; index++) begin
+      @(posedge rx_clk);
+      for (int link = 0; link < LINKS; link++)
+        link_queue[link].push_back(index == 1 ? late_directed_record(link) : directed_record(link, 12, 1'b1));
+      @(posedge rx_clk);
+    end
+    wait_directed(where);
+    check_link_counters(shift % LINKS, where);
+  endtask
+
+  task automatic test_reset_fifo();
+    reset_cases_begin();
+    for (int step = -4; step < 28; step++) fifo_round(RESET_RX, step);
+    $display("link FIFO sweep with rx_rst_n done at %0t", $realtime);
+    for (int step = -4; step < 28; step++) fifo_round(RESET_CORE, step);
+    $display("link FIFO sweep with core_rst_n done at %0t", $realtime);
+    reset_cases_end("link FIFO sweep");
+  endtask
+
+  // A record reaches a station whose clocks are stopped, and the reset falls in each half core cycle from one
+  // cycle before its sampling edge to 11.5 after it, across wake_pending's synchronizer and the root gate.
+  // A second record after another idle gap must wake the station again.
+  task automatic wake_round(reset_kind_t kind, int step);
+    int index = step + 2;
+    int link = 4 * (index % 4) + (index / 4) % 4;
+    longint delay_ps = 3 * rx_ps + longint'(step) * core_ps / 2 + 700;
+    string where = $sformatf("wake, reset kind %0d, %0d half core cycles after the record", kind, step);
+    wait_edges(80);
+    @(posedge rx_clk);
+    delay_ps = clear_of_core_edges(delay_ps);
+    fork
+      begin
+        #(delay_ps / 1000.0);
+        apply_reset(kind);
+      end
+      begin
+        @(posedge rx_clk);
+        @(posedge rx_clk);
+        link_queue[link].push_back(directed_record(link, 10, 1'b1));
+      end
+    join
+    if (kind == RESET_CORE) begin
+      after_core_reset();
+      anchor_timer();
+    end
+    wait_directed(where);
+    wait_edges(80);
+    @(posedge rx_clk);
+    link_queue[link].push_back(directed_record(link, 10, 1'b1));
+    wait_directed({where, ", next record"});
+  endtask
+
+  task automatic test_reset_wake();
+    reset_cases_begin();
+    for (int step = -2; step < 24; step++) wake_round(RESET_RX, step);
+    $display("wake sweep with rx_rst_n done at %0t", $realtime);
+    for (int step = -2; step < 24; step++) wake_round(RESET_CORE, step);
+    $display("wake sweep with core_rst_n done at %0t", $realtime);
+    reset_cases_end("wake sweep");
+  endtask
+
+  // The reset falls 0.1 ns before and after each core edge, on both edges of axi_clk, from the cycle in which a
+  // register write or read is raised to 17 core cycles after, across the request, its hold at the core side and
+  // the response.
+  task automatic bus_round(reset_kind_t kind, bit write, int position);
+    bit core = (kind == RESET_CORE);
+    int target = position % LINKS;
+    logic [11:0] address = ADDR_OFFSET + 12'(4 * target);
+    logic [31:0] old_value = offset_register[target];
+    logic [31:0] new_value = wrap(old_value + 1 + $urandom % (ORBIT - 2));
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] response;
+    longint first_allowed;
+    longint last_allowed_before;
+    longint first_after = -1;
+    bit accepted_before = 1'b0;
+    longint delay_ps = longint'(position / 2) * core_ps + core_ps / 2 + (position % 2 ? 100 : -100);
+    string where = $sformatf("bus, reset kind %0d, %s, reset 0.1 ns %s core edge %0d", kind,
+                             write ? "write" : "read", position % 2 ? "after" : "before", position / 2 + 1);
+    wait (!axi_lock);
+    accept_edges.delete();
+    held_done = 1'b0;
+    fork
+      held_request(write, address, new_value);
+      begin
+        axi_drive_point();
+        #(delay_ps / 1000.0);
+        apply_reset(kind);
+      end
+    join
+
+    // the access in the first cycle after the reset ends
+    axi_read(address, data, response);
+    first_allowed = first_allowed_after(core ? core_release_edge : axi_release_edge);
+    last_allowed_before = core ? next_axi_edge_after_ps(edge_time_ps(core_assert_edge) + 1, 3) : axi_assert_edge;
+    foreach (accept_edges[index]) begin
+      if (accept_edges[index] > last_allowed_before && accept_edges[index] < first_allowed)
+        fail($sformatf("%s: transfer taken at edge %0d while the reset lasts (%0d to %0d)", where,
+                       accept_edges[index], last_allowed_before, first_allowed));
+      if (accept_edges[index] <= last_allowed_before) accepted_before = 1'b1;
+      else if (first_after < 0 || accept_edges[index] < first_after) first_after = accept_edges[index];
+    end
+    if (first_after != first_allowed && first_after != first_allowed + 2)
+      fail($sformatf("%s: first transfer after the reset taken at edge %0d, expected %0d or %0d", where,
+                     first_after, first_allowed, first_allowed + 2));
+    if (response !== OKAY) fail($sformatf("%s: read after the reset answered %0d", where, response));
+
+    // applied in full or not at all, answered when accepted before a core reset
+    if (!core) begin
+      if (write) begin
+        if (data !== old_value && data !== new_value)
+          fail($sformatf("%s: OFFSET[%0d] reads %h, expected %h or %h", where, target, data, old_value, new_value));
+        if (held_done && (held_response !== OKAY || data !== new_value))
+          fail($sformatf("%s: a write answered %0d before the reset reads back %h", where, held_response, data));
+        offset_register[target] = data;
+      end else if (held_done && (held_data !== old_value || held_response !== OKAY)) begin
+        fail($sformatf("%s: read returned %h/%0d, expected %h", where, held_data, held_response, old_value));
+      end
+    end else begin
+      if (!held_done || held_response !== OKAY)
+        fail($sformatf("%s: the transfer got no OKAY response (%0d)", where, held_response));
+      if (write) begin
+        expected = accepted_before ? 0 : new_value;
+        offset_register[target] = expected;
+      end else begin
+        expected = 0;
+        if (held_done && held_data !== (accepted_before ? old_value : 0))
+          fail($sformatf("%s: read returned %h, expected %h", where, held_data, accepted_before ? old_value : 0));
+      end
+      if (data !== expected)
+        fail($sformatf("%s: OFFSET[%0d] reads %h, expected %h", where, target, data, expected));
+    end
+    wait_edges(4);
+  endtask
+
+  task automatic test_reset_bus();
+    reset_cases_begin();
+    for (int kind = 0; kind < 2; kind++)
+      for (int write = 0; write < 2; write++)
+        for (int position = 0; position < 36; position++) begin
+          bus_round(kind == 0 ? RESET_AXI : RESET_CORE, write[0], position);
+          if (position == 35) $display("bus sweep, reset kind %0d, write %0d done at %0t", kind == 0 ? RESET_AXI : RESET_CORE, write, $realtime);
+        end
+    reset_cases_end("bus sweep");
+  endtask
+
+  // exact counts and results from a clean ring
+  task automatic tracked_segment(string where);
+    // records that free traffic left in the rings are released first
+    traffic_mode = TRAFFIC_OFF;
+    wait_edges(2 * WRITE_PATH + 4);
+    wait_all_released();
+    clear_counters();
+    start_tracking();
+    allow_jump = 1'b0;
+    late_percent = 10;
+    depth_low = 8;
+    depth_high = 0;
+    traffic_percent = 50;
+    traffic_links = 16'hFFFF;
+    traffic_mode = TRAFFIC_TRACKED;
+    wait_edges(300);
+    stop_traffic_and_drain();
+    wait_all_released();
+    check_counters_exact(where);
+    tracking = 1'b0;
+  endtask
+
+  // Each reset at its minimum length from a random working state: registers, free traffic in the FIFOs,
+  // a latency flush in progress in every second round, and a register read on the bus.
+  task automatic start_round(reset_kind_t kind, int round);
+    bit core = (kind == RESET_CORE || kind == RESET_ALL);
+    longint start_ps = longint'($urandom % (4 * core_ps));
+    string where = $sformatf("random state, round %0d, reset kind %0d", round, kind);
+    if (round % 2 == 0) set_latency(urandom_range_int(0, latency_max));
+    set_enable(16'hFFFF & ~(16'h1 << ($urandom % LINKS)));
+    for (int index = 0; index < 4; index++) set_offset(int'($urandom % LINKS), int'($urandom % ORBIT));
+    traffic_percent = urandom_range_int(30, 100);
+    traffic_mode = TRAFFIC_FREE;
+    wait_edges(urandom_range_int(10, 120));
+    start_ps = clear_of_core_edges(start_ps);
+    fork
+      begin
+        logic [31:0] data;
+        logic [1:0] response;
+        axi_read(ADDR_LATE + 12'(4 * ($urandom % LINKS)), data, response);
+      end
+      begin
+        #(start_ps / 1000.0);
+        apply_reset(kind);
+      end
+    join
+    traffic_mode = TRAFFIC_OFF;
+    if (core) anchor_timer();
+    else if (round % 2 == 0) wait_edges(620);
+    check_registers(where);
+    tracked_segment(where);
+  endtask
+
+  task automatic test_reset_start();
+    reset_cases_begin();
+    // no traffic at first, so the root gates stay closed after the power-up reset
+    wait_edges(300);
+    tracked_segment("traffic after the power-up reset");
+    for (int round = 0; round < 8; round++) start_round(reset_kind_t'(round % 4), round);
+    check_registers("random states");
+  endtask
+
+  task automatic test_reset_cases();
+    test_reset_start();
+    test_reset_ports();
+    test_reset_fifo();
+    test_reset_wake();
+    test_reset_bus();
   endtask
