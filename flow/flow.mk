@@ -205,7 +205,10 @@ top-eco: $(TOP_ECO)/6_final.odb
 # the top's own views for the chip, one corner a session
 TOP_VIEWS := $(BUILD)/drumlin_tas/views
 
-$(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(STATION_STAMPS)/views
+$(TOP_STAMPS)/views: FORCE
+	python3 flow/stamp.py $@ flow/common/abstract.tcl flow/handoff/fix_lef.py flow/handoff/lef.py
+
+$(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RULES_DIR)/rules.tcl
 	rm -f $(TOP_VIEWS)/*
 	for corner in slow typ fast; do \
 		FLOW_VIEW=1 $(call orfs,drumlin_tas) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
@@ -213,6 +216,8 @@ $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(STATION_STAMPS)/views
 			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
 	done
 	test -f $(TOP_VIEWS)/drumlin_tas_fast.lib
+	$(PYTHON_EXE) flow/handoff/fix_lef.py --lef $(TOP_VIEWS)/drumlin_tas.lef --gds $(TOP_FINAL)/6_final.gds \
+		--rules $(RULES_DIR)/rules.tcl $(RULES_DIR)/tracks.tcl --out $(TOP_VIEWS)/drumlin_tas.lef
 
 top-views: $(TOP_VIEWS)/drumlin_tas.lef
 
@@ -272,7 +277,18 @@ scan:
 # the project's own checks on the routed levels, each failing on a miss or on input that it can't read
 .PHONY: own-checks gated-flops utilization clock-arrivals power-report flat-timing rule-reports-routed \
 	rule-reports-station rule-reports-top
-own-checks: rule-reports-routed scan flat-timing gated-flops utilization clock-arrivals power-report
+own-checks: rule-reports-routed scan flat-timing gated-flops utilization clock-arrivals power-report handoff-check
+
+.PHONY: handoff-check handoff-views-check handoff-lef-check
+handoff-check: handoff-views-check handoff-lef-check
+
+handoff-views-check:
+	bash flow/handoff/check_views.sh $(BUILD)/reports/handoff_views --views $(HANDOFF) \
+		--odb $(TOP_FINAL)/6_final.odb --netlist $(HANDOFF)/drumlin_tas.v --station-views $(STATION_VIEWS) --jobs 2
+
+handoff-lef-check:
+	$(PYTHON_EXE) flow/handoff/check_lef.py --lef $(HANDOFF)/drumlin_tas.lef --gds $(HANDOFF)/drumlin_tas.gds \
+		--rules $(HANDOFF)/rules.tcl $(HANDOFF)/tracks.tcl --report $(BUILD)/reports/handoff_lef.txt
 
 rule-reports-routed: rule-reports-station rule-reports-top
 
@@ -290,8 +306,9 @@ flat-timing:
 	ODB=$(STATION_FINAL)/6_final.odb NETLIST=$(BUILD)/reports/flat_netlists/tas_station.v \
 		openroad -exit -no_splash flow/reports/timing_netlist.tcl
 	bash flow/reports/flat_timing.sh $(BUILD)/reports/flat_timing \
-		--top-netlist $(BUILD)/reports/flat_netlists/drumlin_tas.v --top-spef $(TOP_FINAL)/6_final.spef \
-		--station-netlist $(BUILD)/reports/flat_netlists/tas_station.v --station-spef $(STATION_FINAL)/6_final.spef
+		--top-netlist $(BUILD)/reports/flat_netlists/drumlin_tas.v --station-netlist $(BUILD)/reports/flat_netlists/tas_station.v \
+		--top-spef-dir $(BUILD)/signoff/drumlin_tas/parasitics --station-spef-dir $(BUILD)/signoff/tas_station/parasitics \
+		--station-views $(STATION_VIEWS) --signoff-timing $(BUILD)/signoff/drumlin_tas/timing --jobs 2
 
 gated-flops:
 	ODB=$(STATION_FINAL)/6_final.odb openroad -exit -no_splash -threads 4 flow/reports/gated_flops.tcl
