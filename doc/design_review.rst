@@ -220,3 +220,52 @@ The first pass through layout changed the clock structure and the supply grid: t
      - medium
      - none yet; a counter with a faster carry, or setup repair that resizes on extracted wires, is the next step
      - sign-off ``slack`` on top-route-2, listed in the pending table
+
+Closure review of the routed levels
+-----------------------------------
+
+A review of the layouts of runs station-eco-3 and top-route-2, read at commit 94f39d9 with no flow run for it, found seven faults. Each is worked below with the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - CR-1
+     - the top's worst path (``u_regs/g_counter[8].count[1]`` to ``count[3]``) ran through 13 single-strength gates of a 32-bit carry and saturation chain, 7.9 ns of an 8.316 ns period
+     - high
+     - each counter is split into two 16-bit halves with a registered carry (commit a6c8468, proved equal to the 32-bit counter by ``tests/formal/counter_split.sby``); the synthesis script is unchanged (its ``map`` step already works to delay targets and upsizes), and mapping the top with the other script was not tried
+     - placed and global-routed timing of run top-route-3, where no counter is among the worst paths after repair; sign-off ``slack`` on the top's final layout
+   * - CR-2
+     - the flow's setup repair read +0.068 ns where sign-off read -0.371 ns on the same database
+     - high
+     - the gap comes from the nets that repair makes, which are timed by wire-load models; on a database that no repair has touched, the flow's timer and sign-off's agree stage by stage (runs/top-route-3.rst, correlation table); the ECO now ends with a report a corner a session on its own extraction, and a second round reads the first round's nets from that extraction
+     - runs/top-route-3.rst
+   * - CR-3
+     - no ECO round at the top gave a layout with every net routed; setup repair stopped on a signal 11 in three rounds
+     - high
+     - the incremental global route now starts before any repair, and the stage fails when a signal net has no wire; with that order no net was left open and setup repair ran to its end in both rounds of run top-route-3, so the signal 11 was not met again and its cause stays unknown
+     - sign-off ``routing`` and ``slack`` on the top's final layout
+   * - CR-4
+     - hold at the fast corner from ``u_station0/result_second[1]`` into the sector sorter missed by 0.007 ns
+     - medium
+     - the ECO repairs hold with the station's fast view loaded; flat timing shows that the station's timing view gives this arc about 0.1 ns later than the station's netlist does, so hold across the boundary is judged too kindly by any run on the views
+     - sign-off ``slack`` at the fast corner; ``make flat-timing``
+   * - CR-5
+     - the flat-timing script set its own port delays, and its -0.144 ns hold on top scan inputs came from them
+     - medium
+     - the script reads sign-off's constraint files by mode, its libraries and its parasitics, and the stations' own constraints; the scan-input miss came from a reference register chosen among the stations' flops, and is gone; the real boundary misses that remain are listed in the pending table
+     - ``make flat-timing``
+   * - CR-6
+     - 10,984 um (station) and 11,060 um (top) of clock-trunk wire on Metal1 to Metal3
+     - medium
+     - three attempts of different kinds on station copies (runs/station-trunk-2.rst); the best, trunk sinks moved off the Metal4 stripes and the trunks routed first on Metal4 and Metal5, left 1,466 um with 24 router violations, so none is in the flow and the rows stay open
+     - runs/station-trunk-2.rst; ``make rule-reports-routed``
+   * - CR-7
+     - ``core_clk`` reaches the top's flops at about 4.9 ns, 2.5 ns of it inside the station
+     - medium
+     - the station's tree inserts a buffer every 100 um, so its depth follows the spread of the flops; a buffer distance of 300 um cut the mean insertion from 2.79 to 2.18 ns on a copy at the tree step, but left six clock pins over the 150 ps slew limit on estimated wires, and is not yet in the flow
+     - runs/station-clock-tree.rst; ``make clock-arrivals``

@@ -343,6 +343,151 @@ Budgets
      - 16% of full load at most
      - root gates on every station clock pin, at least 90% of flops behind gates
 
+Test plan
+---------
+
+The self-checking testbench (``tb/drumlin_tas_tb.sv`` with ``tb/drumlin_tas_tests.svh``) drives the block through its ports only. A run is selected with ``+test=NAME +seed=N``. The seed sets the bench's random stream and the phase of ``rx_clk`` against ``core_clk`` (100 ps plus 2,713 ps times the seed, modulo 7,800 ps). A run passes when its last line is ``BENCH PASS``. The directed cases ``window`` and ``orbit`` are written by ``model/make_cases.py`` from the reference model ``model/tas_model.py`` into ``tests/cases/``.
+
+The scoreboard judges every released record by its link, crossing and stored word. A record that was never offered, was ignored or flushed, or is released twice is an error. In tracked runs the bench predicts each record's outcome when it makes it and checks both results of every crossing and the exact counters. In free runs it checks the output format and order, the crossing sequence, and each link's counters against the number of records sampled, where the reset windows of the interface's Resets section give a lower and an upper bound.
+
+Bench tests
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - seeds in the bench
+     - what it covers
+   * - ``workload``
+     - 1
+     - Sixteen links at the full link rate with register traffic, exact counters and results, throughput figure and idle and load windows for power. Then one-bit offset changes on every partition, a flush with full rings, and one ``core_rst_n`` in mid-traffic with bounded counters.
+   * - ``resets``
+     - 1, 2, 3, 4
+     - 16 iterations per seed, cycling through ``core_rst_n``, ``rx_rst_n``, ``axi_rst_n`` and all three together, each at its minimum length, from a randomized register state with free traffic at 30 to 100% and an ``OFFSET`` write in flight. The reset falls at a random point within core cycle ``s`` after the write is raised, where ``s`` is 0 to 15 over the four seeds for each reset. After it, an AXI read in the first cycle after the reset ends, which must be taken at the fourth or fifth AXI edge after the rise, and no transfer may be taken between the slave's drop of its ready outputs and that edge. The write must be applied in full or not at all. Then ten core resets swept over a register read, and the test-mode bypass (``test_mode`` high, engine reset straight from the port, core resets with ``core_clk`` held).
+   * - ``idle_wake``
+     - 1, 2
+     - Isolated records after idle gaps longer than the root gates' hold count, swept over 16 phases of the receive edge within the core cycle.
+   * - ``latency``
+     - 1
+     - ``LATENCY`` lowered and raised in mid-traffic and at both ends of its range, the flush, and the late count within 600 cycles of the flush edge.
+   * - ``window``, ``orbit``
+     - 1
+     - Directed cases from the reference model: the ring window edges, and orbit starts in each phase.
+   * - ``registers``
+     - 1
+     - Reset values, unmapped and read-only addresses, range checks after the byte merge, strobes, address and data in either order, a write and a read in one cycle, counters read while counting, and a clear against an event.
+   * - ``ring_protocol``
+     - 1
+     - The ring protocol's counterexample scenarios at full size: records across their own release edge, and records at the ring's far edge and around the flush edge of an orbit start in each phase.
+   * - ``reset_ports``
+     - runner only
+     - First accesses after each reset and no transfer during it, described below.
+   * - ``reset_fifo``, ``reset_wake``, ``reset_bus``
+     - runner only
+     - A reset in each cycle of each transfer between clocks, described below.
+   * - ``reset_start``
+     - runner only
+     - Each reset at its minimum length, alone and together, from a random start state, described below.
+   * - ``reset_cases``
+     - runner only
+     - ``reset_start``, ``reset_ports``, ``reset_fifo``, ``reset_wake`` and ``reset_bus`` in one run, each after a reset of all three domains.
+
+Reset and clock tests
+~~~~~~~~~~~~~~~~~~~~~
+
+The reset tests drive records of their own on chosen receive edges and classify each record when it is sampled, with the windows of the Resets section: handled, either, or ignored. A record that must be seen at the output gets a crossing that no other such record uses until it has been released, because only the best two records of a crossing leave the block. Every handled record must be released, none twice, and none that was ignored. Records of crossings already released are used where only the counters need to see them.
+
+``reset_ports``
+  Sixteen rounds, four each of ``core_rst_n``, all three together, ``rx_rst_n`` and ``axi_rst_n``, each at its minimum length, with a random start within the core cycle. While the reset lasts, every link carries a record on every second receive edge, ``orbit_start`` pulses once (core resets), and for ``core_rst_n`` alone an AXI write or read waits at the port from the tenth core cycle of the reset. In the first cycle after the reset ends, every link has a record on one of the first two receive edges and then on every second edge up to the eighth, ``orbit_start`` is high for exactly the first core cycle (core resets), and an AXI request is raised (or is still waiting). Checks: records sampled from the fourth receive edge after the rise are released; the AXI request is taken at the fourth or fifth AXI edge after the rise (core and AXI resets), or as fast as without a reset (receive reset); no transfer is taken while the reset lasts; the write is applied and the read returns the value in force; the first strobe is in phase 0 of crossing 4 with no result, 14 or 15 edges after the rise, and the crossing sequence continues with no jump, so neither orbit start was taken; the counters lie within their bounds.
+
+``reset_fifo``
+  32 steps for each of ``rx_rst_n`` and ``core_rst_n``. In step ``k`` every link FIFO first takes ``(link + k + 4) mod 16`` late records, so the sixteen links hold sixteen different pointer values, and then three records on receive edges ``E``, ``E+2`` and ``E+4``. The reset falls ``k`` half receive cycles after edge ``E`` (``k`` from -4 to 27, plus 1 ns), which puts it in each cycle of the capture, the FIFO write, the Gray pointer's synchronizer and the pop. After the reset, two records on every link. Checks: every record sampled before an ``rx_rst_n`` falls is delivered and released once; after a ``core_rst_n`` nothing from before it comes out; every record after the reset is released exactly once (no stale entry is popped again); one link's counters within bounds each step, all at the end.
+
+``reset_wake``
+  26 steps for each of ``rx_rst_n`` and ``core_rst_n``. A station idle for 80 core cycles, with its root gates closed, receives one record, and the reset falls ``k`` half core cycles after the record's sampling edge (``k`` from -2 to 23, plus 0.7 ns), across ``wake_pending``, its synchronizer at the top and the opening of the gates. The station changes with each step. After the reset and another 80 idle cycles, a second record. Checks: the first record is released when it was sampled before an ``rx_rst_n`` fell, and the second record always.
+
+``reset_bus``
+  For ``axi_rst_n`` and ``core_rst_n``, for an ``OFFSET`` write and an ``OFFSET`` read, the reset falls 0.1 ns before and 0.1 ns after each of the 18 core edges that follow the request's first cycle, so on both edges of ``axi_clk`` across the handshake, the request's hold at the core side and the response (144 rounds). Checks: an AXI reset leaves the write applied in full or not at all, and a write answered before it is applied; a core reset answers a transfer taken before the ready outputs fall, with the value from before the reset for a read; nothing is taken between the drop of the ready outputs and the fourth AXI edge after the rise, and the first transfer after the reset is taken at the fourth or fifth AXI edge; the register then reads back as expected.
+
+``reset_start``
+  With the runner's ``+verilator+rand+reset+2`` every flop and memory starts at a random value. All three resets together at their minimum lengths, 300 core cycles with no traffic (the root gates close), then tracked traffic with exact results and counters. Then eight rounds, two for each reset alone and for all three together, each from a random working state: random ``LATENCY`` (a flush in progress in every second round), a disabled link, random offsets, free traffic in the FIFOs and a counter read on the bus. After the reset, the registers are checked (reset values after a core reset, unchanged otherwise), and tracked traffic must again give exact results and counters.
+
+Coverage of the reset cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the top's ``base`` netlist with the station's ``eco`` netlist, the kit's cell and SRAM models, ``scan_en`` and ``test_mode`` at 0) use the same bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - tests and seeds
+     - RTL
+     - routed netlists
+   * - each reset alone in mid-traffic
+     - ``resets`` 1 to 4 (four rounds per reset per seed, free traffic), ``workload`` 1 (``core_rst_n``), ``reset_start`` 1 to 3 (two rounds per reset, exact traffic after)
+     - pass
+     - ``reset_start`` 1: pass (393 s). ``resets`` was not run on the netlists, because it raises ``test_mode``.
+   * - an access at every port in the first cycle after each reset ends
+     - ``reset_ports`` 1, 2 (links, AXI, ``orbit_start``, outputs); ``resets`` 1 to 4 (AXI read, first strobe); ``reset_bus`` 1 (AXI, after 144 resets)
+     - pass
+     - ``reset_ports`` 1: pass (156 s); ``reset_bus`` 1: pass (166 s)
+   * - each reset at its minimum length, alone and together, from a random start state
+     - ``reset_start`` 1, 2, 3 with random flop and memory start; ``resets`` 1 to 4 at minimum length from a random register state
+     - pass
+     - ``reset_start`` 1: pass (393 s)
+   * - a reset in each cycle of the link FIFO's write and pointer synchronization
+     - ``reset_fifo`` 1
+     - pass
+     - fail, see Misses (340 s)
+   * - a reset in each cycle of the ``wake_pending`` crossing
+     - ``reset_wake`` 1
+     - pass
+     - pass (224 s)
+   * - a reset in each cycle of the core and AXI exchange, on both edges of ``axi_clk``
+     - ``reset_bus`` 1 (deterministic sweep); ``resets`` 1 to 4 (random point in cycles 0 to 15 of a write); ``resets`` read sweep over ``core_rst_n``
+     - pass
+     - ``reset_bus`` 1: pass (166 s)
+   * - no port accepting a transfer while the logic behind it is in reset
+     - ``reset_ports`` 1, 2 (records, held AXI request, ``orbit_start``); ``reset_bus`` 1; ``resets`` 1 to 4 (AXI ready outputs low, no transfer taken, records ignored)
+     - pass
+     - ``reset_ports`` 1: pass (156 s); ``reset_bus`` 1: pass (166 s)
+   * - all reset cases in one run
+     - ``reset_cases`` 1 with random start, ``reset_cases`` 2
+     - 1 passes, 2 fails, see Misses
+     - not run
+
+Runner
+~~~~~~
+
+``tests/resets/run.sh`` builds the bench with Verilator on the RTL of ``design.json`` and on the routed netlists from the build folder, with a run-time copy of the kit's cell models (``tests/resets/cells.py``) in which each cell's delayed inputs are joined to its inputs and every flop and latch output has 100 ps of delay. It runs the lists below, four at a time, and fails on any run that does not end with ``BENCH PASS``, on a missing netlist and on a failed build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs
+     - time
+   * - RTL
+     - ``resets`` 1 to 4, ``reset_start`` 1 to 3 (random start), ``reset_ports`` 1 and 2, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start) and 2
+     - build 566 s with one compile job, runs 1 to 9 s each (10 min 8 s in all for the list without ``reset_cases`` 2)
+   * - routed netlists
+     - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1
+     - build 804 s with three compile jobs, runs 156 to 393 s, three at a time (21 min 51 s in all)
+
+Misses
+~~~~~~
+
+``reset_fifo`` 1 on the routed netlists
+  ``out_*`` is not zero at the falling core edge at 120,735,846 ps, while ``core_rst_n`` is low, in the ``core_rst_n`` half of the sweep (about step 21). The RTL passes. An earlier instance in the same run, at 77,051,898 ps, came from a reset that fell 85 ps before the bench samples the outputs at the falling core edge, against the 100 ps that the run-time cell models give every flop output. The sweep now keeps every reset at least 0.5 ns from a core edge, which removed that instance but not this one, so this one has another cause, not yet found.
+
+``reset_cases`` 2 and 4 on the RTL
+  In round 14 (seed 2) and round 2 (seed 4) of ``reset_ports``, both after ``rx_rst_n`` alone, the AXI request raised in the first cycle after the reset is taken six core edges after the AXI edge where it was raised, with the bus free, where the same request takes four without a reset. The AXI slave has no connection to the receive domain, so the extra AXI cycle points at the bench's state after ``reset_start``, but the cause is not found. ``reset_ports`` alone passes with seeds 1 to 12, and ``reset_cases`` passes with seeds 1, 3, 5, 6 and 7. The failure message gives the edges and the bus state.
+
+Not run
+  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
+
 RTL freeze
 ----------
 

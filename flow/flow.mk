@@ -182,9 +182,36 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
 	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# top ECO: the station's scripted stage in the variant eco, whose 6_final is the top's final layout
+# top ECO: the station's scripted stage in the variant eco, then a second round in the variant eco2 on its
+# result, whose 6_final is the top's final layout. The first round judges the nets that it makes by wire-load
+# models and left offset register inputs 0.28 ns short of setup once extracted (run top-eco-8); the second
+# round reads those nets from a new extraction.
 TOP_ECO := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
-TOP_FINAL := $(TOP_ECO)
+TOP_ECO2 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco2
+TOP_ECO3 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco3
+TOP_FINAL := $(TOP_ECO3)
+
+$(TOP_ECO3)/6_final.odb: $(TOP_ECO2)/6_final.odb $(TOP_STAMPS)/eco3
+	rm -rf $(TOP_ECO3)
+	mkdir -p $(TOP_ECO3)
+	for step in extract repair extract_final report_slow report_fast; do \
+		$(call orfs,drumlin_tas) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco3.tcl \
+			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP_ECO2) || exit 1; \
+	done
+	cp $(TOP)/6_final.sdc $(TOP_ECO3)/6_1_fill.sdc
+	cp $(TOP)/6_final.sdc $(TOP_ECO3)/6_final.sdc
+	$(call orfs,drumlin_tas) FLOW_VARIANT=eco3 do-6_report do-gds
+
+$(TOP_ECO2)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_STAMPS)/eco2
+	rm -rf $(TOP_ECO2)
+	mkdir -p $(TOP_ECO2)
+	for step in extract repair extract_final report_slow report_fast; do \
+		$(call orfs,drumlin_tas) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco2.tcl \
+			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP_ECO) || exit 1; \
+	done
+	cp $(TOP)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
+	cp $(TOP)/6_final.sdc $(TOP_ECO2)/6_final.sdc
+	$(call orfs,drumlin_tas) FLOW_VARIANT=eco2 do-6_report do-gds
 
 $(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb $(TOP_STAMPS)/eco
 	rm -rf $(TOP_ECO)
@@ -199,6 +226,12 @@ $(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb $(TOP_STAMPS)/eco
 
 $(TOP_STAMPS)/eco: FORCE
 	python3 flow/stamp.py $@ flow/eco/eco.tcl flow/eco/top_eco.tcl
+
+$(TOP_STAMPS)/eco2: FORCE
+	python3 flow/stamp.py $@ flow/eco/top_eco2.tcl
+
+$(TOP_STAMPS)/eco3: FORCE
+	python3 flow/stamp.py $@ flow/eco/top_eco3.tcl
 
 top-eco: $(TOP_ECO)/6_final.odb
 
