@@ -472,21 +472,21 @@ Runner
    * - RTL
      - ``resets`` 1 to 4, ``reset_start`` 1 to 3 (random start), ``reset_ports`` 1 and 2, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start) and 2
      - build 566 s with one compile job, runs 1 to 9 s each (10 min 8 s in all for the list without ``reset_cases`` 2)
-   * - routed netlists
+   * - routed netlists of top-route-2 and station-eco-3
      - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1
      - build 804 s with three compile jobs, runs 156 to 393 s, three at a time (21 min 51 s in all)
 
 Misses
 ~~~~~~
 
-``reset_fifo`` 1 on the routed netlists
+``reset_fifo`` 1 on the routed netlists of top-route-2 and station-eco-3
   ``out_*`` is not zero at the falling core edge at 120,735,846 ps, while ``core_rst_n`` is low, in the ``core_rst_n`` half of the sweep (about step 21). The RTL passes. An earlier instance in the same run, at 77,051,898 ps, came from a reset that fell 85 ps before the bench samples the outputs at the falling core edge, against the 100 ps that the run-time cell models give every flop output. The sweep now keeps every reset at least 0.5 ns from a core edge, which removed that instance but not this one, so this one has another cause, not yet found.
 
 ``reset_cases`` 2 and 4 on the RTL
   In round 14 (seed 2) and round 2 (seed 4) of ``reset_ports``, both after ``rx_rst_n`` alone, the AXI request raised in the first cycle after the reset is taken six core edges after the AXI edge where it was raised, with the bus free, where the same request takes four without a reset. The AXI slave has no connection to the receive domain, so the extra AXI cycle points at the bench's state after ``reset_start``, but the cause is not found. ``reset_ports`` alone passes with seeds 1 to 12, and ``reset_cases`` passes with seeds 1, 3, 5, 6 and 7. The failure message gives the edges and the bus state.
 
 Not run
-  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
+  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. The netlist list was not rerun on the final layouts of top-route-3 and station-eco-4. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
 
 RTL freeze
 ----------

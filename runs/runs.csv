@@ -28,3 +28,11 @@ top-eco-4,2026-12-24,e04e6c1,drumlin_tas,ECO,,,,,,,,,repair_design reporting onl
 top-eco-5,2026-12-24,e04e6c1,drumlin_tas,ECO,,,,,,,,,setup repair resizing only with 0.5 ns margin; signal 11
 top-eco-6,2026-12-24,e04e6c1,drumlin_tas,ECO,,,,,,,,,nets over fanout only by diodes held; signal 11
 top-eco-7,2026-12-24,e04e6c1,drumlin_tas,GDS,,,,,,,,,top-eco-2 script with wireless nets marked for incremental route; the same 2 nets stayed without wire; not used
+station-eco-4,2026-12-24,69e25d7,tas_station,GDS,0.164,,,0.046,,0,559650,,ECO rerun with the incremental global route started before its repairs; whole signoff SIGNOFF PASS (30 checks)
+station-clock-tree,2026-12-24,8a20c7f,tas_station,CTS,,,,,,,,,copies of the tree step; CTS_BUF_DISTANCE 300 um cut mean insertion from 2.79 to 2.18 ns (estimated wires); not in the flow
+station-trunk-2,2026-12-24,8a20c7f,tas_station,detailed route,,,,,,,,,copies; three trunk attempts; best 1466 um on Metal1 to Metal3 with 24 router violations; not in the flow
+top-route-3,2026-12-24,a6c8468,drumlin_tas,global route,0.018,,,,0,,,,split counters; -0.945 ns before repair; no overflow
+top-route-3,2026-12-24,a6c8468,drumlin_tas,detailed route,,,,,,0,,,19 min 52 s on eight threads; 162475 vias
+top-eco-8,2026-12-24,69e25d7,drumlin_tas,GDS,-0.271,,,0.011,,0,370330,,ECO round 1; whole signoff FAIL: antenna (u_regs/net7519 ratio 326) and capacitance (place7880 319 fF); flow report within 9 ps of signoff setup
+top-eco-9,2026-12-24,37fa462,drumlin_tas,GDS,-0.028,,,0.025,,,,,ECO round 2 with antenna repair; setup and hold from the ECO's own final report; capacitance of place7880 and place7877 still over
+top-eco-10,2026-12-24,37fa462,drumlin_tas,GDS,0.159,,,0.011,,0,370524,22163,ECO round 3: buffers over their extracted load one size up and setup repaired to 0.15 ns; signoff slack electrical antenna drc lvs pass
