@@ -242,13 +242,13 @@ A review of the layouts of runs station-eco-3 and top-route-2, read at commit 94
    * - CR-2
      - the flow's setup repair read +0.068 ns where sign-off read -0.371 ns on the same database
      - high
-     - the gap comes from the nets that repair makes, which are timed by wire-load models; on a database that no repair has touched, the flow's timer and sign-off's agree stage by stage (runs/top-route-3.rst, correlation table); the ECO now ends with a report a corner a session on its own extraction, and a second round reads the first round's nets from that extraction
+     - the gap comes from the nets that repair makes, which are timed by wire-load models; on a database that no repair has touched, the flow's timer and sign-off's agree stage by stage (runs/top-route-3.rst, correlation table); the ECO now ends with a report a corner a session on its own extraction, and each later round reads the nets of the round before from that extraction; on the final layout the report is within 7 ps of sign-off on setup and 14 ps on hold
      - runs/top-route-3.rst
    * - CR-3
      - no ECO round at the top gave a layout with every net routed; setup repair stopped on a signal 11 in three rounds
      - high
-     - the incremental global route now starts before any repair, and the stage fails when a signal net has no wire; with that order no net was left open and setup repair ran to its end in both rounds of run top-route-3, so the signal 11 was not met again and its cause stays unknown
-     - sign-off ``routing`` and ``slack`` on the top's final layout
+     - the incremental global route now starts before any repair, and the stage fails when a signal net has no wire; with that order no net was left open and setup repair ran to its end in all three rounds of run top-route-3, so the signal 11 was not met again and its cause stays unknown
+     - sign-off ``routing`` and ``slack`` on the top's final layout (run top-eco-10: both pass)
    * - CR-4
      - hold at the fast corner from ``u_station0/result_second[1]`` into the sector sorter missed by 0.007 ns
      - medium

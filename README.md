@@ -4,36 +4,38 @@ Drumlin-TAS is the trigger datapath of a barrel sector-collector ASIC, in IHP SG
 
 ![Routed station partition](doc/images/tas_station_routed.png)
 
-The picture shows the routed station `tas_station` from its final GDS (run station-eco-3): the four SRAMs (yellow) along the north edge with their pins facing south into the channel, the write path in the west column, and the TopMetal1 supply stripes over the whole partition.
+The picture shows the routed station `tas_station` from its final GDS (run station-eco-4): the four SRAMs (yellow) along the north edge with their pins facing south into the channel, the write path in the west column, and the TopMetal1 supply stripes over the whole partition.
 
 ![Routed top level](doc/images/drumlin_tas_routed.png)
 
-The routed top `drumlin_tas` (run top-route-2): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
+The routed top `drumlin_tas` (run top-route-3, ECO round 3): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
 
 ## Status
 
-The station partition is **signed off**: its whole `signoff` run on the final layout of run station-eco-3 ends in SIGNOFF PASS (28 checks). The top is **not signed off**. RTL is frozen at commit 8df6b18, with one later change in the register block (commit ca60e09), listed with its report line in the specification. Each known miss is listed in `signoff/pending`.
+Signed-off figures come from commit 37fa462 and the runs named in the table: station-eco-4 for the station and top-route-3 (its ECO round 3, run top-eco-10) for the top. The station partition is **signed off**: its whole `signoff` run ends in SIGNOFF PASS (30 checks). The top is **signed off** too: its whole `signoff` run ends in SIGNOFF PASS (31 checks), with setup +0.159 ns and hold +0.011 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean (run top-eco-10). RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
 
-The top's whole `signoff` run on run top-route-2 ends in SIGNOFF OPEN: 29 checks pass, DRC and LVS among them, and only slack is open. It misses setup by 0.695 ns on 38 endpoints, nearly all on the carry chain of one 32-bit event counter, and hold by 0.007 ns on one station-to-sorter path at the fast corner. The top's ECO stage has not yet given a layout that routes every net, so the top's final layout is its routed database (runs/top-route-2.rst). The scan shift check passes through all 36 chains of the routed netlists.
+Three of the project's own checks are open and listed in `signoff/pending`: clock-trunk wire on Metal1 to Metal3 at both levels (the detailed router's pin access; three attempts of different kinds are recorded in runs/station-trunk-2.rst), and flat timing across the hierarchy, where the station's timing view gives two boundary arcs 0.1 to 0.4 ns later than its netlist and so hides hold misses of up to 0.194 ns from the top's repair. The reset runner (`tests/resets/run.sh`) has two listed misses, given in the specification's test plan.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| station sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +0.164 ns, hold +0.046 ns over both modes and three corners | signoff on station-eco-3 |
-| setup and hold, top | met | setup -0.695 ns (38 endpoints), hold -0.007 ns at the fast corner (1 endpoint) | signoff on top-route-2 |
+| station sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.164 ns, hold +0.046 ns over both modes and three corners | signoff on station-eco-4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.159 ns, hold +0.011 ns at the fast corner | signoff on top-route-3 (top-eco-10) |
+| flow timer against sign-off | within about 20 ps | 7 ps on setup and 14 ps on hold at the worst endpoints; within 9 ps and 17 ps on the ten worst of the first ECO round | runs/top-route-3.rst |
 | records at full link rate handled | 100% | 100% | bench `test=workload` |
 | release read to block output | at most 13 core cycles | 10 cycles | bench, every run that measures it |
-| placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160; 135,836 routed (4 x 29,030 + 19,716) | synth-depth, station-place-6, top-place-2; station-eco-3 and top-route-2 |
+| placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160; 138,283 routed (4 x 29,030 + 22,163) | synth-depth, station-place-6, top-place-2; station-eco-4 and top-route-3 |
+| outline | station 1,522,000 um2, top 7,070,000 um2 | 3,049.92 by 498.96 um (1,521,788 um2) and 3,400.32 by 2,079.0 um (7,069,265 um2) | signoff `goals` |
 | start utilization | station 53%, top 50% | station 53.1%, top 40.6% of the rows | `make utilization` on station-route-3 and top-route-2 |
-| flops behind clock gates | at least 90% | station 97.4%, top 99.2% with the stations' flops (93.4% of the top's own) | `make gated-flops` on station-eco-3 and top-route-2 |
-| static IR drop | 2% in a station, 1% at the top | station 0.09% (sign-off `ir`); top 0.69% on VDD and 0.60% on VSS | signoff |
+| flops behind clock gates | at least 90% | station 97.4%, top 99.2% with the stations' flops | `make gated-flops` on station-eco-3 and top-route-2 |
+| static IR drop | 2% in a station, 1% at the top | station 0.09%; top 0.77% | signoff on station-eco-4 and top-route-3 |
 | idle standard-cell power | at most 16% of full load | 9.86% (10.34 mW against 104.90 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-eco-3 and top-route-2 |
 | mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | signoff `mutants` |
-| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports-routed` on station-eco-3 and top-route-2 |
-| listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,862 at the top | same |
-| clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,984 um at the station, 11,060 um at the top (misses) | same |
-| flat timing across the hierarchy | met | setup -0.479 ns, hold -0.144 ns on scan inputs and -0.006 ns across the station boundary (miss) | `make flat-timing` on station-eco-3 and top-route-2 |
+| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports-routed` on station-eco-4 and top-route-3 |
+| listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,935 at the top | same |
+| clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,984 um at the station, 11,430 um at the top (misses) | same |
+| flat timing across the hierarchy | met | setup -0.695 ns (the counter chain since removed), hold -0.194 ns and -0.140 ns across the station boundary (misses) | `make flat-timing` on station-eco-3 and top-route-2 |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-3 and top-route-2 |
-| DRC, LVS | clean | both clean at both levels | signoff on station-eco-3 and top-route-2 |
+| DRC, LVS | clean | station clean; top clean | signoff on station-eco-4 and top-route-3 |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session; flat timing across the hierarchy is the project's own script (`make flat-timing`).
 
@@ -57,11 +59,11 @@ This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock
 | `rules` | the rule set and track file from the kit's LEF |
 | `station-synth` ... `station-detail-route`, `station-route-final` | the station's flow by stage, to its routed GDS |
 | `station-final` | the station's ECO stage on the routed database, whose result is the station's final layout |
-| `top-eco` | the top's ECO stage (variant eco), not yet used for the final layout |
+| `top-eco` | the top's first ECO round (variant eco); `top-final` runs all three, whose last is the top's final layout |
 | `station-views` | the station's LEF, Liberty and SPEF views, one corner a session |
 | `top-synth` ... `top-final` | the top's flow by stage, to GDS |
 | `top-views`, `handoff` | the top's views, and every hand-off file collected in `build/handoff` |
-| `own-checks` | rule reports on both routed levels, scan shift, flat timing, gated flops, utilization, clock arrivals and idle power |
+| `own-checks` | rule reports on both routed levels, scan shift, flat timing, gated flops, utilization, clock arrivals, idle power and the hand-off checks |
 | `rule-reports` | the three rule reports (`LEVEL=`, `ODB=`) |
 | `early` | `signoff run --early` on both levels |
 
