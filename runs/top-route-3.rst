@@ -99,4 +99,4 @@ The first whole sign-off run on round 3 passed 29 checks, DRC (1,174 s), LVS, an
      - 11,060 um
      - 11,430 um
 
-Not run on these layouts: the scan shift, idle power, gated-flop, utilization and flat-timing scripts, the reset runner's netlist list, and the hand-off checks. Their figures in the README name the earlier runs they come from.
+Own checks on these layouts (``make -k own-checks`` after ``make handoff``): scan shift passes through all 36 chains; 99.2% of flops are behind clock gates (93.6% of the top's own); start utilization is 44.2% of the rows east of the stations. Flat timing fails: functional setup is met (+0.087 ns), but hold misses by 0.248 ns at the slow corner, 0.218 ns at the fast corner and 0.203 ns at the typical corner, all across the station boundary from ``u_station0/g_link[1].u_ring/event_late`` into ``u_regs/g_counter[33].u_gate``, and recovery misses by 0.030 ns in shift mode from ``core_rst_n`` into a station flop. The station's timing view gives the launching arc 0.1 to 0.4 ns later than the station's netlist, so the top's hold repair, which runs on the views, does not see these paths. The reset runner's netlist list was not run on these layouts.
