@@ -14,7 +14,7 @@ The routed top `drumlin_tas` (run top-route-3, ECO round 3): the four stations s
 
 Signed-off figures come from commit 37fa462 and the runs named in the table: station-eco-4 for the station and top-route-3 (its ECO round 3, run top-eco-10) for the top. The station partition is **signed off**: its whole `signoff` run ends in SIGNOFF PASS (30 checks). The top is **signed off** too: its whole `signoff` run ends in SIGNOFF PASS (31 checks), with setup +0.159 ns and hold +0.011 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean (run top-eco-10). RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
 
-Three of the project's own checks are open and listed in `signoff/pending`: clock-trunk wire on Metal1 to Metal3 at both levels (the detailed router's pin access; three attempts of different kinds are recorded in runs/station-trunk-2.rst), and flat timing across the hierarchy, where the station's timing view gives two boundary arcs 0.1 to 0.4 ns later than its netlist and so hides hold misses of up to 0.248 ns from the top's repair. The reset runner (`tests/resets/run.sh`) has two listed misses, given in the specification's test plan.
+Three of the project's own checks are open and listed in `signoff/pending`: clock-trunk wire on Metal1 to Metal3 at both levels (the detailed router's pin access; three attempts of different kinds are recorded in runs/station-trunk-2.rst), and flat timing across the hierarchy, where the station's timing view gives two boundary arcs 0.1 to 0.4 ns later than its netlist and so hides hold misses of up to 0.248 ns from the top's repair. The hand-off check of the top's own Liberty views against the block fails (up to 0.482 ns apart, and no typical-corner arcs for `link_data`), so those views are not yet fit for the chip's timing. The reset runner (`tests/resets/run.sh`) has two listed misses, given in the specification's test plan.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,13 +28,14 @@ Three of the project's own checks are open and listed in `signoff/pending`: cloc
 | start utilization | station 53%, top 50% | station 53.1%, top 44.2% of the rows east of the stations | `make utilization` on station-route-3 and top-route-3 |
 | flops behind clock gates | at least 90% | station 97.4%, top 99.2% with the stations' flops (93.6% of the top's own) | `make gated-flops` on station-eco-4 and top-eco-10 |
 | static IR drop | 2% in a station, 1% at the top | station 0.09%; top 0.77% | signoff on station-eco-4 and top-route-3 |
-| idle standard-cell power | at most 16% of full load | 9.86% (10.34 mW against 104.90 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-eco-3 and top-route-2 |
+| idle standard-cell power | at most 16% of full load | 9.96% (10.47 mW against 105.18 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-eco-4 and top-eco-10 |
 | mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | signoff `mutants` |
 | reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports-routed` on station-eco-4 and top-route-3 |
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,935 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,984 um at the station, 11,430 um at the top (misses) | same |
 | flat timing across the hierarchy | met | functional setup +0.087 ns; hold -0.248 ns across the station boundary, and recovery -0.030 ns in shift mode (misses) | `make flat-timing` on station-eco-4 and top-eco-10 |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-4 and top-eco-10 |
+| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); the views differ from the block by up to 0.482 ns at the slow corner and 0.202 ns at the fast corner, and the typical view has no arcs for the 768 `link_data` ports (a miss) | `make handoff-check` on top-eco-10 |
 | DRC, LVS | clean | station clean; top clean | signoff on station-eco-4 and top-route-3 |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session; flat timing across the hierarchy is the project's own script (`make flat-timing`).
