@@ -23,12 +23,21 @@ ci:
 	$(MAKE) early VIEW_SOURCE=3_place
 
 # every level from a clean checkout to GDS and the hand-off views, the whole sign-off of each level, then the
-# project's own scripts; takes hours, so it runs outside CI
+# project's own scripts; takes hours, so it runs outside CI. The station's sign-off runs beside the top's flow,
+# and the top's sign-off after both, since it reads the station's sign-off results.
 signoff:
-	$(MAKE) station-final
-	$(MAKE) station-views
-	$(MAKE) top-final
-	$(MAKE) handoff
+	$(MAKE) -j1 station-final
+	$(MAKE) -j1 station-views
+	$(MAKE) -j2 signoff-top
+	$(MAKE) -j1 -k own-checks
+
+.PHONY: signoff-station signoff-top top-built
+signoff-station:
 	signoff run signoff/tas_station.toml --out build/signoff/tas_station
+
+top-built:
+	$(MAKE) -j1 top-final
+	$(MAKE) -j1 handoff
+
+signoff-top: signoff-station top-built
 	signoff run signoff/drumlin_tas.toml --out build/signoff/drumlin_tas
-	$(MAKE) -k own-checks

@@ -89,6 +89,8 @@ corner_name() {
     *) return 1 ;;
   esac
 }
+stations=$(sed -n 's/^ *tas_station \+\([^ ]\+\) .*/\1/p' "$top_netlist")
+[ -n "$stations" ] || fail "no tas_station instance in $top_netlist"
 for corner in $corners; do
   name=$(corner_name $corner) || fail "unknown corner $corner"
   [ -s "$top_spef_dir/$name.spef" ] || fail "missing input $top_spef_dir/$name.spef"
@@ -99,6 +101,12 @@ for corner in $corners; do
   else
     fail "no station SPEF for $corner in ${station_spef_dir:-(none)} or $station_views"
   fi
+  # the nets across the station pins, with both parts joined (see flow/reports/stitch_spef.py)
+  python3 "$root/flow/reports/stitch_spef.py" --top "$top_spef_dir/$name.spef" --station "$(cat "$out/constraints/station_spef.$corner")" \
+    --instances $stations --out "$out/constraints/boundary_$corner.spef" \
+    > "$out/constraints/boundary_$corner.log" 2>&1 || fail "boundary SPEF for $corner: $(tail -n 1 "$out/constraints/boundary_$corner.log")"
+  grep -q " 0 without a station net" "$out/constraints/boundary_$corner.log" \
+    || fail "boundary SPEF for $corner: $(head -n 1 "$out/constraints/boundary_$corner.log")"
 done
 
 # one session for each mode and corner, on one thread each
@@ -112,6 +120,7 @@ run() {
     STATION_SDC="$(sed "s|^|$out/constraints/|; s| | $out/constraints/|g" "$out/constraints/$mode.station")" \
     TOP_NETLIST=$top_netlist STATION_NETLIST=$station_netlist \
     TOP_SPEF=$top_spef_dir/$(corner_name $corner).spef STATION_SPEF=$(cat "$out/constraints/station_spef.$corner") \
+    BOUNDARY_SPEF=$out/constraints/boundary_$corner.spef \
     $pin sta -no_splash -exit -threads 1 "$root/flow/reports/flat_timing.tcl" > "$out/${mode}_$corner.log" 2>&1
 }
 

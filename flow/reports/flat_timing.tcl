@@ -37,13 +37,16 @@ puts "stations: $stations"
 
 # parasitics
 # The Verilog reader keeps the '/' in the flow's instance names escaped, so sign-off's SPEF, which divides
-# names with '|', is read with the network's own divider left at '/'.
+# names with '|', is read with the network's own divider left at '/'. A net that crosses a station's pin
+# takes the top's parasitics, which end at the pin and leave the net with no wire, so the boundary SPEF
+# (flow/reports/stitch_spef.py) is read last: it holds each such net with the station's part joined at the pin.
 proc read_parasitics {} {
   sta::redirect_string_begin
   read_spef $::env(TOP_SPEF)
   foreach station $::stations {
     read_spef -path $station $::env(STATION_SPEF)
   }
+  read_spef $::env(BOUNDARY_SPEF)
   return [sta::redirect_string_end]
 }
 
@@ -215,8 +218,41 @@ set sta_gated_clock_checks_enabled 1
 # The loads that the SDC set on the ports reach the reduced nets only once the top's SPEF is read again.
 # A second read into the stations doubled their wire capacitance, so theirs is read once.
 read_spef $::env(TOP_SPEF)
+read_spef $::env(BOUNDARY_SPEF)
 
-# reference registers against sign-off's
+# Every net that reaches a station pin and some leaf pin on each side must carry wire; one with none lost
+# its parasitics at the pin.
+proc wire_capacitance {net} {
+  sta::redirect_string_begin
+  report_net -digits 6 $net
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\s*Wire capacitance:\s*([-0-9.e]+)} $text -> low]} {
+    error "no wire capacitance in the report of $net"
+  }
+  return $low
+}
+set boundary_nets 0
+set bare {}
+foreach station $stations {
+  foreach pin [get_pins -of_objects [get_cells $station]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set leaves [lsearch -all -inline -not [lmap found [get_pins -quiet -of_objects $net] { get_property $found is_hierarchical }] 1]
+    if {![llength $leaves]} {
+      continue
+    }
+    incr boundary_nets
+    if {[wire_capacitance [get_full_name $net]] <= 0} {
+      lappend bare [get_full_name $pin]
+    }
+  }
+}
+set stream [open $out/annotation.rpt a]
+puts $stream "$boundary_nets station pins with a net, [llength $bare] of them with no wire: [lrange $bare 0 19]"
+close $stream
+puts "$boundary_nets station pins with a net, [llength $bare] with no wire"
 set stream [open $out/references.rpt w]
 puts $stream [join $references \n]
 set mismatched 0
@@ -426,6 +462,9 @@ if {[llength $unannotated]} {
 }
 if {$spef_warnings} {
   lappend failures "$spef_warnings SPEF warnings"
+}
+if {[llength $bare] || !$boundary_nets} {
+  lappend failures "[llength $bare] of $boundary_nets boundary nets with no wire"
 }
 if {$station_faults} {
   lappend failures "$station_faults station constraints not carried over"
