@@ -245,6 +245,7 @@ $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RUL
 	rm -f $(TOP_VIEWS)/*
 	for corner in slow typ fast; do \
 		FLOW_VIEW=1 $(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
 	done
