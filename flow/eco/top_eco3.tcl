@@ -2,10 +2,10 @@
 # inputs at 310 and 319 fF against 300 fF once extracted, which repair_design passed on the nets it judged
 # by wire-load models, and setup repair's 0.05 ns margin was taken up by the rerouting after it (-0.028 ns on
 # the ECO's own extraction, run top-route-3, round 2). Buffers over their capacitance limit on the extracted
-# wires are set one size up here, and setup is repaired to 0.15 ns. The rerouting after this step added 2%
-# to another timer input (place7976, 302 fF at sign-off, run top-eco-11), so a buffer is set up from 90% of
-# its limit (0.3 pF times its strength in the kit's slow library), found under a design limit of 0.27 pF that
-# is lifted again at once.
+# wires are set one size up here, and setup is repaired to 0.15 ns. The rerouting after this step took another
+# timer input from under 275 fF to 302 fF at sign-off (place7976, runs top-eco-11 and top-eco-12), so a buffer
+# is set up from 80% of its limit (0.3 pF times its strength in the kit's slow library), found under a design
+# limit of 0.24 pF that is lifted again at once.
 #
 # The reset ports reach the stations' pins through the top's buffers, and in mode shift each path from a
 # reset port to a station's flop is bound by one receive period. Sign-off at the top sees the station's part
@@ -61,8 +61,8 @@ proc repair_timing {args} {
     set margin [lsearch $args -setup_margin]
     lset args [expr {$margin + 1}] 0.15
     sta::redirect_string_begin
-    set_max_capacitance 0.27 [current_design]
-    report_check_types -max_capacitance -violators
+    set_max_capacitance 0.24 [current_design]
+    report_check_types -max_capacitance -violators -digits 4
     set_max_capacitance 100 [current_design]
     set text [sta::redirect_string_end]
     foreach line [split $text \n] {
@@ -73,7 +73,7 @@ proc repair_timing {args} {
       if {$inst eq "NULL" || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
         continue
       }
-      if {$load <= 0.9 * 0.3 * $size} {
+      if {$load <= 0.8 * 0.3 * $size} {
         continue
       }
       set stronger [dict get {1 4 2 4 4 8 8 16 16 16} $size]
