@@ -239,7 +239,8 @@ top-eco: $(TOP_ECO)/6_final.odb
 TOP_VIEWS := $(BUILD)/drumlin_tas/views
 
 $(TOP_STAMPS)/views: FORCE
-	python3 flow/stamp.py $@ flow/common/abstract.tcl flow/handoff/fix_lef.py flow/handoff/lef.py
+	python3 flow/stamp.py $@ flow/common/abstract.tcl flow/handoff/fix_lef.py flow/handoff/lef.py \
+		flow/handoff/view_derates.tcl flow/handoff/apply_derates.py
 
 $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RULES_DIR)/rules.tcl
 	rm -f $(TOP_VIEWS)/*
@@ -248,6 +249,11 @@ $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RUL
 			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
+		FLOW_VIEW=1 $(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff/view_derates.tcl \
+			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \
+			RUN_LOG_NAME_STEM=view_derates_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
+		python3 flow/handoff/apply_derates.py $(TOP_VIEWS)/drumlin_tas_$$corner.lib $(TOP_VIEWS)/drumlin_tas_$$corner.derates || exit 1; \
 	done
 	test -f $(TOP_VIEWS)/drumlin_tas_fast.lib
 	$(PYTHON_EXE) flow/handoff/fix_lef.py --lef $(TOP_VIEWS)/drumlin_tas.lef --gds $(TOP_FINAL)/6_final.gds \
