@@ -257,7 +257,7 @@ A review of the layouts of runs station-eco-3 and top-route-2, read at commit 94
    * - CR-5
      - the flat-timing script set its own port delays, and its -0.144 ns hold on top scan inputs came from them
      - medium
-     - the script reads sign-off's constraint files by mode, its libraries and its parasitics, and the stations' own constraints; the scan-input miss came from a reference register chosen among the stations' flops, and is gone; the real boundary misses that remain are listed in the pending table
+     - the script reads sign-off's constraint files by mode, its libraries and its parasitics, and the stations' own constraints; the scan-input miss came from a reference register chosen among the stations' flops, and is gone
      - ``make flat-timing``
    * - CR-6
      - 10,984 um (station) and 11,060 um (top) of clock-trunk wire on Metal1 to Metal3
@@ -269,3 +269,33 @@ A review of the layouts of runs station-eco-3 and top-route-2, read at commit 94
      - medium
      - the station's tree inserts a buffer every 100 um, so its depth follows the spread of the flops; a buffer distance of 300 um cut the mean insertion from 2.79 to 2.18 ns on a copy at the tree step, but left six clock pins over the 150 ps slew limit on estimated wires, and is not yet in the flow
      - runs/station-clock-tree.rst; ``make clock-arrivals``
+
+Boundary timing
+---------------
+
+Flat timing on the final layouts and the hand-off view check found three more faults, each in how the levels meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - BT-1
+     - flat timing read the top's SPEF after the station's, and the top's part of each of the 1,444 boundary nets, which ends at the station's pin, left the whole net with no wire; hold read -0.248 ns and setup was optimistic
+     - high
+     - ``flow/reports/stitch_spef.py`` joins both parts of each boundary net at the pin, and flat timing fails on any station pin whose net has no wire (seen to fail without the joined SPEF); hold is then +0.042 ns at the fast corner
+     - runs/flat-boundary-1.rst; ``make flat-timing``
+   * - BT-2
+     - in mode shift a reset port's path to a station's flops is bound by one receive period with clock latency ignored, which a station's recovery arc, counted from its clock insertion, cannot carry to the top's sign-off; flat timing missed it by 0.189 ns through the top's single-strength reset buffers
+     - high
+     - the top's third ECO round sets every buffer of the reset ports' trees to ``sg13g2_buf_8``
+     - ``make flat-timing`` on top-eco-13
+   * - BT-3
+     - the timing model writer leaves the SDC's 5% derates out of every arc; a setup or hold arc is a timing check, which the user's derates do not reach, so the top's view gave ``s_axi_wvalid`` 0.44 ns less setup than the block needs, and the station's views give the top's sign-off the same optimism at the stations' inputs
+     - high
+     - the top's check arcs are shifted by the derates' cost, timed on the block with and without them (``flow/handoff/view_derates.tcl``); the station's views are left as written, because the top's layout was closed on them, so the boundary is judged by flat timing with both netlists, which carries every derate
+     - ``make handoff-check``; ``make flat-timing``
+

@@ -34,4 +34,31 @@ Results
 
 Hold is met everywhere; the worst boundary hold is +0.042 ns at the fast corner (``u_station0/u_sort/result_first[12]`` into ``u_sector_sort/first[117]``), against +0.011 ns at sign-off on the views. Functional setup is met at +0.159 ns, the top's own worst path.
 
-The one miss left is in mode shift at the slow corner: the path from ``core_rst_n`` to a ring flop of ``u_station0`` is bound by one receive period (8.0 ns, clock latency ignored) and arrives 0.189 ns late, 7.854 ns plus 0.334 ns of recovery time. The top's part takes 2.38 ns, through ``input35`` (sg13g2_buf_1, 187 fF, 1.18 ns slew) and ``place8419`` (sg13g2_buf_2, 229 fF); the station's part 5.47 ns. Sign-off at the top cannot see this bound: the station's view gives the reset a recovery arc that counts from the station's clock insertion, while the bound ignores clock latency. The top's third ECO round now sets every buffer on a reset port's tree to at least sg13g2_buf_8 (run top-eco-11).
+The one miss left is in mode shift at the slow corner: the path from ``core_rst_n`` to a ring flop of ``u_station0`` is bound by one receive period (8.0 ns, clock latency ignored) and arrives 0.189 ns late, 7.854 ns plus 0.334 ns of recovery time. The top's part takes 2.38 ns, through ``input35`` (sg13g2_buf_1, 187 fF, 1.18 ns slew) and ``place8419`` (sg13g2_buf_2, 229 fF); the station's part 5.47 ns. Sign-off at the top cannot see this bound: the station's view gives the reset a recovery arc that counts from the station's clock insertion, while the bound ignores clock latency. The top's third ECO round now sets every buffer on a reset port's tree to at least sg13g2_buf_8.
+
+The reset trees in the ECO
+--------------------------
+
+Round 3 of the top's ECO set eight buffers on the tree of ``core_rst_n``, three on ``rx_rst_n``'s and one on ``axi_rst_n``'s to sg13g2_buf_8 (``FLW-0060``). Two more passes were needed for a capacitance limit that the rerouting after the step broke:
+
+.. code-block:: text
+
+   run         commit   change in round 3                               sign-off
+   top-eco-11  e223113  reset trees at sg13g2_buf_8                     FAIL electrical: place7976/X 302 fF (at most 300)
+   top-eco-12  c103e0c  buffers set up from 90% of their limit           FAIL electrical: place7976/X 301.9 fF
+   top-eco-13  5a0c509  buffers set up from 80% of their limit           SIGNOFF PASS, 31 checks
+
+``place7976`` drives ``timer_release[0]`` to three stations. The step read it at under 275 fF before the rerouting, which took it to 302 fF. With the threshold at 80% ten such buffers went to sg13g2_buf_4. Every other check passed in all three runs, and setup (+0.166 ns) and hold (+0.011 ns) at sign-off were the same.
+
+Flat timing on top-eco-13 and station-eco-4 (``make flat-timing``):
+
+.. code-block:: text
+
+   func  slow setup WNS   0.164  hold WNS   0.164  PASS
+   func  fast setup WNS   2.497  hold WNS   0.042  PASS
+   func  typ  setup WNS   1.749  hold WNS   0.111  PASS
+   shift slow setup WNS   1.208  hold WNS   0.164  PASS
+   shift fast setup WNS   5.441  hold WNS   0.042  PASS
+   shift typ  setup WNS   3.895  hold WNS   0.111  PASS
+
+The shift-mode reset bound went from -0.189 ns to +1.208 ns of margin.

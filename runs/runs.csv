@@ -36,3 +36,7 @@ top-route-3,2026-12-24,a6c8468,drumlin_tas,detailed route,,,,,,0,,,19 min 52 s o
 top-eco-8,2026-12-24,69e25d7,drumlin_tas,GDS,-0.271,,,0.011,,0,370330,,ECO round 1; whole signoff FAIL: antenna (u_regs/net7519 ratio 326) and capacitance (place7880 319 fF); flow report within 9 ps of signoff setup
 top-eco-9,2026-12-24,37fa462,drumlin_tas,GDS,-0.028,,,0.025,,,,,ECO round 2 with antenna repair; setup and hold from the ECO's own final report; capacitance of place7880 and place7877 still over
 top-eco-10,2026-12-24,37fa462,drumlin_tas,GDS,0.159,,,0.011,,0,370524,22163,ECO round 3: buffers over their extracted load one size up and setup repaired to 0.15 ns; signoff slack electrical antenna drc lvs pass
+flat-boundary-1,2026-12-24,e223113,drumlin_tas,flat timing,0.159,,,0.042,,,,,top-eco-10 with station-eco-4 and the boundary nets joined (stitch_spef.py); shift-mode reset bound -0.189 ns at the slow corner (core_rst_n to u_station0 ring flops)
+top-eco-11,2026-12-24,e223113,drumlin_tas,GDS,0.166,,,0.011,,0,,,ECO round 3 with the reset trees at sg13g2_buf_8; flow report setup +0.155 hold +0.025; signoff FAIL electrical only: place7976 302 fF against 300 after the rerouting
+top-eco-12,2026-12-24,c103e0c,drumlin_tas,GDS,,,,,,,,,ECO round 3 with buffers set up from 90% of their capacitance limit; place7976 still 301.9 fF at signoff electrical (under 275 fF when the step judged it)
+top-eco-13,2026-12-24,5a0c509,drumlin_tas,GDS,0.166,,,0.011,,0,370725,22161,ECO round 3 with buffers set up from 80% of their limit (ten buffers to sg13g2_buf_4); whole signoff PASS 31 checks; power 109.27 mW; IR 0.77%
