@@ -6,35 +6,56 @@ Drumlin-TAS is delivered as one hard block, ``drumlin_tas``, that contains four 
 Hand-off views
 --------------
 
-``make handoff`` collects the views below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository.
+``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The figures on this page come from runs station-eco-4 and top-eco-13 (commit 5a0c509) unless a row names another.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - source
-   * - layout
-     - ``drumlin_tas.gds``
-     - the top's final GDS, with the stations and their SRAMs merged in
-   * - abstract
-     - ``drumlin_tas.lef``
-     - OpenROAD's abstract of the routed top, with TopMetal1 supply pins
-   * - timing
-     - ``drumlin_tas_slow.lib``, ``drumlin_tas_typ.lib``, ``drumlin_tas_fast.lib``
-     - one OpenROAD session per corner on the routed top with its extracted wires
-   * - netlist
-     - ``drumlin_tas.v`` and ``tas_station.v``
-     - final netlists, fill and other physical-only cells removed
-   * - parasitics
-     - ``drumlin_tas.spef`` and ``tas_station.spef``
+   * - file
+     - content
+     - corner
+     - source and tool
+   * - ``drumlin_tas.gds``
+     - the block's layout, with the four stations and their SRAMs merged in
+     - none
+     - final GDS of the top's third ECO round, KLayout merge in the flow
+   * - ``drumlin_tas.lef``
+     - abstract: 1,000 signal pins on the die edges, TopMetal1 supply pins, every signal layer blocked over the stations, the cells and the wiring, Metal5 open on the reserved tracks
+     - none
+     - OpenROAD ``write_abstract_lef`` on the final top, then ``flow/handoff/fix_lef.py``
+   * - ``drumlin_tas_slow.lib``, ``drumlin_tas_typ.lib``, ``drumlin_tas_fast.lib``
+     - timing views of the block, clock-to-output and setup and hold arcs of every port
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
+     - OpenROAD ``write_timing_model`` on the final top with its own extraction and the clock driver's slew at each clock port, one session a corner, check arcs then shifted by ``flow/handoff/apply_derates.py``
+   * - ``drumlin_tas_slow.spef``, ``drumlin_tas_typ.spef``, ``drumlin_tas_fast.spef``
+     - the top's parasitics
+     - as named, resistance and capacitance scaled by 1.11, 1.0 and 0.89
      - OpenRCX with the kit's nominal rules
-   * - constraints
-     - ``drumlin_tas.func.sdc``, ``drumlin_tas.shift.sdc``, ``drumlin_tas.scan.sdc``
-     - the block's own constraints, by mode
-   * - rules
-     - ``rules.tcl``, ``tracks.tcl`` and the three rule reports
-     - the rule set generated from the installed kit, and its reports on the routed block
+   * - ``tas_station_slow.spef``, ``tas_station_typ.spef``, ``tas_station_fast.spef``
+     - the station's parasitics, one station
+     - as above
+     - OpenRCX on the station's final layout
+   * - ``drumlin_tas.v``, ``tas_station.v``
+     - gate-level netlists, physical-only cells left out
+     - none
+     - final netlists of both levels
+   * - ``drumlin_tas.func.sdc``, ``drumlin_tas.shift.sdc``, ``drumlin_tas.scan.sdc``
+     - the block's constraints by mode, with the scan ports in a file of their own
+     - all
+     - the repository's constraint files
+   * - ``rules.tcl``, ``tracks.tcl``, ``rule_reports/``
+     - the generated rule set, its track file and the three rule reports of both final layouts
+     - none
+     - ``flow/rules/generate_rules.py`` from the kit's LEF
+
+The SRAM models that the kit provides exist at every corner, so no view rests on a single-corner estimate.
+
+View check
+~~~~~~~~~~
+
+``make handoff-check`` compares the views with the block. The Liberty view of each corner, placed in a wrapper with the block's own ports, is timed against the block's final netlist with its SPEF and the stations' views, with the same SDC on both sides, and the worst setup and hold slack of every port path that a port budget bounds is compared. The LEF check reads the LEF against the GDS. Its results are given in the README's targets table, with the run that made them.
+
+The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.44 ns for ``s_axi_wvalid`` at the slow corner). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
 
 Supply
 ------
@@ -56,25 +77,77 @@ Clocks
 
    * - port
      - frequency
+     - insertion delay to the block's registers (slow corner)
      - note
    * - ``core_clk``
      - 120.24 MHz
+     - 5.02 ns, spread 0.40 ns over 2,371 pins of the top; the stations' pins at 2.13 to 2.24 ns, and 2.49 ns more inside a station
      - three times the bunch clock
    * - ``axi_clk``
      - 60.12 MHz
+     - 5.42 ns, spread 0.04 ns over 71 pins
      - ``core_clk`` divided by two outside the block, rising edges aligned
    * - ``rx_clk``
      - 125 MHz
+     - 2.18 ns over 32 pins of the top; the stations' pins at 1.04 to 1.05 ns, and 1.22 ns more inside a station
      - asynchronous to both
 
-In scan shift every clock port runs at 25 MHz with ``test_mode`` and ``scan_en`` high. The block has 36 scan chains, chain ``k`` of station ``s`` on ``scan_in[8s + k]`` and ``scan_out[8s + k]`` and the top's own on 32 to 35.
+The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-eco-4 and top-eco-13). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
 
 Port timing
 -----------
 
-Link inputs have 3.6 ns of the receive period outside the block, outputs 3.3 ns of the core period, and the AXI ports 8.3 ns of the AXI period. Budgets count from the mean clock arrival at the block's registers, so the chip's clock tree must deliver its clocks to the block's clock pins with the latency that the timing views state. Each input is driven by a cell no stronger than ``sg13g2_buf_4`` and each output sees about 20 fF.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - ports
+     - budget outside the block
+     - clock
+   * - ``link_valid``, ``link_data``
+     - 3.6 ns of the receive period before the edge
+     - ``rx_clk``
+   * - ``out_*``
+     - 3.3 ns of the core period after the edge
+     - ``core_clk``
+   * - ``orbit_start``
+     - 3.3 ns of the core period before the edge
+     - ``core_clk``
+   * - ``s_axi_*``
+     - 8.3 ns of the AXI period on each side
+     - ``axi_clk``
+   * - ``scan_in``, ``scan_out``
+     - 4.0 ns
+     - the chain's clock
 
-``core_rst_n``, ``rx_rst_n`` and ``axi_rst_n`` are asynchronous, active low and released through synchronizers inside the block. The minimum lengths are in the interface document.
+Budgets count from the mean clock arrival at the block's registers. Each input is driven by a cell no stronger than ``sg13g2_buf_4``, and each output sees about 20 fF. In mode shift the functional budgets stay on the ports, against 40 ns clocks.
+
+Resets and test ports
+---------------------
+
+``core_rst_n``, ``rx_rst_n`` and ``axi_rst_n`` are asynchronous, active low and released through synchronizers inside the block. Their minimum lengths and windows are in the interface document (Drumlin-TAS interface, Resets). Each port drives one tree of ``sg13g2_buf_8`` at the top into the stations. With ``test_mode`` high, each reset reaches its flops directly, and a path from a reset port to any flop is bound by one receive period (8.0 ns); the block's flat timing holds that bound.
+
+``scan_en`` and ``test_mode`` are held low in functional mode. In scan shift every clock runs at 25 MHz with both high. The block has 36 chains, each within one clock domain, stitched by location. Chain ``k`` of station ``s`` is on ``scan_in[8s + k]`` and ``scan_out[8s + k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 2 of each station
+     - ``rx_clk``
+     - 551
+   * - 3 to 7 of each station
+     - ``core_clk``
+     - 579 (577 on chain 7)
+   * - 32, 33
+     - ``core_clk``
+     - 1,186 and 1,185
+   * - 34
+     - ``axi_clk``
+     - 71
+   * - 35
+     - ``rx_clk``
+     - 32
+
+A shift through every chain of the routed netlists passes at 40 ns (``make scan``).

@@ -246,9 +246,9 @@ Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds bot
 Floorplan
 ---------
 
-The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide. The top's logic fills the east column of 321 um beside the output and AXI pins. The stations' abstracts block every signal layer, so the channels between and beside the stations carry all of the top's wiring between the east column and the west channel, and global placement keeps cells out of them with soft blockages. Repair buffers on the long wires through a channel may still be legalized there (12 in run top-route-1). The top's rows stop 4.8 um from every station, as the station's own rows do beside its SRAMs, so that no well or Metal1 rail of the top comes within the deck's spacing of a station's edge.
+The die is 3,400.32 by 2,079.0 um (1.64:1). The four stations are stacked north to south in station order against the west edge, so each station's links enter right beside its own partition. A 30 um channel along the west edge holds the link input buffers, the four ``rx_clk`` root gates and the ``rx_clk`` trunk. The stations lie at x = 29.4 um, 518.7 um apart from y = 12.6 um, so their origins stay on the 2.1 um grid of the reserved tracks and the channels between them are 19.74 um wide (518.7 um less a station's 498.96 um). The four stations and three channels take 2,055.06 um of the die's height, with 12.6 um below and 11.34 um above. The top's logic fills the east column of 321.0 um (3,400.32 um less 29.4 um and a station's 3,049.92 um) beside the output and AXI pins. The stations' abstracts block every signal layer, so the channels between and beside the stations carry all of the top's wiring between the east column and the west channel, and global placement keeps cells out of them with soft blockages. Repair buffers on the long wires through a channel may still be legalized there (12 in run top-route-1). The top's rows stop 4.8 um from every station, as the station's own rows do beside its SRAMs, so that no well or Metal1 rail of the top comes within the deck's spacing of a station's edge.
 
-A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel about 265 um high that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path is planned in that column and about 430 um of the channel below SRAM 0. It is not fenced there, because a fence of that shape let global placement spread its cells over SRAM 0 (run record Station placement). The link pins and the rings hold it in place, and 68.5% of its cell area lies in the planned area. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
+A station is 3,049.92 by 498.96 um with no core margin: a west column of 307.96 um beside four SRAMs of 685.49 um, and 132 rows of 3.78 um. Its four SRAMs (685.49 by 219.77 um each) sit in one row along its north edge, flush with its east edge, in orientation R0, so their pins face south into a channel 264.2 um high (498.96 um less the SRAMs and their 15 um halo) that runs the partition's full width. Link 0's SRAM is westmost. The halo on the pin edge is 15 um at most. The column west of the SRAMs is about 308 um wide and too small for the write path, whose FIFO storage alone is 1,408 flops, so the write path is planned in that column and about 430 um of the channel below SRAM 0. It is not fenced there, because a fence of that shape let global placement spread its cells over SRAM 0 (run record Station placement). The link pins and the rings hold it in place, and 68.5% of its cell area lies in the planned area. Each link's ring unit sits in the channel below its own SRAM, with the capture flops at the SRAM's output pins. The station sorter sits between links 1 and 2, and the result registers at the east edge. The links enter on the west edge in link order, and every other pin sits on the east edge within the channel's height.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ A station is 3,050 by 500 um with no core margin. Its four SRAMs (685.49 by 219.
      - station
      - top
    * - die or partition area
-     - 1.525 mm2 (3,050 by 500 um)
+     - 1.522 mm2 (3,049.92 by 498.96 um)
      - 7.069 mm2 (3,400.32 by 2,079.0 um)
    * - macro area
      - 0.603 mm2 (four SRAMs)
@@ -440,7 +440,7 @@ Runs on the RTL use Verilator as the bench's own check does. Runs on the routed 
    * - a reset in each cycle of the link FIFO's write and pointer synchronization
      - ``reset_fifo`` 1
      - pass
-     - fail, see Misses (340 s)
+     - pass (291 s)
    * - a reset in each cycle of the ``wake_pending`` crossing
      - ``reset_wake`` 1
      - pass
@@ -455,7 +455,7 @@ Runs on the RTL use Verilator as the bench's own check does. Runs on the routed 
      - ``reset_ports`` 1: pass (156 s); ``reset_bus`` 1: pass (166 s)
    * - all reset cases in one run
      - ``reset_cases`` 1 with random start, ``reset_cases`` 2
-     - 1 passes, 2 fails, see Misses
+     - pass
      - not run
 
 Runner
@@ -471,7 +471,7 @@ Runner
      - time
    * - RTL
      - ``resets`` 1 to 4, ``reset_start`` 1 to 3 (random start), ``reset_ports`` 1 and 2, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start) and 2
-     - build 566 s with one compile job, runs 1 to 9 s each (10 min 8 s in all for the list without ``reset_cases`` 2)
+     - build 637 s with one compile job, 11 min 36 s in all with the fixed bench
    * - routed netlists of top-route-2 and station-eco-3
      - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1
      - build 804 s with three compile jobs, runs 156 to 393 s, three at a time (21 min 51 s in all)
@@ -479,14 +479,34 @@ Runner
 Misses
 ~~~~~~
 
-``reset_fifo`` 1 on the routed netlists of top-route-2 and station-eco-3
-  ``out_*`` is not zero at the falling core edge at 120,735,846 ps, while ``core_rst_n`` is low, in the ``core_rst_n`` half of the sweep (about step 21). The RTL passes. An earlier instance in the same run, at 77,051,898 ps, came from a reset that fell 85 ps before the bench samples the outputs at the falling core edge, against the 100 ps that the run-time cell models give every flop output. The sweep now keeps every reset at least 0.5 ns from a core edge, which removed that instance but not this one, so this one has another cause, not yet found.
+No reset test is failing. The bench reads the time in picoseconds from ``$realtime``, which Verilator truncates to whole nanoseconds when it is used in a product, so it is read into a variable before the product. Until that was done, every time the bench took was up to 999 ps early, which caused two misses.
 
-``reset_cases`` 2 and 4 on the RTL
-  In round 14 (seed 2) and round 2 (seed 4) of ``reset_ports``, both after ``rx_rst_n`` alone, the AXI request raised in the first cycle after the reset is taken six core edges after the AXI edge where it was raised, with the bus free, where the same request takes four without a reset. The AXI slave has no connection to the receive domain, so the extra AXI cycle points at the bench's state after ``reset_start``, but the cause is not found. ``reset_ports`` alone passes with seeds 1 to 12, and ``reset_cases`` passes with seeds 1, 3, 5, 6 and 7. The failure message gives the edges and the bus state.
+- ``reset_cases`` 2, 4, 9 and 11 on the RTL failed in an ``rx_rst_n`` round of ``reset_ports``, with the AXI request taken six core edges after the edge where it was raised instead of four. In seeds 2 and 4 the receive reset ended 426 and 216 ps after an AXI edge, and the early time put the request's first edge one AXI cycle before the edge at which the bench drove it. The slave took the request four core edges after that drive edge, as without a reset.
+- ``reset_fifo`` 1 on the routed netlists failed with ``out_*`` not zero at the falling core edge at 120,735,846 ps in step 21 of the ``core_rst_n`` sweep. The receive edges of seed 1 lie 813 ps past a whole nanosecond, so the reset that the bench placed 0.5 ns clear of every core edge fell at 120,735,813 ps, 33 ps before that falling edge. The run-time cell models take 200 ps from ``core_rst_n`` to ``out_*``, 100 ps in the reset synchronizer's flop and 100 ps in the output flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench before
+     - bench after
+   * - ``reset_cases`` 1 to 12 on the RTL
+     - 2, 4, 9 and 11 fail
+     - pass
+   * - ``reset_ports`` 1 to 12 on the RTL
+     - pass
+     - pass
+   * - ``reset_fifo`` 1 on the routed netlists (top ``base``, station ``eco``)
+     - fail at 120,735,846 ps (663 s)
+     - pass (291 s)
+   * - bench runs of ``design.json`` on the RTL
+     - pass
+     - pass, with the same figures
+
+With the AXI slave's sample of ``core_rst_n`` also held low by ``rx_rst_n`` (a copy of the RTL), ``reset_ports`` 1 to 12 and ``reset_cases`` 1 and 2 fail on the AXI request after the receive reset, so the check still catches a slave that waits for the receive domain.
 
 Not run
-  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. The netlist list was not rerun on the final layouts of top-route-3 and station-eco-4. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
+  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. After the fix, only ``reset_fifo`` 1 and ``reset_ports`` 1 (pass, 88 s) were run on netlists, the top's ``base`` netlist of top-route-3 with the station's ``eco`` netlist, built with two compile jobs in 821 s. The other netlist figures in the table are from top-route-2 and station-eco-3 with the bench before the fix. The netlist list was not rerun on the final layouts of top-route-3 and station-eco-4. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
 
 RTL freeze
 ----------

@@ -189,8 +189,10 @@ module drumlin_tas_tb;
   int     replay_count = 0;
   longint replay_first = 0;
 
+  // inside a product Verilator truncates $realtime to whole ns, so it is read into a variable first
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic int wrap(longint value);

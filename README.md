@@ -8,37 +8,41 @@ The picture shows the routed station `tas_station` from its final GDS (run stati
 
 ![Routed top level](doc/images/drumlin_tas_routed.png)
 
-The routed top `drumlin_tas` (run top-route-3, ECO round 3): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
+The routed top `drumlin_tas` (run top-eco-13, the third round of its ECO): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
 
 ## Status
 
-Signed-off figures come from commit 37fa462 and the runs named in the table: station-eco-4 for the station and top-route-3 (its ECO round 3, run top-eco-10) for the top. The station partition is **signed off**: its whole `signoff` run ends in SIGNOFF PASS (30 checks). The top is **signed off** too: its whole `signoff` run ends in SIGNOFF PASS (31 checks), with setup +0.159 ns and hold +0.011 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean (run top-eco-10). RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
+Signed-off figures come from the runs named in the table: station-eco-4 for the station (commit 37fa462) and top-eco-13 for the top (commit 5a0c509, ECO round 3 on run top-route-3). Both levels are **signed off**. The station's whole `signoff` run ends in SIGNOFF PASS (30 checks) and the top's in SIGNOFF PASS (31 checks), with setup +0.166 ns and hold +0.011 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean. Flat timing across the hierarchy, with both netlists and their extracted wires, is met in both modes at all three corners. RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
 
-Three of the project's own checks are open and listed in `signoff/pending`: clock-trunk wire on Metal1 to Metal3 at both levels (the detailed router's pin access; three attempts of different kinds are recorded in runs/station-trunk-2.rst), and flat timing across the hierarchy, where the station's timing view gives two boundary arcs 0.1 to 0.4 ns later than its netlist and so hides hold misses of up to 0.248 ns from the top's repair. The hand-off check of the top's own Liberty views against the block fails (up to 0.482 ns apart, and no typical-corner arcs for `link_data`), so those views are not yet fit for the chip's timing. The reset runner (`tests/resets/run.sh`) has two listed misses, given in the specification's test plan.
+Open items:
+- Clock-trunk wire on Metal1 to Metal3 at both levels, listed in `signoff/pending` (the detailed router's pin access; three attempts of different kinds are recorded in runs/station-trunk-2.rst).
+- The hand-off check of the top's Liberty views against the block fails: outputs agree within 23 ps, but 234 inputs differ by more than 20 ps at the slow corner, up to 75 ps (runs/handoff-views-2.rst). The views of release 1.0 were written before the two fixes in that record.
+- The reset runner (`tests/resets/run.sh`) has listed misses, given in the specification's test plan.
+- The station's views carry no derates on their check arcs. The top was closed on them, so its sign-off is optimistic at the stations' inputs; flat timing, which carries every derate, covers the boundary (doc/design_review.rst, BT-3).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | station sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.164 ns, hold +0.046 ns over both modes and three corners | signoff on station-eco-4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.159 ns, hold +0.011 ns at the fast corner | signoff on top-route-3 (top-eco-10) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.166 ns, hold +0.011 ns at the fast corner | signoff on top-eco-13 |
+| flat timing across the hierarchy | met | functional setup +0.164 ns, hold +0.042 ns at the fast corner; shift-mode reset bound +1.208 ns | `make flat-timing` on station-eco-4 and top-eco-13 |
 | flow timer against sign-off | within about 20 ps | 7 ps on setup and 14 ps on hold at the worst endpoints; within 9 ps and 17 ps on the ten worst of the first ECO round | runs/top-route-3.rst |
 | records at full link rate handled | 100% | 100% | bench `test=workload` |
 | release read to block output | at most 13 core cycles | 10 cycles | bench, every run that measures it |
-| placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160; 138,283 routed (4 x 29,030 + 22,163) | synth-depth, station-place-6, top-place-2; station-eco-4 and top-route-3 |
+| placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160; 138,281 routed (4 x 29,030 + 22,161) | synth-depth, station-place-6, top-place-2; station-eco-4 and top-eco-13 |
 | outline | station 1,522,000 um2, top 7,070,000 um2 | 3,049.92 by 498.96 um (1,521,788 um2) and 3,400.32 by 2,079.0 um (7,069,265 um2) | signoff `goals` |
 | start utilization | station 53%, top 50% | station 53.1%, top 44.2% of the rows east of the stations | `make utilization` on station-route-3 and top-route-3 |
-| flops behind clock gates | at least 90% | station 97.4%, top 99.2% with the stations' flops (93.6% of the top's own) | `make gated-flops` on station-eco-4 and top-eco-10 |
-| static IR drop | 2% in a station, 1% at the top | station 0.09%; top 0.77% | signoff on station-eco-4 and top-route-3 |
-| idle standard-cell power | at most 16% of full load | 9.96% (10.47 mW against 105.18 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-eco-4 and top-eco-10 |
+| flops behind clock gates | at least 90% | station 97.4%, top 99.2% with the stations' flops (93.6% of the top's own) | `make gated-flops` on station-eco-4 and top-eco-13 |
+| static IR drop | 2% in a station, 1% at the top | station 0.09%; top 0.77% | signoff on station-eco-4 and top-eco-13 |
+| idle standard-cell power | at most 16% of full load | 9.96% (10.47 mW against 105.18 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-eco-4 and top-eco-13 |
 | mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | signoff `mutants` |
-| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports-routed` on station-eco-4 and top-route-3 |
+| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports-routed` on station-eco-4 and top-eco-13 |
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,935 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,984 um at the station, 11,430 um at the top (misses) | same |
-| flat timing across the hierarchy | met | functional setup +0.087 ns; hold -0.248 ns across the station boundary, and recovery -0.030 ns in shift mode (misses) | `make flat-timing` on station-eco-4 and top-eco-10 |
-| scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-4 and top-eco-10 |
-| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); the views differ from the block by up to 0.482 ns at the slow corner and 0.202 ns at the fast corner, and the typical view has no arcs for the 768 `link_data` ports (a miss) | `make handoff-check` on top-eco-10 |
-| DRC, LVS | clean | station clean; top clean | signoff on station-eco-4 and top-route-3 |
+| scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-4 and top-eco-13 |
+| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); views within 75 ps at the slow corner, 24 ps fast and 44 ps typical, every output within 23 ps (a miss on 234 inputs) | `make handoff-check` on top-eco-13 (handoff-views-2) |
+| DRC, LVS | clean | station clean; top clean | signoff on station-eco-4 and top-eco-13 |
 
-The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session; flat timing across the hierarchy is the project's own script (`make flat-timing`).
+The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session. Flat timing across the hierarchy is the project's own script (`make flat-timing`): it reads both netlists with sign-off's constraints, libraries and SPEF, and joins the two parts of each net that crosses a station's pin (`flow/reports/stitch_spef.py`).
 
 ## Tools
 
@@ -55,7 +59,7 @@ This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock
 | target | what it does |
 |---|---|
 | `ci` | the test command above |
-| `signoff` | every level from a clean checkout to GDS, the hand-off views, `signoff run` on both levels and the project's own checks; it takes hours |
+| `signoff` | every level from a clean checkout to GDS, the hand-off views, `signoff run` on both levels (the station's beside the top's flow) and the project's own checks; about three hours |
 | `model` | the Murphi models of the ring (outside CI) |
 | `rules` | the rule set and track file from the kit's LEF |
 | `station-synth` ... `station-detail-route`, `station-route-final` | the station's flow by stage, to its routed GDS |
