@@ -428,31 +428,31 @@ Runs on the RTL use Verilator as the bench's own check does. Runs on the routed 
    * - each reset alone in mid-traffic
      - ``resets`` 1 to 4 (four rounds per reset per seed, free traffic), ``workload`` 1 (``core_rst_n``), ``reset_start`` 1 to 3 (two rounds per reset, exact traffic after)
      - pass
-     - ``reset_start`` 1: pass (393 s). ``resets`` was not run on the netlists, because it raises ``test_mode``.
+     - ``reset_start`` 1: pass (779 s). ``resets`` was not run on the netlists, because it raises ``test_mode``.
    * - an access at every port in the first cycle after each reset ends
      - ``reset_ports`` 1, 2 (links, AXI, ``orbit_start``, outputs); ``resets`` 1 to 4 (AXI read, first strobe); ``reset_bus`` 1 (AXI, after 144 resets)
      - pass
-     - ``reset_ports`` 1: pass (156 s); ``reset_bus`` 1: pass (166 s)
+     - ``reset_ports`` 1: pass (221 s); ``reset_bus`` 1: pass (341 s)
    * - each reset at its minimum length, alone and together, from a random start state
      - ``reset_start`` 1, 2, 3 with random flop and memory start; ``resets`` 1 to 4 at minimum length from a random register state
      - pass
-     - ``reset_start`` 1: pass (393 s)
+     - ``reset_start`` 1: pass (779 s)
    * - a reset in each cycle of the link FIFO's write and pointer synchronization
      - ``reset_fifo`` 1
      - pass
-     - pass (291 s)
+     - pass (652 s)
    * - a reset in each cycle of the ``wake_pending`` crossing
      - ``reset_wake`` 1
      - pass
-     - pass (224 s)
+     - pass (527 s)
    * - a reset in each cycle of the core and AXI exchange, on both edges of ``axi_clk``
      - ``reset_bus`` 1 (deterministic sweep); ``resets`` 1 to 4 (random point in cycles 0 to 15 of a write); ``resets`` read sweep over ``core_rst_n``
      - pass
-     - ``reset_bus`` 1: pass (166 s)
+     - ``reset_bus`` 1: pass (341 s)
    * - no port accepting a transfer while the logic behind it is in reset
      - ``reset_ports`` 1, 2 (records, held AXI request, ``orbit_start``); ``reset_bus`` 1; ``resets`` 1 to 4 (AXI ready outputs low, no transfer taken, records ignored)
      - pass
-     - ``reset_ports`` 1: pass (156 s); ``reset_bus`` 1: pass (166 s)
+     - ``reset_ports`` 1: pass (221 s); ``reset_bus`` 1: pass (341 s)
    * - all reset cases in one run
      - ``reset_cases`` 1 with random start, ``reset_cases`` 2
      - pass
@@ -472,9 +472,9 @@ Runner
    * - RTL
      - ``resets`` 1 to 4, ``reset_start`` 1 to 3 (random start), ``reset_ports`` 1 and 2, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start) and 2
      - build 637 s with one compile job, 11 min 36 s in all with the fixed bench
-   * - routed netlists of top-route-2 and station-eco-3
+   * - routed netlists of top-eco-13 and station-eco-4
      - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1
-     - build 804 s with three compile jobs, runs 156 to 393 s, three at a time (21 min 51 s in all)
+     - build 1,249 s with three compile jobs, runs 221 to 779 s, three at a time
 
 Misses
 ~~~~~~
@@ -506,7 +506,7 @@ No reset test is failing. The bench reads the time in picoseconds from ``$realti
 With the AXI slave's sample of ``core_rst_n`` also held low by ``rx_rst_n`` (a copy of the RTL), ``reset_ports`` 1 to 12 and ``reset_cases`` 1 and 2 fail on the AXI request after the receive reset, so the check still catches a slave that waits for the receive domain.
 
 Not run
-  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. After the fix, only ``reset_fifo`` 1 and ``reset_ports`` 1 (pass, 88 s) were run on netlists, the top's ``base`` netlist of top-route-3 with the station's ``eco`` netlist, built with two compile jobs in 821 s. The other netlist figures in the table are from top-route-2 and station-eco-3 with the bench before the fix. The netlist list was not rerun on the final layouts of top-route-3 and station-eco-4. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
+  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. The netlist figures in the coverage table come from the final layouts of top-eco-13 and station-eco-4 with the fixed bench. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
 
 RTL freeze
 ----------

@@ -17,7 +17,7 @@ Signed-off figures come from the runs named in the table: station-eco-4 for the 
 Open items:
 - Clock-trunk wire on Metal1 to Metal3 at both levels, listed in `signoff/pending` (the detailed router's pin access; three attempts of different kinds are recorded in runs/station-trunk-2.rst).
 - The hand-off check of the top's Liberty views against the block fails: outputs agree within 23 ps, but 234 inputs differ by more than 20 ps at the slow corner, up to 75 ps (runs/handoff-views-2.rst). The views of release 1.0 were written before the two fixes in that record.
-- The reset runner (`tests/resets/run.sh`) has listed misses, given in the specification's test plan.
+- The reset runner (`tests/resets/run.sh`) passes on the RTL and on the final netlists; `reset_cases` and the tests that raise `test_mode` were not run on the netlists (the specification's test plan).
 - The station's views carry no derates on their check arcs. The top was closed on them, so its sign-off is optimistic at the stations' inputs; flat timing, which carries every derate, covers the boundary (doc/design_review.rst, BT-3).
 
 | target | limit | measured | run |
