@@ -268,7 +268,9 @@ top-views: $(TOP_VIEWS)/drumlin_tas.lef
 # hand-off views for the chip
 HANDOFF := $(BUILD)/handoff
 
+# the rule reports are collected whatever they find; make own-checks judges them
 handoff: $(TOP_VIEWS)/drumlin_tas.lef station-views rules
+	-$(MAKE) -k rule-reports-routed
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/drumlin_tas.gds
@@ -278,7 +280,13 @@ handoff: $(TOP_VIEWS)/drumlin_tas.lef station-views rules
 	cp $(STATION_VIEWS)/tas_station_*.spef $(HANDOFF)/
 	cp flow/constraints/drumlin_tas.*.sdc $(HANDOFF)/
 	cp $(RULES_DIR)/rules.tcl $(RULES_DIR)/tracks.tcl $(HANDOFF)/
-	cp -r $(BUILD)/reports $(HANDOFF)/rule_reports
+	for level in tas_station drumlin_tas; do \
+		mkdir -p $(HANDOFF)/rule_reports/$$level; \
+		for report in trunk_layers reserved_tracks padding; do \
+			test -s $(BUILD)/reports/$$level/$$report.txt || { echo "no $$report report for $$level"; exit 1; }; \
+			cp $(BUILD)/reports/$$level/$$report.txt $(HANDOFF)/rule_reports/$$level/; \
+		done; \
+	done
 	ls -l $(HANDOFF)
 
 top-synth: $(TOP)/1_synth.odb
