@@ -12,6 +12,8 @@ The routed top `drumlin_tas` (run top-eco-13, the third round of its ECO): the f
 
 ## Status
 
+Release 1.0 is commit 5a0c509 (tag `v1.0`), built from a clean clone by `make signoff` and signed off with `signoff run --release` at both levels: SIGNOFF PASS at both (runs/release-1.0.rst). Its layouts are identical to those of the closure runs below, so every figure in the table is also the release's. Its `make signoff` stopped at the hand-off step, whose fix came after the release (runs/release-1.0.rst).
+
 Signed-off figures come from the runs named in the table: station-eco-4 for the station (commit 37fa462) and top-eco-13 for the top (commit 5a0c509, ECO round 3 on run top-route-3). Both levels are **signed off**. The station's whole `signoff` run ends in SIGNOFF PASS (30 checks) and the top's in SIGNOFF PASS (31 checks), with setup +0.166 ns and hold +0.011 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean. Flat timing across the hierarchy, with both netlists and their extracted wires, is met in both modes at all three corners. RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
 
 Open items:
@@ -22,8 +24,8 @@ Open items:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| station sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.164 ns, hold +0.046 ns over both modes and three corners | signoff on station-eco-4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.166 ns, hold +0.011 ns at the fast corner | signoff on top-eco-13 |
+| station sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.164 ns, hold +0.046 ns over both modes and three corners | signoff on station-eco-4 and release-1.0 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.166 ns, hold +0.011 ns at the fast corner | signoff on top-eco-13 and release-1.0 |
 | flat timing across the hierarchy | met | functional setup +0.164 ns, hold +0.042 ns at the fast corner; shift-mode reset bound +1.208 ns | `make flat-timing` on station-eco-4 and top-eco-13 |
 | flow timer against sign-off | within about 20 ps | 7 ps on setup and 14 ps on hold at the worst endpoints; within 9 ps and 17 ps on the ten worst of the first ECO round | runs/top-route-3.rst |
 | records at full link rate handled | 100% | 100% | bench `test=workload` |
