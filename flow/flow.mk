@@ -240,14 +240,14 @@ TOP_VIEWS := $(BUILD)/drumlin_tas/views
 
 $(TOP_STAMPS)/views: FORCE
 	python3 flow/stamp.py $@ flow/common/abstract.tcl flow/handoff/fix_lef.py flow/handoff/lef.py \
-		flow/handoff/view_derates.tcl flow/handoff/apply_derates.py flow/handoff/clock_slews.tcl flow/handoff/abstract_top.tcl
+		flow/handoff/view_derates.tcl flow/handoff/apply_derates.py flow/handoff/port_slews.tcl flow/handoff/abstract_top.tcl
 
 $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RULES_DIR)/rules.tcl
 	rm -f $(TOP_VIEWS)/*
 	for corner in slow typ fast; do \
-		$(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff/clock_slews.tcl \
+		$(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff/port_slews.tcl \
 			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \
-			RUN_LOG_NAME_STEM=clock_slews_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+			RUN_LOG_NAME_STEM=port_slews_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
 		FLOW_VIEW=1 $(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff/abstract_top.tcl \
 			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \

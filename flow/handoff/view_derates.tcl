@@ -12,7 +12,7 @@ set corner $::env(CORNERS)
 
 # port delays count from the clock edge at the port, as the view's arcs do
 read_sdc $::env(FLOW_SDC)
-source $::env(VIEWS_DIR)/clock_slews_$corner.tcl
+source $::env(VIEWS_DIR)/port_slews_$corner.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
 set_clock_latency -source 0 [all_clocks]

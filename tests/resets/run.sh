@@ -26,7 +26,7 @@ rtl_runs=(
   "reset_fifo 1" "reset_wake 1" "reset_bus 1" "reset_cases 1 random" "reset_cases 2"
 )
 netlist_runs=(
-  "reset_start 1 random" "reset_ports 1" "reset_fifo 1" "reset_wake 1" "reset_bus 1"
+  "reset_start 1 random" "reset_ports 1" "reset_fifo 1" "reset_wake 1" "reset_bus 1" "reset_cases 1 random" "resets 1"
 )
 
 if ! python3 tests/resets/cells.py "$out/sg13g2_stdcell_verilator.v"; then
