@@ -26,7 +26,7 @@ Hand-off views
    * - ``drumlin_tas_slow.lib``, ``drumlin_tas_typ.lib``, ``drumlin_tas_fast.lib``
      - timing views of the block, clock-to-output and setup and hold arcs of every port
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
-     - OpenROAD ``write_timing_model`` on the final top with its own extraction and the clock driver's slew at each clock port, one session a corner, check arcs then shifted by ``flow/handoff/apply_derates.py``
+     - OpenROAD ``write_timing_model`` on the final top with its own extraction and the driver's slew at each input port, one session a corner, check arcs then shifted by ``flow/handoff/apply_derates.py``
    * - ``drumlin_tas_slow.spef``, ``drumlin_tas_typ.spef``, ``drumlin_tas_fast.spef``
      - the top's parasitics
      - as named, resistance and capacitance scaled by 1.11, 1.0 and 0.89
@@ -56,6 +56,10 @@ View check
 ``make handoff-check`` compares the views with the block. The Liberty view of each corner, placed in a wrapper with the block's own ports, is timed against the block's final netlist with its SPEF and the stations' views, with the same SDC on both sides, and the worst setup and hold slack of every port path that a port budget bounds is compared. The LEF check reads the LEF against the GDS. Its results are given in the README's targets table, with the run that made them.
 
 The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.44 ns for ``s_axi_wvalid`` at the slow corner). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
+
+Every arc of a view is a scalar, with no index for the slew at the port. The views are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 32 ps on ``link_data[100]`` and 176 ps on ``core_clk`` at the slow corner (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
+
+With these views every port agrees with the block within 20 ps except ``scan_in[0]`` to ``scan_in[7]``, the chains of station 0 (run handoff-views-3). Their port nets carry up to 0.24 pF of wire before the input buffer, and a Liberty pin holds only a lumped capacitance, so the chip's timer sees no wire resistance behind the driver. On those eight ports the view is up to 76 ps slow at the slow corner, pessimistic on setup and optimistic on hold, where the block's own setup slack is at least 3.0 ns.
 
 Supply
 ------
