@@ -59,7 +59,7 @@ The timing model writer leaves the SDC's derates out of every arc. A clock-to-ou
 
 Every arc of a view is a scalar, with no index for the slew at the port. The views are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 32 ps on ``link_data[100]`` and 176 ps on ``core_clk`` at the slow corner (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
 
-With these views every port agrees with the block within 20 ps except ``scan_in[0]`` to ``scan_in[7]``, the chains of station 0 (run handoff-views-3). Their port nets carry up to 0.24 pF of wire before the input buffer, and a Liberty pin holds only a lumped capacitance, so the chip's timer sees no wire resistance behind the driver. On those eight ports the view is up to 76 ps slow at the slow corner, pessimistic on setup and optimistic on hold, where the block's own setup slack is at least 3.0 ns.
+With these views every port agrees with the block within 20 ps except ``scan_in[0]`` to ``scan_in[7]``, the chains of station 0 (run handoff-views-3). Their port nets carry up to 0.24 pF of wire before the input buffer, and a Liberty pin holds only a lumped capacitance, so the chip's timer sees no wire resistance behind the driver. On those eight ports the view is up to 76 ps slow at the slow corner, pessimistic on setup and optimistic on hold. They carry data only in shift mode, at 25 MHz.
 
 Supply
 ------

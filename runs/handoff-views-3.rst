@@ -28,6 +28,6 @@ The column before is the check of the views of commit 08b7f7a in the build's las
    typ   setup                                  28 / +0.044        7 / -0.047
    typ   hold                                   25 / -0.035        7 / +0.038
 
-The check still fails, now only on ``scan_in[0]`` to ``scan_in[7]``, the chains of station 0. Their port nets are the longest in the block (0.24 pF on ``scan_in[5]``, with the input buffer beside the station). The view can give such a port only a lumped capacitance, so the chip's timer computes the driver's delay into 0.24 pF with no wire resistance, where the block's timer sees the resistance shield part of it. The view is therefore up to 76 ps slow on those eight ports: pessimistic on setup and optimistic on hold. Their block slack is at least 3.0 ns on setup at the slow corner. An input buffer beside each of these ports would remove the long port net; that is a layout change, and it was not made.
+The check still fails, now only on ``scan_in[0]`` to ``scan_in[7]``, the chains of station 0. Their port nets are the longest in the block (0.24 pF on ``scan_in[5]``, with the input buffer beside the station). The view can give such a port only a lumped capacitance, so the chip's timer computes the driver's delay into 0.24 pF with no wire resistance, where the block's timer sees the resistance shield part of it. The view is therefore up to 76 ps slow on those eight ports: pessimistic on setup and optimistic on hold. They carry data only in shift mode, at 25 MHz. An input buffer beside each of these ports would remove the long port net; that is a layout change, and it was not made.
 
 Not checked: the shift mode, since the check reads only the functional constraints.
