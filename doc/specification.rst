@@ -416,7 +416,7 @@ The reset tests drive records of their own on chosen receive edges and classify 
 Coverage of the reset cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the top's ``base`` netlist with the station's ``eco`` netlist, the kit's cell and SRAM models, ``scan_en`` and ``test_mode`` at 0) use the same bench.
+Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the final netlists of both levels, the top's ``eco3`` and the station's ``eco``, with the kit's cell and SRAM models and ``scan_en`` at 0) use the same bench. The netlist figures below come from the final layouts of top-eco-13 and station-eco-4, with the runner of commit 792dc6d.
 
 .. list-table::
    :header-rows: 1
@@ -428,35 +428,35 @@ Runs on the RTL use Verilator as the bench's own check does. Runs on the routed 
    * - each reset alone in mid-traffic
      - ``resets`` 1 to 4 (four rounds per reset per seed, free traffic), ``workload`` 1 (``core_rst_n``), ``reset_start`` 1 to 3 (two rounds per reset, exact traffic after)
      - pass
-     - ``reset_start`` 1: pass (779 s). ``resets`` was not run on the netlists, because it raises ``test_mode``.
+     - ``reset_start`` 1: pass (456 s); ``resets`` 1: pass (573 s)
    * - an access at every port in the first cycle after each reset ends
      - ``reset_ports`` 1, 2 (links, AXI, ``orbit_start``, outputs); ``resets`` 1 to 4 (AXI read, first strobe); ``reset_bus`` 1 (AXI, after 144 resets)
      - pass
-     - ``reset_ports`` 1: pass (221 s); ``reset_bus`` 1: pass (341 s)
+     - ``reset_ports`` 1: pass (158 s); ``resets`` 1: pass (573 s); ``reset_bus`` 1: pass (157 s)
    * - each reset at its minimum length, alone and together, from a random start state
      - ``reset_start`` 1, 2, 3 with random flop and memory start; ``resets`` 1 to 4 at minimum length from a random register state
      - pass
-     - ``reset_start`` 1: pass (779 s)
+     - ``reset_start`` 1: pass (456 s); ``resets`` 1: pass (573 s)
    * - a reset in each cycle of the link FIFO's write and pointer synchronization
      - ``reset_fifo`` 1
      - pass
-     - pass (652 s)
+     - pass (397 s)
    * - a reset in each cycle of the ``wake_pending`` crossing
      - ``reset_wake`` 1
      - pass
-     - pass (527 s)
+     - pass (273 s)
    * - a reset in each cycle of the core and AXI exchange, on both edges of ``axi_clk``
      - ``reset_bus`` 1 (deterministic sweep); ``resets`` 1 to 4 (random point in cycles 0 to 15 of a write); ``resets`` read sweep over ``core_rst_n``
      - pass
-     - ``reset_bus`` 1: pass (341 s)
+     - ``reset_bus`` 1: pass (157 s); ``resets`` 1: pass (573 s)
    * - no port accepting a transfer while the logic behind it is in reset
      - ``reset_ports`` 1, 2 (records, held AXI request, ``orbit_start``); ``reset_bus`` 1; ``resets`` 1 to 4 (AXI ready outputs low, no transfer taken, records ignored)
      - pass
-     - ``reset_ports`` 1: pass (221 s); ``reset_bus`` 1: pass (341 s)
+     - ``reset_ports`` 1: pass (158 s); ``reset_bus`` 1: pass (157 s); ``resets`` 1: pass (573 s)
    * - all reset cases in one run
      - ``reset_cases`` 1 with random start, ``reset_cases`` 2
      - pass
-     - not run
+     - ``reset_cases`` 1 with random start: pass (1,735 s)
 
 Runner
 ~~~~~~
@@ -473,8 +473,8 @@ Runner
      - ``resets`` 1 to 4, ``reset_start`` 1 to 3 (random start), ``reset_ports`` 1 and 2, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start) and 2
      - build 637 s with one compile job, 11 min 36 s in all with the fixed bench
    * - routed netlists of top-eco-13 and station-eco-4
-     - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1
-     - build 1,249 s with three compile jobs, runs 221 to 779 s, three at a time
+     - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start), ``resets`` 1
+     - build 1,031 s with three compile jobs, runs 157 to 1,735 s, three at a time
 
 Misses
 ~~~~~~
@@ -506,7 +506,7 @@ No reset test is failing. The bench reads the time in picoseconds from ``$realti
 With the AXI slave's sample of ``core_rst_n`` also held low by ``rx_rst_n`` (a copy of the RTL), ``reset_ports`` 1 to 12 and ``reset_cases`` 1 and 2 fail on the AXI request after the receive reset, so the check still catches a slave that waits for the receive domain.
 
 Not run
-  ``resets``, ``workload`` and the other existing tests were not run on the netlists by this runner, because ``resets`` raises ``test_mode``. The netlist figures in the coverage table come from the final layouts of top-eco-13 and station-eco-4 with the fixed bench. ``reset_cases`` was not run on the netlists (about 560 us of simulated time, some 20 minutes there). Icarus was not used, because the bench is built with Verilator.
+  This runner runs no other bench test on the netlists (``workload`` and the rest of ``design.json`` are left to sign-off's gate-level check). ``reset_cases`` 2 and ``resets`` 2 to 4 were not run on the netlists. Icarus was not used, because the bench is built with Verilator.
 
 RTL freeze
 ----------
