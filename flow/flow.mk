@@ -243,7 +243,8 @@ $(TOP_STAMPS)/views: FORCE
 		flow/handoff/view_derates.tcl flow/handoff/apply_derates.py flow/handoff/port_slews.tcl flow/handoff/abstract_top.tcl
 
 $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RULES_DIR)/rules.tcl
-	rm -f $(TOP_VIEWS)/*
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
 		$(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff/port_slews.tcl \
 			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \
