@@ -12,15 +12,16 @@ The routed top `drumlin_tas` (run top-eco-13, the third round of its ECO): the f
 
 ## Status
 
-Release 1.0 is commit 5a0c509 (tag `v1.0`), built from a clean clone by `make signoff` and signed off with `signoff run --release` at both levels: SIGNOFF PASS at both (runs/release-1.0.rst). Its layouts are identical to those of the closure runs below, so every figure in the table is also the release's. Its `make signoff` stopped at the hand-off step, whose fix came after the release (runs/release-1.0.rst).
+**The design is not signed off.** `signoff run` gives SIGNOFF PASS at both levels and flat timing is met, but two of the project's own checks fail: the clock-trunk rule reports of both levels are not clean, and the hand-off view check misses on eight inputs. Both are listed below and in `signoff/pending`.
 
-Signed-off figures come from the runs named in the table: station-eco-4 for the station (commit 37fa462) and top-eco-13 for the top (commit 5a0c509, ECO round 3 on run top-route-3). Both levels are **signed off**. The station's whole `signoff` run ends in SIGNOFF PASS (30 checks) and the top's in SIGNOFF PASS (31 checks), with setup +0.166 ns and hold +0.011 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean. Flat timing across the hierarchy, with both netlists and their extracted wires, is met in both modes at all three corners. RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
+Release 1.0.1 is commit 19c8b70 (tag `v1.0.1`), built from a clean clone by `make signoff`, which ran to the end in two calls after a missing folder stopped the first at the top's views, and signed off with `signoff run --release` at both levels: SIGNOFF PASS at both (runs/release-1.0.1.rst). Its layouts are identical to those of the closure runs below, so every figure in the table is also the release's. Release 1.0 (commit 5a0c509, tag `v1.0`, runs/release-1.0.rst) has the same layouts and older views.
+
+Sign-off figures come from the runs named in the table: station-eco-4 for the station (commit 37fa462) and top-eco-13 for the top (commit 5a0c509, ECO round 3 on run top-route-3). The station's whole `signoff` run ends in SIGNOFF PASS (30 checks) and the top's in SIGNOFF PASS (31 checks), with setup +0.166 ns and hold +0.011 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean. Flat timing across the hierarchy, with both netlists and their extracted wires, is met in both modes at all three corners. RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
 
 Open items:
 - Clock-trunk wire on Metal1 to Metal3 at both levels, listed in `signoff/pending` (the detailed router's pin access; three attempts of different kinds are recorded in runs/station-trunk-2.rst).
-- The hand-off check of the top's Liberty views against the block fails: outputs agree within 23 ps, but 234 inputs differ by more than 20 ps at the slow corner, up to 75 ps (runs/handoff-views-2.rst). The views of release 1.0 were written before the two fixes in that record.
-- The reset runner (`tests/resets/run.sh`) passes on the RTL and on the final netlists; `reset_cases` and the tests that raise `test_mode` were not run on the netlists (the specification's test plan).
-- The station's views carry no derates on their check arcs. The top was closed on them, so its sign-off is optimistic at the stations' inputs; flat timing, which carries every derate, covers the boundary (doc/design_review.rst, BT-3).
+- The hand-off check of the top's Liberty views against the block fails on `scan_in[0]` to `scan_in[7]`, by up to 76 ps at the slow corner, where the view is pessimistic on setup and optimistic on hold (run handoff-views-3). Their port nets carry 0.24 pF of wire up to an input buffer beside station 0, which a Liberty pin can give only as a lumped capacitance. Every other port agrees within 20 ps. An input buffer beside each of these ports would remove the miss; that layout change was not made.
+- The station's views carry no derates on their check arcs and no driver slew at their inputs. The top was closed on them, so its sign-off is optimistic at the stations' inputs; flat timing, which carries every derate, covers the boundary (doc/design_review.rst, BT-3).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,7 +42,8 @@ Open items:
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,935 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,984 um at the station, 11,430 um at the top (misses) | same |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-4 and top-eco-13 |
-| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); views within 75 ps at the slow corner, 24 ps fast and 44 ps typical, every output within 23 ps (a miss on 234 inputs) | `make handoff-check` on top-eco-13 (handoff-views-2) |
+| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL and 7 on the final netlists (among them `reset_cases` 1 and `resets` 1, which raises `test_mode`) | `tests/resets/run.sh` at commit 792dc6d on station-eco-4 and top-eco-13 |
+| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); every port within 20 ps except `scan_in[0]` to `scan_in[7]`, up to 76 ps slow at the slow corner, 30 ps fast and 47 ps typical (a miss on those eight) | `make handoff-check` on top-eco-13 (handoff-views-3, commit 792dc6d) |
 | DRC, LVS | clean | station clean; top clean | signoff on station-eco-4 and top-eco-13 |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session. Flat timing across the hierarchy is the project's own script (`make flat-timing`): it reads both netlists with sign-off's constraints, libraries and SPEF, and joins the two parts of each net that crosses a station's pin (`flow/reports/stitch_spef.py`).
