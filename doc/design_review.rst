@@ -273,7 +273,7 @@ A review of the layouts of runs station-eco-3 and top-route-2, read at commit 94
 Boundary timing
 ---------------
 
-Flat timing on the final layouts and the hand-off view check found three more faults, each in how the levels meet.
+Flat timing on the final layouts and the hand-off view check found four more faults, each in how the levels meet.
 
 .. list-table::
    :header-rows: 1
@@ -298,4 +298,9 @@ Flat timing on the final layouts and the hand-off view check found three more fa
      - high
      - the top's check arcs are shifted by the derates' cost, timed on the block with and without them (``flow/handoff/view_derates.tcl``); the station's views are left as written, because the top's layout was closed on them, so the boundary is judged by flat timing with both netlists, which carries every derate
      - ``make handoff-check``; ``make flat-timing``
+   * - BT-4
+     - every arc of a view is a scalar with no index for the slew at its input; written with an ideal edge at the ports, the top's views were up to 75 ps optimistic on setup against the block, on 243 inputs at the slow corner (``scan_in[21]``, ``link_data``, the AXI inputs)
+     - medium
+     - the views are written for the slew that the chip's ``sg13g2_buf_4`` gives into each input's extracted net (``flow/handoff/port_slews.tcl``); eight ports remain, ``scan_in[0]`` to ``scan_in[7]``, whose 0.24 pF port nets run to an input buffer beside station 0 and can be given only as a lumped capacitance, so the view is up to 76 ps slow there; no fix, since that needs an input buffer beside each port in the layout, and the miss is listed
+     - ``make handoff-check`` (run handoff-views-3, fails on those eight)
 
