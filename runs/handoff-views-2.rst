@@ -25,3 +25,5 @@ Results
    typ   ports without an arc            768             0                0
 
 With both fixes every output is within 23 ps at the slow corner. The check still fails: at the slow corner 234 inputs are more than 20 ps apart on setup and 97 on hold, nearly all ``link_data``, ``scan_in`` and the AXI address and data inputs, with the view optimistic on setup and pessimistic on hold by up to 75 ps (``scan_in[21]``). Those inputs reach flops far down the clock tree, inside the stations or behind the AXI slave's gate. The cause has not been found.
+
+The cause was found afterwards: the input slew that the scalar arcs leave out (runs/handoff-views-3.rst).
