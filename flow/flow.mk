@@ -182,14 +182,28 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
 	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# top ECO: the station's scripted stage in the variant eco, then a second round in the variant eco2 on its
-# result, whose 6_final is the top's final layout. The first round judges the nets that it makes by wire-load
-# models and left offset register inputs 0.28 ns short of setup once extracted (run top-eco-8); the second
-# round reads those nets from a new extraction.
+# top ECO: the station's scripted stage in the variant eco, then rounds in the variants eco2, eco3 and eco4,
+# each on the one before; eco4's 6_final is the top's final layout. The first round judges the nets that it
+# makes by wire-load models and left offset register inputs 0.28 ns short of setup once extracted (run
+# top-eco-8); each later round reads those nets from a new extraction. The third sizes buffers by their
+# extracted load and the reset trees (flow/eco/top_eco3.tcl); the fourth puts a buffer beside each of station
+# 0's scan input ports (flow/eco/top_eco4.tcl, run top-eco-14).
 TOP_ECO := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
 TOP_ECO2 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco2
 TOP_ECO3 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco3
-TOP_FINAL := $(TOP_ECO3)
+TOP_ECO4 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco4
+TOP_FINAL := $(TOP_ECO4)
+
+$(TOP_ECO4)/6_final.odb: $(TOP_ECO3)/6_final.odb $(TOP_STAMPS)/eco4
+	rm -rf $(TOP_ECO4)
+	mkdir -p $(TOP_ECO4)
+	for step in extract repair extract_final report_slow report_fast; do \
+		$(call orfs,drumlin_tas) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco4.tcl \
+			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP_ECO3) || exit 1; \
+	done
+	cp $(TOP)/6_final.sdc $(TOP_ECO4)/6_1_fill.sdc
+	cp $(TOP)/6_final.sdc $(TOP_ECO4)/6_final.sdc
+	$(call orfs,drumlin_tas) FLOW_VARIANT=eco4 do-6_report do-gds
 
 $(TOP_ECO3)/6_final.odb: $(TOP_ECO2)/6_final.odb $(TOP_STAMPS)/eco3
 	rm -rf $(TOP_ECO3)
@@ -232,6 +246,9 @@ $(TOP_STAMPS)/eco2: FORCE
 
 $(TOP_STAMPS)/eco3: FORCE
 	python3 flow/stamp.py $@ flow/eco/top_eco3.tcl
+
+$(TOP_STAMPS)/eco4: FORCE
+	python3 flow/stamp.py $@ flow/eco/top_eco4.tcl
 
 top-eco: $(TOP_ECO)/6_final.odb
 
