@@ -292,7 +292,7 @@ Flat timing on the final layouts and the hand-off view check found four more fau
      - in mode shift a reset port's path to a station's flops is bound by one receive period with clock latency ignored, which a station's recovery arc, counted from its clock insertion, cannot carry to the top's sign-off; flat timing missed it by 0.189 ns through the top's single-strength reset buffers
      - high
      - the top's third ECO round sets every buffer of the reset ports' trees to ``sg13g2_buf_8``
-     - ``make flat-timing`` on top-eco-13
+     - ``make flat-timing`` on top-eco-13 and top-eco-14
    * - BT-3
      - the timing model writer leaves the SDC's 5% derates out of every arc; a setup or hold arc is a timing check, which the user's derates do not reach, so the top's view gave ``s_axi_wvalid`` 0.44 ns less setup than the block needs, and the station's views give the top's sign-off the same optimism at the stations' inputs
      - high
@@ -301,6 +301,6 @@ Flat timing on the final layouts and the hand-off view check found four more fau
    * - BT-4
      - every arc of a view is a scalar with no index for the slew at its input; written with an ideal edge at the ports, the top's views were up to 75 ps optimistic on setup against the block, on 243 inputs at the slow corner (``scan_in[21]``, ``link_data``, the AXI inputs)
      - medium
-     - the views are written for the slew that the chip's ``sg13g2_buf_4`` gives into each input's extracted net (``flow/handoff/port_slews.tcl``); eight ports remain, ``scan_in[0]`` to ``scan_in[7]``, whose 0.24 pF port nets run to an input buffer beside station 0 and can be given only as a lumped capacitance, so the view is up to 76 ps slow there; no fix, since that needs an input buffer beside each port in the layout, and the miss is listed
-     - ``make handoff-check`` (run handoff-views-3, fails on those eight)
+     - the views are written for the slew that the chip's ``sg13g2_buf_4`` gives into each input's extracted net (``flow/handoff/port_slews.tcl``); eight ports remained, ``scan_in[0]`` to ``scan_in[7]``, whose 0.24 pF port nets ran to an input buffer beside station 0 and can be given only as a lumped capacitance, so the view was up to 76 ps slow there (run handoff-views-3); the top's fourth ECO round puts an ``sg13g2_buf_8`` beside each of those ports (``flow/eco/top_eco4.tcl``), and every port then agrees within 13 ps
+     - ``make handoff-check`` (run handoff-views-4 on top-eco-14, passes at every corner); runs/top-eco-14.rst
 

@@ -6,7 +6,7 @@ Drumlin-TAS is delivered as one hard block, ``drumlin_tas``, that contains four 
 Hand-off views
 --------------
 
-``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The figures on this page come from runs station-eco-4 and top-eco-13 (commit 5a0c509) unless a row names another.
+``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The figures on this page come from runs station-eco-4 (commit 37fa462) and top-eco-14 (commit 0e1dc0c) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ The timing model writer leaves the SDC's derates out of every arc. A clock-to-ou
 
 Every arc of a view is a scalar, with no index for the slew at the port. The views are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 32 ps on ``link_data[100]`` and 176 ps on ``core_clk`` at the slow corner (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
 
-With these views every port agrees with the block within 20 ps except ``scan_in[0]`` to ``scan_in[7]``, the chains of station 0 (run handoff-views-3). Their port nets carry up to 0.24 pF of wire before the input buffer, and a Liberty pin holds only a lumped capacitance, so the chip's timer sees no wire resistance behind the driver. On those eight ports the view is up to 76 ps slow at the slow corner, pessimistic on setup and optimistic on hold. They carry data only in shift mode, at 25 MHz.
+With these views every port agrees with the block within 13 ps at each corner (run handoff-views-4 on top-eco-14). Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
 
 Supply
 ------
@@ -96,7 +96,7 @@ Clocks
      - 2.18 ns over 32 pins of the top; the stations' pins at 1.04 to 1.05 ns, and 1.22 ns more inside a station
      - asynchronous to both
 
-The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-eco-4 and top-eco-13). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
+The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-eco-4 and top-eco-14). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
 
 Port timing
 -----------
