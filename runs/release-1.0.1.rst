@@ -46,7 +46,7 @@ Verdicts
    signoff run drumlin_tas (in make signoff)      SIGNOFF PASS, 30 checks                   setup +0.166 ns, hold +0.011 ns, 109.24 mW, 22,161 cells, 370,730 um2, 1,363,200 um of wire
    signoff run drumlin_tas --release              SIGNOFF PASS, 30 checks, 13 min 13 s      the same figures
 
-All four runs used ``signoff`` 1.6d. In this checkout ``lock`` had nothing to compare, so it was not applicable at both levels (30 and 31 checks pass in the project's own checkout). The station's power reads 22.993 mW here and 22.999 mW in the closure run, on the same layout, and the top's total 109.24 mW against 109.27 mW; the cause was not looked into.
+All four runs used ``signoff`` 1.6d. In this checkout ``lock`` had nothing to compare, so it was not applicable at both levels (30 and 31 checks pass in the project's own checkout). The station's power reads 22.993 mW here and 22.999 mW in the closure run, on the same layout, and the top's total 109.24 mW against 109.27 mW; the cause was not looked into here. It was found later: the closure run's sign-off ran before commit c67b83f changed the bench, whose workload gives sign-off its switching activity, and the station's sign-off in the project build, run again with that bench, reads 22.993 mW (runs/release-1.0.2.rst).
 
 Own checks
 ----------

@@ -32,7 +32,7 @@ tas_station,exceptions,16
 tas_station,hold_slack_ns,0.046321
 tas_station,max_delays_ns,8
 tas_station,period_ns,8.316
-tas_station,power_mw,22.9991
+tas_station,power_mw,22.9926
 tas_station,setup_slack_ns,0.16432
 tas_station,synth_cells,20268
 tas_station,timed_endpoints,22721

@@ -24,7 +24,7 @@ Open items:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| station sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.164 ns, hold +0.046 ns over both modes and three corners | signoff on station-eco-4 and release-1.0 |
+| station sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.164 ns, hold +0.046 ns over both modes and three corners | signoff on station-eco-4, run again with the bench of commit c67b83f |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.132 ns, hold +0.010 ns at the fast corner | signoff on top-eco-14 |
 | flat timing across the hierarchy | met | functional setup +0.132 ns, hold +0.041 ns at the fast corner; shift-mode reset bound +1.205 ns | `make flat-timing` on station-eco-4 and top-eco-14 |
 | flow timer against sign-off | within about 20 ps | 7 ps on setup and 14 ps on hold at the worst endpoints; within 9 ps and 17 ps on the ten worst of the first ECO round | runs/top-route-3.rst |
