@@ -416,7 +416,7 @@ The reset tests drive records of their own on chosen receive edges and classify 
 Coverage of the reset cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the final netlists of both levels, the top's ``eco3`` and the station's ``eco``, with the kit's cell and SRAM models and ``scan_en`` at 0) use the same bench. The netlist figures below come from the final layouts of top-eco-13 and station-eco-4, with the runner of commit 792dc6d.
+Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the final netlists of both levels, the top's ``eco4`` and the station's ``eco``, with the kit's cell and SRAM models and ``scan_en`` at 0) use the same bench. The netlist figures below come from the final layouts of top-eco-14 and station-eco-4, with the runner of commit 0e1dc0c, on cores shared with a flow run (the same list on top-eco-13, with the runner of commit 792dc6d, also passed).
 
 .. list-table::
    :header-rows: 1
@@ -428,35 +428,35 @@ Runs on the RTL use Verilator as the bench's own check does. Runs on the routed 
    * - each reset alone in mid-traffic
      - ``resets`` 1 to 4 (four rounds per reset per seed, free traffic), ``workload`` 1 (``core_rst_n``), ``reset_start`` 1 to 3 (two rounds per reset, exact traffic after)
      - pass
-     - ``reset_start`` 1: pass (456 s); ``resets`` 1: pass (573 s)
+     - ``reset_start`` 1: pass (483 s); ``resets`` 1: pass (854 s)
    * - an access at every port in the first cycle after each reset ends
      - ``reset_ports`` 1, 2 (links, AXI, ``orbit_start``, outputs); ``resets`` 1 to 4 (AXI read, first strobe); ``reset_bus`` 1 (AXI, after 144 resets)
      - pass
-     - ``reset_ports`` 1: pass (158 s); ``resets`` 1: pass (573 s); ``reset_bus`` 1: pass (157 s)
+     - ``reset_ports`` 1: pass (146 s); ``resets`` 1: pass (854 s); ``reset_bus`` 1: pass (254 s)
    * - each reset at its minimum length, alone and together, from a random start state
      - ``reset_start`` 1, 2, 3 with random flop and memory start; ``resets`` 1 to 4 at minimum length from a random register state
      - pass
-     - ``reset_start`` 1: pass (456 s); ``resets`` 1: pass (573 s)
+     - ``reset_start`` 1: pass (483 s); ``resets`` 1: pass (854 s)
    * - a reset in each cycle of the link FIFO's write and pointer synchronization
      - ``reset_fifo`` 1
      - pass
-     - pass (397 s)
+     - pass (399 s)
    * - a reset in each cycle of the ``wake_pending`` crossing
      - ``reset_wake`` 1
      - pass
-     - pass (273 s)
+     - pass (306 s)
    * - a reset in each cycle of the core and AXI exchange, on both edges of ``axi_clk``
      - ``reset_bus`` 1 (deterministic sweep); ``resets`` 1 to 4 (random point in cycles 0 to 15 of a write); ``resets`` read sweep over ``core_rst_n``
      - pass
-     - ``reset_bus`` 1: pass (157 s); ``resets`` 1: pass (573 s)
+     - ``reset_bus`` 1: pass (254 s); ``resets`` 1: pass (854 s)
    * - no port accepting a transfer while the logic behind it is in reset
      - ``reset_ports`` 1, 2 (records, held AXI request, ``orbit_start``); ``reset_bus`` 1; ``resets`` 1 to 4 (AXI ready outputs low, no transfer taken, records ignored)
      - pass
-     - ``reset_ports`` 1: pass (158 s); ``reset_bus`` 1: pass (157 s); ``resets`` 1: pass (573 s)
+     - ``reset_ports`` 1: pass (146 s); ``reset_bus`` 1: pass (254 s); ``resets`` 1: pass (854 s)
    * - all reset cases in one run
      - ``reset_cases`` 1 with random start, ``reset_cases`` 2
      - pass
-     - ``reset_cases`` 1 with random start: pass (1,735 s)
+     - ``reset_cases`` 1 with random start: pass (2,312 s)
 
 Runner
 ~~~~~~
@@ -472,9 +472,9 @@ Runner
    * - RTL
      - ``resets`` 1 to 4, ``reset_start`` 1 to 3 (random start), ``reset_ports`` 1 and 2, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start) and 2
      - build 637 s with one compile job, 11 min 36 s in all with the fixed bench
-   * - routed netlists of top-eco-13 and station-eco-4
+   * - routed netlists of top-eco-14 and station-eco-4
      - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start), ``resets`` 1
-     - build 1,031 s with three compile jobs, runs 157 to 1,735 s, three at a time
+     - build 906 s with three compile jobs, runs 146 to 2,312 s, three at a time (61 min in all)
 
 Misses
 ~~~~~~

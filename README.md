@@ -41,7 +41,7 @@ Open items:
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,935 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 10,984 um at the station, 11,403 um at the top (misses) | same |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-4 and top-eco-14 |
-| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL and 7 on the final netlists (among them `reset_cases` 1 and `resets` 1, which raises `test_mode`) | `tests/resets/run.sh` at commit 792dc6d on station-eco-4 and top-eco-13 |
+| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL and 7 on the final netlists (among them `reset_cases` 1 and `resets` 1, which raises `test_mode`) | `tests/resets/run.sh`: RTL at commit 792dc6d; netlists of station-eco-4 and top-eco-14 at commit 0e1dc0c |
 | hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); every port within 13 ps at each corner | `make handoff-check` on top-eco-14 (handoff-views-4, commit 0e1dc0c) |
 | DRC, LVS | clean | station clean; top clean | signoff on station-eco-4 and top-eco-14 |
 
