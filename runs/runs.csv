@@ -47,3 +47,4 @@ handoff-views-3,2026-12-25,792dc6d,drumlin_tas,views,,,,,,,,,top views of top-ec
 release-1.0.1,2026-12-25,19c8b70,both,release,0.166,,,0.011,,0,370730,22161,clean clone; make signoff at 792dc6d stopped at the top's views after 2 h 02 min (missing folder; fixed in 19c8b70) and a second call in the same build ran to the end in 1 h 48 min; signoff and signoff --release PASS at both levels; layouts identical to station-eco-4 and top-eco-13; own checks fail only on the trunk rule reports and the view check (8 scan inputs)
 top-eco-14,2026-12-25,0e1dc0c,drumlin_tas,GDS,0.132,,,0.010,,0,370921,22169,ECO round 4: sg13g2_buf_8 beside each of scan_in[0:7]; flow report setup +0.121 hold +0.024; whole signoff PASS 31 checks; power 109.26 mW; IR 0.77%; flat timing PASS (setup +0.132 hold +0.041); trunk rule reports still fail (11,403 um at the top)
 handoff-views-4,2026-12-25,0e1dc0c,drumlin_tas,views,,,,,,,,,top views of top-eco-14; view check PASS at every corner: 0 ports over 20 ps, largest difference 0.013 ns; LEF check PASS
+release-1.0.2,2026-12-25,0045e32,both,release,0.166,,,0.011,,0,370730,22161,clean clone; make signoff ran once to the end in 3 h 28 min (exit 2 on the trunk rule reports and the view check); signoff and signoff --release PASS at both levels; layouts identical to station-eco-4 and top-eco-13; station power 22.993 mW

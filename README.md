@@ -14,7 +14,7 @@ The routed top `drumlin_tas` (run top-eco-14, the fourth round of its ECO): the 
 
 **The design is not signed off.** `signoff run` gives SIGNOFF PASS at both levels and flat timing is met, but one of the project's own checks fails: the clock-trunk rule reports of both levels are not clean. It is listed below and in `signoff/pending`.
 
-Release 1.0.1 is commit 19c8b70 (tag `v1.0.1`), built from a clean clone by `make signoff`, which ran to the end in two calls after a missing folder stopped the first at the top's views, and signed off with `signoff run --release` at both levels: SIGNOFF PASS at both (runs/release-1.0.1.rst). Its layouts are identical to those of runs station-eco-4 and top-eco-13. The top's final layout is now run top-eco-14, one ECO round later, which no release carries yet; its figures in the table come from the project build. Release 1.0 (commit 5a0c509, tag `v1.0`, runs/release-1.0.rst) has the layouts of release 1.0.1 and older views.
+Release 1.0.2 is commit 0045e32 (tag `v1.0.2`), built from a clean clone by one uninterrupted `make signoff` in 3 h 28 min, and signed off with `signoff run --release` at both levels: SIGNOFF PASS at both (runs/release-1.0.2.rst). Its layouts are identical to those of runs station-eco-4 and top-eco-13, and its own checks failed on the trunk rule reports and on the view check of eight scan inputs. The top's final layout is now run top-eco-14, one ECO round later, which fixes that view check and which no release carries yet; its figures in the table come from the project build. Releases 1.0.1 (commit 19c8b70, runs/release-1.0.1.rst, `make signoff` in two calls) and 1.0 (commit 5a0c509, runs/release-1.0.rst) have the same layouts as 1.0.2.
 
 Sign-off figures come from the runs named in the table: station-eco-4 for the station (commit 37fa462) and top-eco-14 for the top (commit 0e1dc0c, ECO round 4, which puts a buffer beside each of station 0's scan input ports, on the three rounds of top-eco-13 after run top-route-3). The station's whole `signoff` run ends in SIGNOFF PASS (30 checks) and the top's in SIGNOFF PASS (31 checks), with setup +0.132 ns and hold +0.010 ns over both modes and three corners, and DRC, LVS, antennas, electrical, IR and levels clean. Flat timing across the hierarchy, with both netlists and their extracted wires, is met in both modes at all three corners. RTL is frozen at commit 8df6b18, with two later changes in the register block (commits ca60e09 and a6c8468), each listed with its report line in the specification.
 
@@ -62,7 +62,7 @@ This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock
 | target | what it does |
 |---|---|
 | `ci` | the test command above |
-| `signoff` | every level from a clean checkout to GDS, the hand-off views, `signoff run` on both levels (the station's beside the top's flow) and the project's own checks; about three hours |
+| `signoff` | every level from a clean checkout to GDS, the hand-off views, `signoff run` on both levels (the station's beside the top's flow) and the project's own checks; about three and a half hours on eight cores (release 1.0.2) |
 | `model` | the Murphi models of the ring (outside CI) |
 | `rules` | the rule set and track file from the kit's LEF |
 | `station-synth` ... `station-detail-route`, `station-route-final` | the station's flow by stage, to its routed GDS |
