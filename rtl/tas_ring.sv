@@ -201,6 +201,7 @@ module tas_ring
   // memory, port A writes on the landing edge and port B reads the released slot
   tas_ring_ram u_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (store),
     .write_address (ADDRESS_BITS'({record_slot, target_used})),
     .write_data    (record_data),

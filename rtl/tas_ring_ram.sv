@@ -1,5 +1,6 @@
 module tas_ring_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -9,10 +10,28 @@ module tas_ring_ram (
 );
 
   logic [31:0] unused_port_a_data;
+  logic        write_clk;
+  logic        read_clk;
+
+  // each port's clock pin sits behind a gate of its own with the port's enable, so the ungated
+  // trunk ends at standard-cell pins only and an idle SRAM draws no clock power
+  tas_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  tas_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   // port A writes, port B reads; BIST inputs tied off, DLY tied high as the datasheet asks
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
-    .A_CLK       (clk),
+    .A_CLK       (write_clk),
     .A_MEN       (write_enable),
     .A_WEN       (write_enable),
     .A_REN       (1'b0),
@@ -29,7 +48,7 @@ module tas_ring_ram (
     .A_BIST_ADDR (9'd0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk),
+    .B_CLK       (read_clk),
     .B_MEN       (read_enable),
     .B_WEN       (1'b0),
     .B_REN       (read_enable),
