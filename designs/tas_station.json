@@ -52,7 +52,8 @@
     ],
     "instance": "dut.u_station0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bypass +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

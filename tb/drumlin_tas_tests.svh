@@ -20,6 +20,7 @@
       "orbit": test_replay("orbit");
       "registers": test_registers();
       "ring_protocol": test_ring_protocol();
+      "bypass": test_bypass();
       "reset_ports": test_reset_ports();
       "reset_fifo": test_reset_fifo();
       "reset_wake": test_reset_wake();
@@ -1120,6 +1121,14 @@
 
     // core resets with the core clock held
     held_clock_resets();
+  endtask
+
+  // test-mode bypass alone
+  task automatic test_bypass();
+    power_up();
+    anchor_timer();
+    read_ring_depth();
+    test_mode_bypass();
   endtask
 
   // ring protocol counterexamples at full size
