@@ -245,6 +245,32 @@ if {[dict size $on_chain] != $scan_flops} {
   fail "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
 }
 
+# trunk cells present at placement (clock gates, root gates, always-on registers) reach Metal4 and Metal5
+source [file join [file dirname [info script]] .. common trunk_room.tcl]
+trunk_room_init
+set trunk_blocked [trunk_count_blocked]
+puts "trunk cells: [llength [trunk_cells]], trunk pins without room for a stack: [llength $trunk_blocked]"
+if {[llength $trunk_blocked]} {
+  fail "[llength $trunk_blocked] trunk pins without room for a stack, first [lindex $trunk_blocked 0]"
+}
+
+# supply metal on Metal4 only in the rail stacks' short steps
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set longest 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal4} {
+        set longest [expr {max($longest, [$box getDY], [$box getDX])}]
+      }
+    }
+  }
+}
+puts "longest Metal4 supply shape [um $longest] um"
+if {$longest > 3 * $dbu} {
+  fail "a Metal4 supply shape runs [um $longest] um"
+}
+
 # supplies
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {

@@ -1,4 +1,5 @@
 source $::env(RULES_DIR)/rules.tcl
+source [file join [file dirname [info script]] trunk_hold.tcl]
 
 # Diodes from the antenna repair after routing are placed without the padding rule. Each one that sits closer
 # than a site to a padded cell is legalized again with every other cell held in place, and its net is routed again.
@@ -56,6 +57,6 @@ if {[llength $offending]} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}$::all_args
+  trunk_held_route {*}$::all_args
   check_placement -verbose
 }

@@ -10,33 +10,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # stripe plan shared by both levels
 # TopMetal1 pairs repeat every 75.6 um; the top shifts the offset by the station's origin so that its stripes
-# land on the station's supply pins. Metal5 straps sit midway between reserved tracks, one pair every fourth gap.
+# land on the station's supply pins
 set stripe_width 2.2
 set stripe_spacing 6.4
 set stripe_pitch 75.6
 set stripe_offset $::env(PDN_STRIPE_OFFSET)
 set strap_width 1.0
 set strap_spacing [expr {$::rules_reserved_pitch - $strap_width}]
-set strap_pitch [expr {4 * $::rules_reserved_pitch}]
 set strap_offset [expr {$::rules_reserved_pitch / 2}]
 
 # core grid
-# rails reach TopMetal1 through Metal4 stripes under each TopMetal1 stripe, so no via stack lands on Metal5 at a
-# rail, where it would touch a reserved track; Metal5 straps join Metal4 to TopMetal1 and are cut back afterwards
+# Metal1 rails and Metal5 both run horizontally, so each rail reaches TopMetal1 by a via stack. pdngen
+# lays the stack's lower part to Metal4 stripes under the TopMetal1 stripes; the post-grid step cuts
+# those stripes into one short Metal4 step per rail and lands Via4 and TopVia1 between reserved tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $stripe_width -spacing $stripe_spacing \
   -pitch $stripe_pitch -offset $stripe_offset
-add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $stripe_spacing \
   -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
-# Metal5 straps cross the Metal4 supply pins, in the same gaps between reserved tracks as the core straps
+# Metal5 straps cross the Metal4 supply pins midway between reserved tracks
 set memory_cell RM_IHPSG13_2P_512x32_c2_bm_bist
 set memory_y ""
 foreach inst [[ord::get_db_block] getInsts] {
@@ -50,6 +46,8 @@ if {$memory_y ne ""} {
   add_pdn_stripe -grid memory -layer Metal5 -width $strap_width -spacing $strap_spacing \
     -pitch [expr {2 * $::rules_reserved_pitch}] -offset $memory_offset
   add_pdn_connect -grid memory -layers {Metal4 Metal5}
+  # pdngen leaves the crossings with six of the TopMetal1 stripes without a via (PDN-0110, 312 in all over
+  # SRAMs 0 and 1); each strap still reaches TopMetal1 at the other stripes over its SRAM
   add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 }
 

@@ -1,13 +1,13 @@
-source $::env(RULES_DIR)/rules.tcl
-rules_apply_padding
+source [file join [file dirname [info script]] gate_clones.tcl]
 
 # Each station's core gate stands beside the core_clk port, so its gated trunk runs up to 1.5 mm to the station's
 # clock pin. The tree builder skips a net with one sink, so the trunk is buffered here, with a clock buffer every
-# 250 um along the east column and then across to the pin.
+# 500 um along the east column and then across to the pin. On Metal4 and Metal5 a 500 um run adds little to an
+# sg13g2_buf_16's own delay, which every buffer left out saves.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set step [expr {round(250.0 * $dbu)}]
+set step [expr {round(500.0 * $dbu)}]
 set added 0
 foreach station [$block getInsts] {
   if {![rules_is_partition [$station getMaster]]} {

@@ -89,3 +89,34 @@ proc report_trunks {drc_report trunks} {
   close $report
   return $found
 }
+
+# A detailed route with every routed trunk held, then a second one with every net ordinary. Access points are
+# found first, while the trunks are ordinary. While a trunk is held the router reports Metal1 spacing against
+# its own pin shapes at the via on the pin, which it cannot mend, and its stubborn-tile iterations then take
+# minutes each (37 such markers at the station). The held pass is therefore cut at a few iterations, and
+# the second pass checks and mends what is left with the trunks released; it moves a trunk only where a
+# real violation lies on it, and the trunk report after the stage shows any wire that it puts lower.
+proc trunk_held_route {args} {
+  pin_access
+  set held {}
+  foreach net [rules_trunk_nets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend held [hold_net $net]
+    }
+  }
+  utl::info FLW 63 "holding [llength $held] routed trunk nets"
+  set held_args {}
+  set skip 0
+  foreach arg $args {
+    if {$skip} {
+      set skip 0
+    } elseif {$arg eq "-droute_end_iter"} {
+      set skip 1
+    } else {
+      lappend held_args $arg
+    }
+  }
+  detailed_route -no_pin_access {*}$held_args -droute_end_iter $::env(TRUNK_HELD_ITERATIONS)
+  release_nets $held
+  detailed_route {*}$args
+}

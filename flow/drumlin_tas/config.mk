@@ -72,7 +72,8 @@ export SLEW_MARGIN = 20
 
 # clock tree and routing
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# buffers every 300 um, as in the station, for the tree's Metal4 and Metal5 wire
+export CTS_BUF_DISTANCE = 300
 # 0.03 ns left scan inputs 0.1 ns short of hold at sign-off's fast corner
 export HOLD_SLACK_MARGIN = 0.1
 export PRE_CTS_TCL = $(COMMON)/station_trunks.tcl
@@ -84,6 +85,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON)/diode_padding.tcl
 export SKIP_REPORT_METRICS = 1
+# the trunks are routed first and alone, then held while the rest is routed (flow/common/trunk_route.tcl)
+export TRUNK_ROUTE_ITERATIONS = 20
+export TRUNK_HELD_ITERATIONS = 8
+export ROUTE_ITERATIONS = 64
 
 # fill
 # decap cells break M1.b, so only plain fill cells are used

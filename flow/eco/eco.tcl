@@ -1,5 +1,6 @@
 # slew, capacitance, setup and hold repair on a routed level, with its extracted wires, as a scripted stage
 source $::env(RULES_DIR)/rules.tcl
+source [file join [file dirname [info script]] .. common trunk_hold.tcl]
 set base $::env(BASE_RESULTS)
 set eco $::env(RESULTS_DIR)
 set step $::env(ECO_STEP)
@@ -206,8 +207,13 @@ foreach net [dict values $changed] {
 }
 utl::info FLW 51 "routing [dict size $changed] nets again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# the trunks keep their Metal4 and Metal5 wiring while the changed nets are routed
+if {[info procs eco_route] eq ""} {
+  proc eco_route {args} {
+    trunk_held_route {*}$args
+  }
+}
+eco_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # no signal net may be left without wire
 set open {}

@@ -80,7 +80,7 @@ def hierarchy(netlist, top):
     return paths
 
 
-def pin_lines(names, edge, die, low, high, order_key=None):
+def pin_lines(names, edge, die, low, high, order_key=None, metal5=()):
     """Spread the pins evenly between low and high on one edge, on horizontal tracks."""
     names = list(names)
     if order_key is not None:
@@ -90,7 +90,12 @@ def pin_lines(names, edge, die, low, high, order_key=None):
     lines = []
     for number, name in enumerate(names):
         y = snap(high - (number + 0.5) * step, HORIZONTAL_PITCH)
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} "
+        layer = PIN_LAYER
+        if name in metal5:
+            layer = "Metal5"
+            if abs(y / RESERVED_PITCH - round(y / RESERVED_PITCH)) < 1e-6:
+                y = round(y + HORIZONTAL_PITCH, 3)
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} "
                      f"-location {{{x:g} {y:g}}} -pin_size {{{PIN_SIZE[0]:g} {PIN_SIZE[1]:g}}} "
                      f"-force_to_die_boundary")
     return lines
@@ -147,14 +152,18 @@ def station(block, args):
             return (bit // 44, 1, -bit)
         return (1.5, 0, name != "rx_clk")
 
-    lines += pin_lines(west, "west", die, die[1], die[3], link_order)
+    # The clock pins are on Metal5, where the top's trunks arrive. On Metal3, under the abstract's
+    # obstruction of every layer, a trunk could reach them only by a Metal3 run from outside the station,
+    # and the via stack that the trunk rule allows at a pin shorted with the obstruction (run top-trunk-1).
+    clocks = ("core_clk", "rx_clk")
+    lines += pin_lines(west, "west", die, die[1], die[3], link_order, clocks)
 
     def east_order(name):
         groups = ("result_", "event_", "wake_", "core_", "timer_", "cfg_", "scan_", "test_mode")
         group = next(number for number, prefix in enumerate(groups) if name.startswith(prefix))
         return (group, re.sub(r"\[\d+\]$", "", name), bit_of(name))
 
-    lines += pin_lines(east, "east", die, die[1], channel_top, east_order)
+    lines += pin_lines(east, "east", die, die[1], channel_top, east_order, clocks)
     return lines
 
 

@@ -40,7 +40,8 @@ export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(COMMON)/footprint.tcl
 export PLAN_TCL ?= $(LEVEL_BUILD)/plan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_replace.tcl
-export MACRO_ROWS_HALO_X = 0
+# rows stop 4.8 um from the SRAMs' side edges, clear of their buried n-layer
+export MACRO_ROWS_HALO_X = 4.8
 export MACRO_ROWS_HALO_Y = 10
 export TAPCELL_TCL = $(COMMON)/tapcell.tcl
 export PDN_TCL = $(COMMON)/pdn.tcl
@@ -67,10 +68,12 @@ export SLEW_MARGIN = 20
 
 # clock tree and routing
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 300 um suit the tree's Metal4 and Metal5 wire: against the stock 100 um the tree lost 3 levels
+# at its root and up to 4 below the gates, 0.6 ns of insertion on placed wires (run station-clock-tree)
+export CTS_BUF_DISTANCE = 300
 # 0.03 ns left scan inputs 0.1 ns short of hold at sign-off's fast corner
 export HOLD_SLACK_MARGIN = 0.1
-export PRE_CTS_TCL = $(COMMON)/padding.tcl
+export PRE_CTS_TCL = $(COMMON)/gate_clones.tcl
 # timing repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON)/post_cts.tcl
@@ -79,6 +82,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON)/diode_padding.tcl
 export SKIP_REPORT_METRICS = 1
+# the trunks are routed first and alone, then held while the rest is routed (flow/common/trunk_route.tcl)
+export TRUNK_ROUTE_ITERATIONS = 20
+export TRUNK_HELD_ITERATIONS = 8
+export ROUTE_ITERATIONS = 64
 
 # fill
 # decap cells break M1.b, so only plain fill cells are used

@@ -1,5 +1,5 @@
 source $::env(RULES_DIR)/rules.tcl
-source [file join [file dirname [info script]] hold_procs.tcl]
+source [file join [file dirname [info script]] .. .. common trunk_hold.tcl]
 read_db $::env(ODB_IN)
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
