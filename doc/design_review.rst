@@ -304,3 +304,77 @@ Flat timing on the final layouts and the hand-off view check found four more fau
      - the views are written for the slew that the chip's ``sg13g2_buf_4`` gives into each input's extracted net (``flow/handoff/port_slews.tcl``); eight ports remained, ``scan_in[0]`` to ``scan_in[7]``, whose 0.24 pF port nets ran to an input buffer beside station 0 and can be given only as a lumped capacitance, so the view was up to 76 ps slow there (run handoff-views-3); the top's fourth ECO round puts an ``sg13g2_buf_8`` beside each of those ports (``flow/eco/top_eco4.tcl``), and every port then agrees within 13 ps
      - ``make handoff-check`` (run handoff-views-4 on top-eco-14, passes at every corner); runs/top-eco-14.rst
 
+
+Review of the clock trunk revision
+----------------------------------
+
+The revision after release 1.0.2 ends every trunk at standard-cell pins, gives the SRAM ports clock gates of their own, removes the Metal4 supply stripes, places trunk cells where their stacks reach Metal4 and Metal5, routes the trunks first in a flow stage and shortens the core tree. A review of what had landed at commit 2d1e20c, with no flow run for it, gave the first six cases, and the plan's own review gave RV-1. A reviewer with only the requirements and the revised specification worked the changed sections through with the kit's figures and found three more (TR-7 to TR-9). The station's trial of the route stage and the top's trial of its trunk pass found the last two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - TR-1
+     - ``A_CLK`` and ``B_CLK`` of all sixteen SRAMs hang on the ungated trunk; they are Metal2 shapes under the macro's Metal3 and Metal4 obstruction, which no via stack reaches (29 of the 98 markers of the first trunk-routing attempt)
+     - high
+     - each SRAM port's clock pin is behind a ``tas_clock_gate`` enabled by that port's memory enable, with ``scan_en`` as test enable (RTL change 2e34357, listed in the specification's RTL freeze table)
+     - sign-off ``bench`` at both levels; sign-off ``slack`` on the SRAM read and write paths; the trunk report (runs/station-trunk-3.rst)
+   * - TR-2
+     - 47 trunk cells had no stack room under the Metal4 stripes, and 13 found no place within three rows once the rest was fixed
+     - high
+     - every trunk cell is put on the nearest free site with room and fixed before the other cells are legalized, at detailed placement for the gates and always-on registers and again once the tree is built for every trunk cell (``flow/common/trunk_room.tcl``); the tree step counts the trunk pins without room and stops on any
+     - the tree step's count (0 pins of 535 trunk cells, run station-trunk-3), seen to fail on a copy with a clock gate moved under a TopMetal1 stripe beside a rail stack; CI's placed-design check, which counts the trunk cells that exist at placement
+   * - TR-3
+     - continuous Metal4 stripe pairs under every TopMetal1 stripe put power on a signal layer, outside the layer plan, and took the room of trunk stacks (50 of the 98 markers)
+     - medium
+     - each rail reaches TopMetal1 through its own stack, with a Metal4 step of 0.21 to 1.05 um to the middle of the nearest gap between reserved tracks (runs/grid-steps-1.rst); static drop on placed copies 0.16% and 0.21% at the station, 0.17% and 0.27% at the top
+     - sign-off ``ir``, ``grid`` and ``drc`` at both levels; CI's placed-design check fails on a Metal4 supply shape longer than 3 um
+   * - TR-4
+     - trunk routing was no flow stage, so the router put 10,984 um of trunk wire on Metal1 to Metal3 at the station and 11,403 um at the top
+     - high
+     - the route stage finds access points in a session of its own, routes the trunks alone on Metal4 and Metal5, holds them while every other net is routed, then releases them and lets the router mend what is left with every net ordinary; the ECO stages hold them in the same way, and the stage fails when the trunk report is not empty
+     - the trunk report at both levels; sign-off ``drc``, ``lvs``, ``routing`` and ``antenna``
+   * - TR-5
+     - ``core_clk`` reached the station's registers 2.49 ns after its pin and the top's 5.02 ns after the block's pin, and the ``axi_clk`` balance chain held 45 ``sg13g2_buf_16`` to match
+     - medium
+     - a gate whose registers lie over 400 um apart is cloned by stretch of x before the tree is built (65 gates into 75 more in the station), the tree builder places a buffer every 300 um instead of every 100 um, and the stations' runs at the top have a buffer every 500 um instead of every 250 um
+     - ``make clock-arrivals`` before and after (runs/station-trunk-3.rst)
+   * - TR-6
+     - sign-off's mutants left 4 of 30 and 3 of 20 alive at the station and survivors at the top, and no document named them
+     - medium
+     - every survivor is listed with its mutation and the test that now catches it or the reason that none can (specification, Bench tests, Mutants); the test ``bypass`` now runs in the station's own list
+     - sign-off ``mutants`` at both levels
+   * - RV-1
+     - a count of trunk pins without room run in CI at placement finds no tree buffers, no station runs and no balance buffers, and the top is not placed in CI at all
+     - medium
+     - the count runs in the flow right after the tree is legalized, at both levels, and stops the flow on any; CI's placed-design check counts the gates, root gates and always-on registers of the placed station
+     - as TR-2
+   * - TR-7
+     - the kit's clock cells leave 0.30 to 0.43 um between an on-grid Via1 landing on a trunk pin and the cell's own supply Metal1, so a count that included the cell's own shapes would stop on every gate and tree buffer
+     - medium
+     - room is counted against the supply grid's shapes on Metal2 to Metal5 only, anywhere along the pin (specification, Clock trees and trunks)
+     - the tree step's count
+   * - TR-8
+     - a trunk leg on Metal4 alone can exceed the antenna ratio of a clock pin (242 um to an ``sg13g2_sdfrbpq_1`` clock pin), and repair cannot touch a held trunk
+     - medium
+     - the antenna repair after global routing runs before the trunk pass and treats trunk nets as any other; a diode that it puts on a trunk is a trunk sink, so the trunk pass and the trunk report judge its pin too
+     - sign-off ``antenna`` at both levels
+   * - TR-9
+     - the specification claimed that the SRAM port gates save idle power, while the SRAM draws no internal clock power with its enables low and each gate costs about 12 fJ a cycle; and two passages defined the trunk differently
+     - low
+     - the SRAM gates are justified by the trunk rule alone, and one definition of the trunk stands in both places
+     - none needed
+   * - TR-10
+     - with the access points found under the trunk pass's own layer range, 18 pin vias at ``sg13g2_buf_16`` outputs overhung the pin and left a Metal1 notch, which the full route reported as 37 spacing markers through 64 iterations
+     - high
+     - access points are found in a session of their own with the full layer range, and the trunk pass routes from them; closing the lower layers around each pin by obstructions instead left 230 to 310 router markers after 20 iterations, and access points with vias inside the pin stop on pins of ``sg13g2_nand4_1`` that have none
+     - the router's count and the trunk report (runs/station-trunk-3.rst)
+   * - TR-11
+     - the stations' clock pins on Metal3, under the abstract's obstruction of every layer, take no via stack from the top's trunk: the top's trunk pass shorted 8 trunks to the obstruction there
+     - high
+     - the stations' ``core_clk`` and ``rx_clk`` pins are on Metal5, off the reserved tracks, where the top's trunks arrive
+     - the top's trunk pass (runs/station-trunk-3.rst)

@@ -212,9 +212,18 @@ Clock gates
 Each station has two root gates at the top, built from ``tas_clock_gate``.
 
 - The ``rx_clk`` gate stands in the west channel beside the station's link pins. Its enable is the OR of the station's four ``link_valid`` ports, taken straight from the ports, of the station's ``wake_pending``, of either reset port being low, and of a hold counter on the always-on receive branch. The counter is reloaded with 32 in every cycle in which one of the other reasons holds, so the gate stays open for 32 receive cycles after the last of them. The receive side's reset synchronizers therefore see the end of every reset, and the write side keeps its clock until the core side has drained the FIFO and its read pointer has come back.
-- The ``core_clk`` gate stands beside the block's ``core_clk`` pin, so the long runs to the stations are gated. Each gate's output runs up the east column to its station's ``core_clk`` pin through a clock buffer every 250 um, placed by the flow before the tree is built, because the tree builder leaves a net with one sink unbuffered and then delays every other branch to match it. Its enable is the OR of ``wake_pending`` synchronized on the always-on core branch, ``wake_busy``, the core reset (the port low or its synchronizer not yet released), and a hold counter reloaded with 32 in every cycle in which one of these holds. The hold covers the reset synchronizers, the FIFO pointer synchronizers, the release pipeline and the event registers.
+- The ``core_clk`` gate stands beside the block's ``core_clk`` pin, so the long runs to the stations are gated. Each gate's output runs up the east column to its station's ``core_clk`` pin through a clock buffer every 500 um, placed by the flow before the tree is built, because the tree builder leaves a net with one sink unbuffered and then delays every other branch to match it. Its enable is the OR of ``wake_pending`` synchronized on the always-on core branch, ``wake_busy``, the core reset (the port low or its synchronizer not yet released), and a hold counter reloaded with 32 in every cycle in which one of these holds. The hold covers the reset synchronizers, the FIFO pointer synchronizers, the release pipeline and the event registers.
 
-Inside each unit, FIFO entries, occupancy groups, capture and sorter stages, configuration registers and counters are behind gates of their own, each with its own enable. The crossing timer, the wake logic and the synchronizers run on the always-on branch. Every gate's test enable is ``scan_en``.
+Inside each unit, FIFO entries, occupancy groups, capture and sorter stages, configuration registers and counters are behind gates of their own, each with its own enable. Each SRAM port's clock pin (``A_CLK`` for writes, ``B_CLK`` for reads) is behind a gate of its own in ``tas_ring_ram``, enabled by that port's memory enable, so that the trunk ends at standard-cell pins only. The SRAM's clock pins are small Metal2 shapes under its Metal3 and Metal4 obstruction, which take no via stack from Metal4. The gates save no power, since the SRAM draws no internal clock power with its enables low, and they cost about 12 fJ per port and cycle while the station's clock runs. The crossing timer, the wake logic and the synchronizers run on the always-on branch. Every gate's test enable is ``scan_en``.
+
+Clock trees and trunks
+----------------------
+
+A trunk is every net from a clock port, through buffers and the root gates that feed a partition, to the clock gates, the always-on registers and the partitions' clock pins. Inside a station its sinks are standard-cell pins only, since the SRAMs' clock pins are behind gates. The stations' ``core_clk`` and ``rx_clk`` pins are on Metal3 at the station's edge, so at the top a trunk reaches each of them by a via stack beside the pin. Each trunk cell (tree buffer above a gate, clock gate, root gate, buffer on a station's run, ``axi_clk`` balance buffer, always-on register, antenna diode on a trunk) is placed where a via stack from its trunk pins reaches Metal4 and Metal5. Room is counted against the supply grid's shapes on Metal2 to Metal5 (rail stacks, Metal4 steps, Metal5 pads and the SRAM straps), never against the cell's own Metal1: some 0.29 um of the pin's width, anywhere on the pin, must lie at least 0.5 um from every such shape that comes within 0.5 um of the pin's height. The gates and always-on registers are placed so before detailed placement, and every trunk cell again once the tree is built, each on the nearest free site with such room. The cells are then fixed (``FIRM``), and the other cells are legalized around them. The tree step then counts the trunk pins without room and stops on any.
+
+The tree builder places a buffer every 300 um in the station, a spacing that suits Metal4 and Metal5 wire. A gate whose registers lie more than 400 um apart (half-perimeter) is cloned before the tree is built, so that each copy drives the registers of one stretch in x from their center, with the gate's clock, enable and test enable. Without the clones, link 0's crossing gate, whose registers span 1.46 mm, set the depth of the whole tree, and latency balancing delayed every other branch to match it.
+
+Detailed routing starts with the trunks. Access points for every pin are found first, in a session of their own with the full layer range, and a trunk pin's point on a Metal1 finger narrower than 0.3 um is moved to the finger's centre. The trunks are then routed alone with the router's layers set to Metal4 and Metal5, so each trunk pin is reached by a via stack. A second trunk pass, with the full range and Metal2 and Metal3 closed outside a window of 0.75 um around each trunk pin, checks the pin vias against the cells and mends them. The routed trunks are held as fixed wiring while every other net is routed for eight iterations, and the router then mends what is left with every net ordinary. The ECO stages hold the trunks in the same way while they route the nets that they change. The trunk report on the routed result is written at the end of the stage and judged with the other rule reports.
 
 Clocks and modes
 ----------------
@@ -282,7 +291,7 @@ Tracks and generated rules
 
 A script reads the installed kit's LEF and writes the rule set that the flow sources at both levels, together with the routing track file. Horizontal layers (Metal1, Metal3, Metal5) have tracks every 0.42 um in y and vertical layers (Metal2, Metal4) every 0.48 um in x, from the die origin. The platform's own track file sets Metal5 at 0.48 um, where the reserved positions would meet a track only every 33.6 um.
 
-- Clock trunks, from the block's clock pins to the root gates and the partitions' clock pins, are routed on Metal4 and Metal5 only.
+- Clock trunks, from the block's clock pins to the clock gates, the always-on registers and the partitions' clock pins, are routed on Metal4 and Metal5 only.
 - Every cell with five or more signal pins gets one site (0.48 um) of placement padding on each side. In this kit the list holds every scan flop, ``mux4``, the four-input gates and ``a22oi``.
 - Every fifth Metal5 track, 2.1 um apart from the die origin, is blocked over the whole block at both levels, for the chip's link-status and slow-control nets. Partition origins lie on the 2.1 um grid, so the reserved tracks line up across levels.
 
@@ -291,7 +300,7 @@ Three reports on the routed design check the rules: trunk wire on Metal1 to Meta
 Power grid
 ----------
 
-Signals use Metal1 to Metal5, and power uses Metal5 and TopMetal1. TopMetal2 belongs to the chip. Metal1 rails and Metal5 both run horizontally, so the rails are joined to vertical TopMetal1 stripes by via stacks. A rail lies on a reserved track or within 0.62 um of one in three rows out of five (the rows repeat every 18.9 um, five rows of 3.78 um against nine reserved tracks), and there the stack steps sideways on Metal4 before it passes Metal5, so that no Metal5 shape touches a reserved track. The station's TopMetal1 stripes are its supply pins, and the top lays its own TopMetal1 stripes on the same x positions, where they join. The top's stripes are the block's supply pins toward the chip, which feeds them from its TopMetal2 straps.
+Signals use Metal1 to Metal5, and power uses Metal5 and TopMetal1. TopMetal2 belongs to the chip. Metal1 rails and Metal5 both run horizontally, so each rail is joined to every vertical TopMetal1 stripe of its net by a via stack. The stack's Via4 and TopVia1 sit on a Metal5 pad 1.0 um high, which clears the reserved tracks only midway between two of them, 1.05 um from each. The rails lie 0, 0.42 or 0.84 um from a reserved track (the rows repeat every 18.9 um, five rows of 3.78 um against nine reserved tracks), so each stack steps sideways on Metal4, by 0.21 to 1.05 um, from the rail to the middle of the nearest gap. Metal4 carries supply only in these steps, 2.2 um wide and at most 1.6 um long, under the TopMetal1 stripes, and is otherwise free for signals and clock trunks. The station's TopMetal1 stripes are its supply pins, and the top lays its own TopMetal1 stripes on the same x positions, where they join. The top's stripes are the block's supply pins toward the chip, which feeds them from its TopMetal2 straps.
 
 The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4 are crossed by Metal5 straps of a macro grid, which TopMetal1 crosses in turn.
 
@@ -380,6 +389,9 @@ Bench tests
    * - ``ring_protocol``
      - 1
      - The ring protocol's counterexample scenarios at full size: records across their own release edge, and records at the ring's far edge and around the flush edge of an orbit start in each phase.
+   * - ``bypass``
+     - 1, in the station's list only
+     - The test-mode part of ``resets`` alone. All three domains are reset with ``test_mode`` high, and tracked traffic is followed by engine resets from the port, receive and core resets in mid-traffic, and core resets with ``core_clk`` held. It takes 68 us of simulated time.
    * - ``reset_ports``
      - runner only
      - First accesses after each reset and no transfer during it, described below.
@@ -392,6 +404,122 @@ Bench tests
    * - ``reset_cases``
      - runner only
      - ``reset_start``, ``reset_ports``, ``reset_fifo``, ``reset_wake`` and ``reset_bus`` in one run, each after a reset of all three domains.
+
+Mutants
+^^^^^^^
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in control logic at each level, and runs that level's bench list against each one. The station is tested through the top's bench, with ``workload`` and ``bypass`` in its own list. ``bypass`` is there because the station's draw holds test-mode logic that ``workload`` never reaches.
+
+The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` at both levels on the RTL in which each SRAM port's clock has a gate of its own. Both levels drew the same mutants as on the RTL before that change, with the same verdicts. A second pair of runs on the same RTL and bench, with ``bypass`` in the station's list, gave the same draw and verdicts (mutants check 754 s at the top and 218 s at the station).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught with the earlier bench
+     - caught now
+     - bar
+   * - station
+     - all
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - station
+     - control
+     - 17 of 20
+     - 18 of 20
+     - 14 of 20
+   * - top
+     - all
+     - 27 of 30
+     - 27 of 30
+     - 26 of 30
+   * - top
+     - control
+     - 17 of 20
+     - 17 of 20
+     - 14 of 20
+
+Each survivor is listed below with the mutation as sign-off states it. The root gates only decide when a station's clocks run. A mutant that keeps a station's core clock running through idle time costs power, and a record that arrives at the idle station then reaches its ring in about 8 core cycles instead of about 11. Both lie within the 16 cycles that the interface allows, so a record sampled near a release edge may be judged against either release crossing. In ``resets`` 3 with station mutant 17 or 30, one record of link 0 that the design stores at the far edge of the ring lands one release edge earlier and is counted late, and the bench accepts both. A flop that loses its reset but is loaded on the first edge of the reset from flops that the reset clears is stale for one cycle, in which everything that reads it is held in reset.
+
+Station mutants 17 and 30 and top mutants 6 and 14 each keep a root gate open through idle time. That breaks the hold of 32 cycles after the last reason (Clock gates) and the meaning of ``wake_pending`` and ``wake_busy`` (Partition interface), and the idle power requirement makes it a fault of the block. Top mutant 99 breaks the saturation of the counters (Drumlin-TAS interface, Registers). No port of the block shows either fault in a short run, so a check must see the root gates' outputs, the stations' wake ports or a counter's flops. Sign-off keeps the bench at the block's ports, and its design check fails the bench on any ``bind`` or path into ``dut`` (item ``bench/inside``). These five mutants therefore remain survivors.
+
+Checks of that kind were tried on a copy of the bench, with modules bound into the root gate cells, ``tas_station`` and ``tas_regs``. Binding to the cells was needed because sign-off's mutant netlist is flattened and keeps the gate cells' names but not the RTL hierarchy. In ``idle_wake`` every station had to pass no root gate edge and hold both wake ports low for 64 core cycles after a settling time of 64 cycles, after the resets, before each station's records and at the end, and the other three stations had to stay closed while one took its records. In ``registers`` every counter was preset to 0xFFFFFFFD before two bursts of traffic on every link. On copies of the RTL with each mutation, ``idle_wake`` 1 and 2 failed on mutants 17, 30, 6 and 14, and ``registers`` 1 failed on mutant 99 (``STORED[10]`` read 0x22 where 0xFFFFFFFF was due). All twelve runs of the top's list and ``bypass`` passed on the design. Sign-off's station run with that bench caught mutants 17 and 30 (28 of 30 and 18 of 20) but failed the design check, so the bench was not changed. The preset could not have caught mutant 99 in sign-off's run in any case, because the flattened netlist gives the counter flops no names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - number
+     - mutation
+     - caught by, or why no test can catch it
+   * - station
+     - all
+     - 7
+     - ``rtl/tas_reset_sync.sv:11: u_core_reset.stage1 is never reset``
+     - Equivalent at the ports. The station leaves its core reset one edge before the top's timer, which still shows phase 0, so the station makes one extra release edge. That edge reads a slot of a ring that the same reset has emptied, and no record can reach a ring so soon after the reset.
+   * - station
+     - all
+     - 17
+     - ``rtl/tas_crossing.sv:119: g_link[2].u_crossing.aligned_valid stuck at 1 in 'aligned_valid || out_valid', in the logic of g_link[2].u_crossing.busy``
+     - Holds the station's ``wake_busy`` high. Only the station's core root gate reads it, so the station's core clock runs through idle time. Power and the write path's time within its bound change, and no check at the ports can fail. A check of ``wake_busy`` in idle time catches it, but sign-off does not allow one (see above).
+   * - station
+     - all
+     - 20
+     - ``rtl/tas_ring.sv:184: g_link[1].u_ring.pending_late[4] stuck at 0 in 'pending_late != '0', in the logic of g_link[1].u_ring.u_event_gate.enable (Yosys's $reduce_bool, pin A, bit 4 of 9)``
+     - Equivalent. The enable differs only while ``pending_late`` is exactly 16. That value lasts one cycle, and the edge that loads it also sets ``event_late``, which holds the same gate open.
+   * - station
+     - all
+     - 30
+     - ``rtl/tas_station.sv:222: wake_pending inverted``
+     - The flag is high while the station's FIFOs are empty, so both root gates of the station stay open through idle time. While a FIFO holds records, ``link_valid`` and ``wake_busy`` keep the gates open until the read pointer is back on the receive side, so no record waits for a clock. As for mutant 17, power and the write path's time within its bound change, and only a check inside the block can catch it.
+   * - station
+     - control
+     - 106
+     - ``rtl/tas_ring.sv:189: g_link[1].u_ring.event_third is never reset``
+     - The event flop is cleared on the first core edge of the reset instead of at its fall. A pulse held there can be counted in ``THIRD`` at the top, in a counter that the same reset clears 16 to 20 cycles later. A read that spans that edge may return the count from either side of it (Drumlin-TAS interface, Where requests meet), so no check can tell the two apart.
+   * - station
+     - control
+     - 107
+     - ``rtl/tas_crossing.sv:109: g_link[3].u_crossing.out_valid is never reset``
+     - Equivalent at the ports. The flag is cleared on the first core edge of the reset. In that cycle the ring's flops are held in reset, so all it can cause is an SRAM write to word ``2 * slot``, and a slot is read only after its first record has written that word again.
+   * - station
+     - control
+     - 112
+     - ``rtl/tas_station.sv:79: rx_rst_n inverted in 'rx_rst_n && core_rst_n', in the logic of g_link[0].u_fifo.rx_accept``
+     - ``bypass`` 1. With ``test_mode`` high, link 0 of each station accepts no record, and the run fails at crossing 109, which shows no result where a record from link 0 of station 2 was expected.
+   * - top
+     - all
+     - 6
+     - ``rtl/tas_root_gate.sv:81: 'core_hold != '0' stuck at 1, in the logic of u_root_gate2.core_enable``
+     - Keeps station 2's core clock running through idle time. As for station mutant 17, power and the write path's time within its bound change, and only a check of the root gate's output can catch it.
+   * - top
+     - all
+     - 14
+     - ``rtl/tas_reset_sync.sv:11: u_root_gate3.u_rx_reset.stage1 stuck at 0``
+     - Holds station 3's receive hold counter in reset at 32, so its receive root gate never closes. The gate already passes the edge that samples a record, because its enable takes ``link_valid`` from the ports, so only power changes, and only a check of the root gate's output can catch it.
+   * - top
+     - all
+     - 29
+     - ``rtl/tas_ring.sv:230: u_station2.g_link[1].u_ring.candidate_valid is never reset``
+     - Equivalent at the ports. The flop is loaded from release flags that the same reset clears, so it is zero from the first core edge of the reset. Its readers, the sorter's transport register and ``wake_busy``, are in reset until long after.
+   * - top
+     - control
+     - 99
+     - ``rtl/tas_regs.sv:288: 'high == '1' stuck at 0 in 'low_full && high == '1', in the logic of u_regs.g_counter[10].saturated``
+     - Not caught. ``STORED[10]`` wraps instead of saturating, which takes 2^32 events, about 69 s of traffic at one record every two receive cycles. No short test reaches it from the ports, and a preset of the counter is neither allowed by sign-off nor possible in its flattened netlist (see above).
+   * - top
+     - control
+     - 105
+     - ``rtl/tas_station.sv:78: u_regs_reset.u_release.test_mode stuck at 1 as the condition of 'test_mode ? core_rst_n : rx_core_level', in the logic of u_station1.g_link[0].u_fifo.rx_clear_n``
+     - Equivalent at the ports. The write pointer is cleared from the core reset port instead of its synchronized copy. The clear starts up to two receive edges earlier, when the core side is already in reset and discards the FIFO, and ends up to two edges earlier, while ``rx_accept``, still taken from the synchronizer, holds the pointer at zero.
+   * - top
+     - control
+     - 108
+     - ``rtl/tas_station_sort.sv:77: u_station3.u_sort.merge_tick stuck at 1``
+     - Equivalent. The merge and result registers are then loaded on every edge while they hold a valid record, but each stage's input changes only on the edge after the previous stage's tick, so every extra load writes the value already held.
 
 Reset and clock tests
 ~~~~~~~~~~~~~~~~~~~~~
@@ -525,3 +653,6 @@ The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run 
    * - a6c8468
      - ``tas_regs``: each event counter is split into two 16-bit halves, with the carry into the high half held in a flop that is set exactly while the low half is all ones
      - sign-off ``slack`` on top-route-2: ``u_regs/g_counter[8].count[3]`` -0.695 ns, through 13 gates of the 32-bit carry and saturation chain; every output is unchanged in every cycle (k-induction proof ``tests/formal/counter_split.sby``)
+   * - 2e34357
+     - ``tas_ring_ram``: each SRAM port's clock pin is driven through a ``tas_clock_gate`` enabled by that port's memory enable (``A_MEN``, ``B_MEN``), with ``scan_en`` as test enable
+     - trunk rule report on station-eco-4: ``trunk layers: 238 trunk nets, 1179 shapes and 10984.35 um on Metal1, Metal2, Metal3 beyond a pin's via stack``; the ungated trunk ended at the 32 SRAM clock pins, Metal2 shapes under the macro's Metal3 and Metal4 obstruction that take no via stack (29 of the 98 router markers of the first trunk-routing attempt, runs/station-trunk-2.rst); the SRAM does nothing on an edge with its memory enable low, so every output is unchanged in every cycle

@@ -24,7 +24,7 @@ Two settings are needed for this. The router takes its layer range once, at ``pi
 
 ``pin_access`` is therefore run while every net is still ordinary, and ``detailed_route -no_pin_access`` then uses the stored points. The pass takes about five minutes on four threads (3 min 16 s of routing). Its violations stop at 98 after ten iterations, and 30 nets stay in them. Of the markers, 50 are shorts with the Metal4 supply stripes, where a trunk pin lies under a stripe and the stack cannot land, and 29 are at the SRAM clock pins. These pins are small Metal2 shapes on the macro's bottom edge under its Metal3 and Metal4 obstruction, so they need a short planar stub. The 30 nets have their wire removed and are left to the full route, and 208 trunk nets keep their Metal4 and Metal5 wiring.
 
-``route_around_trunks.tcl`` then turns each routed trunk into special wiring (``hold_procs.tcl``), so that the router routes the rest around it and cannot move it, and turns it back into an ordinary routed net afterwards. The full route took 33 minutes on three threads (1 h 37 min of CPU, against 1 h 51 min for the stock route of run station-route-3). It ended with 26 violations, all Metal1 spacing on 13 held trunks at the output pin of ``sg13g2_buf_16``::
+``route_around_trunks.tcl`` then turns each routed trunk into special wiring (``hold_procs.tcl``, now ``flow/common/trunk_hold.tcl``), so that the router routes the rest around it and cannot move it, and turns it back into an ordinary routed net afterwards. The full route took 33 minutes on three threads (1 h 37 min of CPU, against 1 h 51 min for the stock route of run station-route-3). It ended with 26 violations, all Metal1 spacing on 13 held trunks at the output pin of ``sg13g2_buf_16``::
 
     [INFO DRT-0199]   Number of violations = 26.
     Viol/Layer      Metal1
