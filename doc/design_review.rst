@@ -336,13 +336,13 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
    * - TR-4
      - trunk routing was no flow stage, so the router put 10,984 um of trunk wire on Metal1 to Metal3 at the station and 11,403 um at the top
      - high
-     - the route stage finds access points in a session of its own, routes the trunks alone on Metal4 and Metal5, holds them while every other net is routed, then releases them and lets the router mend what is left with every net ordinary; the ECO stages hold them in the same way, and the stage fails when the trunk report is not empty
+     - the route stage finds access points in a session of its own, routes the trunks alone on Metal4 and Metal5, checks them again with the full layer range inside windows at the pins, holds them while every other net is routed, then releases them and lets the router mend what is left with every net ordinary; the ECO stages hold them in the same way. The station's trunk wire on Metal1 to Metal3 fell from 10,984 um to 30.14 um (run station-trunk-3), so the stage writes the trunk report and goes on, and the rule reports judge it; the top has not been rebuilt with the stage
      - the trunk report at both levels; sign-off ``drc``, ``lvs``, ``routing`` and ``antenna``
    * - TR-5
      - ``core_clk`` reached the station's registers 2.49 ns after its pin and the top's 5.02 ns after the block's pin, and the ``axi_clk`` balance chain held 45 ``sg13g2_buf_16`` to match
      - medium
      - a gate whose registers lie over 400 um apart is cloned by stretch of x before the tree is built (65 gates into 75 more in the station), the tree builder places a buffer every 300 um instead of every 100 um, and the stations' runs at the top have a buffer every 500 um instead of every 250 um
-     - ``make clock-arrivals`` before and after (runs/station-trunk-3.rst)
+     - ``make clock-arrivals``: 1.816 ns in the station (run station-trunk-3), from 2.49 ns; the top is not yet rebuilt (runs/station-trunk-3.rst)
    * - TR-6
      - sign-off's mutants left 4 of 30 and 3 of 20 alive at the station and survivors at the top, and no document named them
      - medium
@@ -371,7 +371,7 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
    * - TR-10
      - with the access points found under the trunk pass's own layer range, 18 pin vias at ``sg13g2_buf_16`` outputs overhung the pin and left a Metal1 notch, which the full route reported as 37 spacing markers through 64 iterations
      - high
-     - access points are found in a session of their own with the full layer range, and the trunk pass routes from them; closing the lower layers around each pin by obstructions instead left 230 to 310 router markers after 20 iterations, and access points with vias inside the pin stop on pins of ``sg13g2_nand4_1`` that have none
+     - not settled: access points in a session of their own, trunk points moved to the finger's centre and a second trunk pass with the full range inside windows at the pins each left 25 to 37 markers on the final route, which sign-off's ``routing`` check does not report; closing the lower layers for the whole trunk pass left 231 markers, and access points with vias inside the pin stop on pins of ``sg13g2_nand4_1`` that have none
      - the router's count and the trunk report (runs/station-trunk-3.rst)
    * - TR-11
      - the stations' clock pins on Metal3, under the abstract's obstruction of every layer, take no via stack from the top's trunk: the top's trunk pass shorted 8 trunks to the obstruction there

@@ -48,3 +48,10 @@ release-1.0.1,2026-12-25,19c8b70,both,release,0.166,,,0.011,,0,370730,22161,clea
 top-eco-14,2026-12-25,0e1dc0c,drumlin_tas,GDS,0.132,,,0.010,,0,370921,22169,ECO round 4: sg13g2_buf_8 beside each of scan_in[0:7]; flow report setup +0.121 hold +0.024; whole signoff PASS 31 checks; power 109.26 mW; IR 0.77%; flat timing PASS (setup +0.132 hold +0.041); trunk rule reports still fail (11,403 um at the top)
 handoff-views-4,2026-12-25,0e1dc0c,drumlin_tas,views,,,,,,,,,top views of top-eco-14; view check PASS at every corner: 0 ports over 20 ps, largest difference 0.013 ns; LEF check PASS
 release-1.0.2,2026-12-25,0045e32,both,release,0.166,,,0.011,,0,370730,22161,clean clone; make signoff ran once to the end in 3 h 28 min (exit 2 on the trunk rule reports and the view check); signoff and signoff --release PASS at both levels; layouts identical to station-eco-4 and top-eco-13; station power 22.993 mW
+grid-steps-1,2026-12-25,95c7ddc,both,placement,,,,,,,,,rail stacks with Metal4 steps in place of Metal4 stripes on the placed databases of station-eco-4 and top-eco-14; static drop (flow analysis) station 0.16%/0.21% was 0.25%/0.25%; top 0.17%/0.27% was 0.21%/0.16%; every shape connected
+station-trunk-3a,2026-12-25,,tas_station,detail route,,,,,,37,,,trunk pass on Metal4/Metal5 clean; full route with held trunks kept 37 Metal1 spacing markers at sg13g2_buf_16 outputs through 72 iterations; stopped; on the working tree before commit 95c7ddc
+station-trunk-3b,2026-12-25,,tas_station,trunk pass,,,,,,231,,,lower layers closed outside 0.5 um windows in the trunk pass; 231 markers after 20 iterations (2077 after 1 at 0.75 um); stopped; on the working tree before commit 95c7ddc
+station-trunk-3c,2026-12-25,,tas_station,trunk pass,,,,,,,,,access points with vias inside the Metal1 pin: DRT-0073 on sg13g2_nand4_1 pins; for trunk pins alone the router crashed (signal 11); stopped; on the working tree before commit 95c7ddc
+station-trunk-3,2026-12-25,95c7ddc,tas_station,GDS,0.366,,,0.041,,0,548818,28759,revised clock structure from synthesis; whole signoff FAIL on antenna (15 nets) electrical (fanout 16 on two tree buffers; 309 fF on two register outputs) and record; DRC LVS routing IR 0.06% pass; 25 router markers at sg13g2_buf_16 outputs not seen by signoff routing; ECO flow report setup +0.365 hold +0.022; core_clk insertion 1.816 ns (was 2.49); trunk report 30.14 um in 22 shapes (was 10,984 um)
+top-trunk-trial-1,2026-12-25,,drumlin_tas,trunk pass,,,,,,,,,on the station's placed views with its clock pins on Metal3: 8 trunks shorted to the station abstract's obstruction at the pins; stations' clock pins moved to Metal5; on the working tree before commit 95c7ddc
+top-trunk-trial-2,2026-12-25,95c7ddc,drumlin_tas,trunk pass,,,,,,,,,on the station's placed views with Metal5 clock pins: 320 trunk nets routed clean on Metal4/Metal5; second trunk pass stopped with DRT-0206 on axi_clk; axi_clk balance chain 35 buffers

@@ -43,3 +43,49 @@ The stage in the flow is form 5. On this layout it ends with 31 router markers, 
     trunk layers: 189 trunk nets, 11 shapes and 31.48 um on Metal1, Metal2, Metal3 beyond a pin's via stack
 
 The stage was first written to stop on a trunk report that is not empty. It now writes the report and goes on, so that the layout can be finished and signed off, and the routed-design rule reports judge it with the others.
+
+Layout and sign-off
+-------------------
+
+The ECO stage (``flow/eco/eco.tcl``, with the trunks held while it routes 11 changed nets) ended with setup +0.365 ns and hold +0.022 ns in its own report, and 25 of the Metal1 markers above. On the final layout:
+
+.. code-block:: text
+
+   trunk layers: 194 trunk nets, 22 shapes and 30.14 um on Metal1, Metal2, Metal3 beyond a pin's via stack
+   reserved tracks: 0 block shapes on Metal5 within 0.31 um of a reserved track
+   padding: 0 of 6244 listed cells without one free site on each side
+   tas_station core_clk   2901 clock pins (8 on SRAMs), insertion delay 1.816 ns, spread 0.389 ns (1.670 to 2.059)
+   tas_station rx_clk     1653 clock pins (0 on SRAMs), insertion delay 1.282 ns, spread 0.306 ns (1.102 to 1.409)
+   tas_station: 4426 of 4546 flops behind a clock gate, 97.4% (limit 90%)
+   tas_station start utilization 53.2% (limit 53%)
+
+``core_clk`` now reaches the station's registers 1.816 ns after its pin, against 2.49 ns in run station-eco-4.
+
+Sign-off's whole run on the final layout (runs/excerpts/signoff_tas_station.txt) ends in SIGNOFF FAIL with 27 checks passed: setup +0.366 ns and hold +0.041 ns over both modes and three corners (+0.164 ns and +0.046 ns in run station-eco-4), DRC after 35 minutes, LVS, routing, equivalence with the cloned gates, IR 0.06% and 0.07% (0.09% before), 19.92 mW (22.99 mW before) and 28,759 placed cells (29,030 before). It fails on antenna, electrical and record; the record check held the figures of run station-eco-4, and runs/signoff.csv now holds this run's.
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 26 s
+           fail nets: 15 nets break an antenna rule: _213_ on Metal3 at _434_/C (ratio 274.06, at most 200.00), ...
+   FAIL  electrical   11 of 19 items passed, 68 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst g_link[0].u_crossing/aligned_valid$_DFF_PN0_/Q 309.5 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_sort/half_clk/X 16 (at most 8)
+   PASS  slack        39 of 39 items passed, 68 s
+   PASS  routing      6 of 6 items passed, 176 s
+   PASS  drc          3 of 3 items passed, 2122 s
+   SIGNOFF FAIL tas_station (not signed off): 27 passed; failed: antenna, electrical, record
+
+The 25 router markers are not seen by sign-off's ``routing`` check, which passes. Two misses are new with this structure. The route stage's first form left out the antenna repair after routing that the stock stage runs, and 15 ordinary signal nets break the antenna rule (the worst ``g_link[2].pop_record[25]`` on Metal3, ratio 336 against 200); the repair is back in the stage (``flow/common/trunk_detail_route.tcl``), which has not been run since. The tree builder's root buffers of the cloned sorter gate ``u_sort/half_clk`` and its clone drive 16 pins each against a fanout limit of 8, and the Q outputs of two always-on registers (``g_link[0].u_crossing/aligned_valid``, ``g_link[0].u_ring/read_first``) drive 309 fF against 300 fF; the causes were not looked into.
+
+The top on the revised structure
+--------------------------------
+
+The top was taken through its trunk stage twice, as trials on the station's placed views, and not further.
+
+- With the stations' clock pins on Metal3, the trunk pass shorted 8 trunks (the four stations' ``rx_clk`` nets and the last net of each station's ``core_clk`` run) to the abstract's obstruction, where the router put a via stack on the pin inside the station. The stations' clock pins have been on Metal5 since.
+- With Metal5 pins, the trunk pass routed 320 trunk nets clean on Metal4 and Metal5. The second trunk pass stopped with ``DRT-0206`` (a connectivity error) on ``axi_clk`` between the port and the first balance buffer, which is still open. The tree step put 576 trunk cells with room, 21 of them (``axi_clk`` balance buffers beside the port and receive delay buffers in the west channel) only after the legalizer moved them, and the ``axi_clk`` balance chain came out at 35 buffers on these views (45 in run top-eco-14).
+
+Not run
+-------
+
+On this station: scan shift, flat timing, the reset netlist tests and the hand-off checks, which need the top rebuilt on it. The deck's stricter antenna check was not run.

@@ -9,6 +9,15 @@ set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maz
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 5]
 trunk_held_route {*}$::all_args
 
+# antenna repair after routing, as the stock stage does it, with the trunks held for each route again
+for {set round 0} {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas
+  trunk_held_route {*}$::all_args
+}
+
 source $::env(POST_DETAIL_ROUTE_TCL)
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {

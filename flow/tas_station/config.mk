@@ -86,6 +86,8 @@ export SKIP_REPORT_METRICS = 1
 export TRUNK_ROUTE_ITERATIONS = 20
 export TRUNK_HELD_ITERATIONS = 8
 export ROUTE_ITERATIONS = 64
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill
 # decap cells break M1.b, so only plain fill cells are used
