@@ -77,18 +77,19 @@ $(STATION)/3_place.odb: $(STATION)/2_floorplan.odb $(STATION_STAMPS)/place
 $(STATION)/5_1_grt.odb: $(STATION)/3_place.odb $(STATION_STAMPS)/route
 	$(call orfs,tas_station) do-cts do-5_1_grt
 
-# detailed routing: access points with the full layer range, the trunks alone on Metal4 and Metal5 and then
-# checked with the full range, then every other net around the held trunks. The trunk report on the result
-# is written and the stage goes on; the routed-design rule reports judge it (make own-checks), since the
-# station's last 31 um on Metal3 would otherwise leave no layout to sign off (runs/station-trunk-3.rst).
+# detailed routing: access points with the full layer range, the trunks alone on Metal4 and Metal5 with
+# antenna repair, access points again for the diodes that it added and the trunks routed to them, then every
+# other net around the held trunks. The stage fails when the trunk report on the result is not empty.
 route_stage = \
-	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access ACCESS_INPUT=5_1_grt.odb && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks TRUNK_STEP=route && \
-	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_repair TRUNK_STEP=repair && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access_final ACCESS_INPUT=5_2_trunks.odb && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_final TRUNK_STEP=final && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route && \
 	mkdir -p $(BUILD)/reports/$(1) && \
-	{ RULES_DIR=$(RULES_DIR) ODB=$(call results,$(1))/5_2_route.odb openroad -exit -no_splash flow/rules/report_trunk_layers.tcl \
-		> $(BUILD)/reports/$(1)/trunk_layers_route.txt; tail -1 $(BUILD)/reports/$(1)/trunk_layers_route.txt; } && \
+	RULES_DIR=$(RULES_DIR) ODB=$(call results,$(1))/5_2_route.odb openroad -exit -no_splash flow/rules/report_trunk_layers.tcl \
+		> $(BUILD)/reports/$(1)/trunk_layers_route.txt && tail -1 $(BUILD)/reports/$(1)/trunk_layers_route.txt && \
+	tail -1 $(BUILD)/reports/$(1)/trunk_layers_route.txt | grep -q ' trunk nets, 0 shapes and 0.00 um on ' && \
 	$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(STATION)/5_route.odb: $(STATION)/5_1_grt.odb

@@ -55,3 +55,7 @@ station-trunk-3c,2026-12-25,,tas_station,trunk pass,,,,,,,,,access points with v
 station-trunk-3,2026-12-25,95c7ddc,tas_station,GDS,0.366,,,0.041,,0,548818,28759,revised clock structure from synthesis; whole signoff FAIL on antenna (15 nets) electrical (fanout 16 on two tree buffers; 309 fF on two register outputs) and record; DRC LVS routing IR 0.06% pass; 25 router markers at sg13g2_buf_16 outputs not seen by signoff routing; ECO flow report setup +0.365 hold +0.022; core_clk insertion 1.816 ns (was 2.49); trunk report 30.14 um in 22 shapes (was 10,984 um)
 top-trunk-trial-1,2026-12-25,,drumlin_tas,trunk pass,,,,,,,,,on the station's placed views with its clock pins on Metal3: 8 trunks shorted to the station abstract's obstruction at the pins; stations' clock pins moved to Metal5; on the working tree before commit 95c7ddc
 top-trunk-trial-2,2026-12-25,95c7ddc,drumlin_tas,trunk pass,,,,,,,,,on the station's placed views with Metal5 clock pins: 320 trunk nets routed clean on Metal4/Metal5; second trunk pass stopped with DRT-0206 on axi_clk; axi_clk balance chain 35 buffers
+station-trunk-4,2026-12-25,,tas_station,GDS,0.374,,,0.046,,21,549240,,from the tree of station-trunk-3 with antenna repair after routing back in the route stage (13 nets; 0 after one round); tree buffers over fanout 8 split; ECO load buffers on outputs over 90% of their capacitance limit; ECO report setup +0.373 hold +0.026; whole signoff FAIL 28 pass; electrical only on its empty pending row; antenna open on 4 nets that the ECO routed again (no antenna repair in the station ECO); trunk wire 7.98 um after the check pass; 50.87 um after the route stage; 45.88 um final; on the working tree before the next commit
+station-trunk-4-access,2026-12-25,,tas_station,detail route,,,,,,22,,,copy of station-trunk-4's tree; trunk pins' preferred access points moved on their track lattice to where a pin via lies inside one Metal1 shape (9 moved; 2 without a place); still 22 Metal1 markers at sg13g2_buf_16 fingers; stopped; not in the flow
+top-trunk-trial-3,2026-12-25,,drumlin_tas,detail route,,,,,,126,,,trial on the station's placed views; trunks with a port held through the check pass: no DRT-0206; full route with trunks released stuck at 126 Metal1 markers at sg13g2_buf_16 outputs of trunks; stopped
+top-trunk-1,2026-12-25,,drumlin_tas,detail route,,,,,,,,,top from synthesis on station-trunk-4's views; trunk pass only and trunks held through the whole route: router markers 153 to 6; antenna repair after routing took one trunk's wire (clknet_5_15_0_core_clk_regs) and the router laid it again with 568 um on Metal2 and Metal3; the stage failed on its trunk report as written; the trunk pass had left two trunks over the antenna ratio on Metal4 at register clock pins (506 at u_output/in_flight[9])

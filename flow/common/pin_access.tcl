@@ -1,6 +1,8 @@
 source $::env(RULES_DIR)/rules.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+# first on the global route, then again once the trunks are routed, for the pins of any diode that the trunk
+# pass added (flow/common/trunk_route.tcl)
+load_design $::env(ACCESS_INPUT) 5_1_grt.sdc
 
 # Access points for every pin are found here, in a session of its own, with the flow's full layer range. The
 # trunk pass then routes on Metal4 and Metal5 from these points, since the router takes its layer range once

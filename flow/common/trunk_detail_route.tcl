@@ -1,7 +1,7 @@
 source $::env(RULES_DIR)/rules.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] trunk_hold.tcl]
-load_design 5_2_trunks_checked.odb 5_1_grt.sdc
+load_design 5_2_trunks.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # the routed trunks are held as special wiring, so that the router routes the rest around them
@@ -9,12 +9,11 @@ set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maz
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 5]
 trunk_held_route {*}$::all_args
 
-# antenna repair after routing, as the stock stage does it, with the trunks held for each route again
+# antenna repair after routing, as the stock stage does it, on every net but the trunks, which stay held
 for {set round 0} {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  if {![check_antennas]} {
+  if {![trunk_antenna_repair]} {
     break
   }
-  repair_antennas
   trunk_held_route {*}$::all_args
 }
 

@@ -90,33 +90,102 @@ proc report_trunks {drc_report trunks} {
   return $found
 }
 
-# A detailed route with every routed trunk held, then a second one with every net ordinary. Access points are
-# found first, while the trunks are ordinary. While a trunk is held the router reports Metal1 spacing against
-# its own pin shapes at the via on the pin, which it cannot mend, and its stubborn-tile iterations then take
-# minutes each (37 such markers at the station). The held pass is therefore cut at a few iterations, and
-# the second pass checks and mends what is left with the trunks released; it moves a trunk only where a
-# real violation lies on it, and the trunk report after the stage shows any wire that it puts lower.
+# whether a net's wire has a shape on a layer of each of its pins over that pin
+proc trunk_wire_reaches_pins {net} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pin_layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne "NULL"} {
+          lappend pin_layers [[$geometry getTechLayer] getName]
+        }
+      }
+    }
+    set reached 0
+    foreach shape $shapes {
+      lassign $shape layers x1 y1 x2 y2
+      if {$x2 < [$box xMin] || $x1 > [$box xMax] || $y2 < [$box yMin] || $y1 > [$box yMax]} {
+        continue
+      }
+      foreach layer $layers {
+        if {$layer in $pin_layers} {
+          set reached 1
+        }
+      }
+      if {$reached} {
+        break
+      }
+    }
+    if {!$reached} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A detailed route with every routed trunk held as special wiring, so that the router routes every other net
+# around the trunks and never moves them; the trunks are ordinary routed nets again afterwards. Access points
+# are found first, while the trunks are ordinary. A held trunk's via on a sg13g2_buf_16 output finger stands
+# 0.215 um from the cell's supply finger, which the router reports as Metal1 spacing and cannot mend (about 20
+# markers at the station); the rule deck passes them (sign-off drc, run station-trunk-3). A second route with
+# the trunks released, as this stage first ran, left those markers too and moved trunk wire onto Metal3 (51 um
+# in run station-trunk-4).
 proc trunk_held_route {args} {
   pin_access
+  set held {}
+  set free {}
+  foreach net [rules_trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    # a trunk with a pin that its wire does not reach (a diode from antenna repair) is left to the router
+    if {![trunk_wire_reaches_pins $net]} {
+      lappend free [$net getName]
+    } else {
+      lappend held [hold_net $net]
+    }
+  }
+  utl::info FLW 63 "holding [llength $held] routed trunk nets; [llength $free] with a pin off their wire left to the router: [lrange $free 0 9]"
+  detailed_route -no_pin_access {*}$args
+  release_nets $held
+}
+
+# Antenna repair after a route, with the trunks held: the checker skips special nets, so the repair never
+# takes a trunk's wire away, which the router would then lay again on any layer (run top-trunk-1: one trunk
+# that the repair had given a diode came back with 568 um on Metal2 and Metal3). Trunks are judged in the
+# trunk pass instead (flow/common/trunk_route.tcl). Returns whether it repaired anything.
+proc trunk_antenna_repair {} {
   set held {}
   foreach net [rules_trunk_nets] {
     if {[$net getWire] ne "NULL"} {
       lappend held [hold_net $net]
     }
   }
-  utl::info FLW 63 "holding [llength $held] routed trunk nets"
-  set held_args {}
-  set skip 0
-  foreach arg $args {
-    if {$skip} {
-      set skip 0
-    } elseif {$arg eq "-droute_end_iter"} {
-      set skip 1
-    } else {
-      lappend held_args $arg
-    }
+  set violations [check_antennas]
+  if {$violations} {
+    repair_antennas
   }
-  detailed_route -no_pin_access {*}$held_args -droute_end_iter $::env(TRUNK_HELD_ITERATIONS)
   release_nets $held
-  detailed_route {*}$args
+  return $violations
 }

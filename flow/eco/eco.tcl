@@ -129,6 +129,54 @@ global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin 5 -cap_margin 5
 
+# repair_design counted the outputs of two registers at 309 fF against 300 fF on the extracted wires as
+# repaired and changed nothing (run station-trunk-3, sign-off electrical). Every output still over 90% of its
+# capacitance limit here (0.3 pF times the cell's strength in the kit's slow library), found under a design
+# limit that is lifted again at once, is set one size up if it is a buffer, and otherwise gets an
+# sg13g2_buf_8 beside it that takes all its loads.
+proc eco_heavy_outputs {fraction} {
+  sta::redirect_string_begin
+  set_max_capacitance [expr {$fraction * 0.3}] [current_design]
+  report_check_types -max_capacitance -violators -digits 4
+  set_max_capacitance 100 [current_design]
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\w+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name pin load]} {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      utl::error FLW 78 "no instance $name for a pin over its capacitance limit"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set size 1
+    regexp {_(\d+)$} $master -> size
+    if {$load <= $fraction * 0.3 * $size} {
+      continue
+    }
+    if {[regexp {^sg13g2_buf_(\d+)$} $master] && $size < 16} {
+      set stronger [dict get {1 4 2 4 4 8 8 16} $size]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+      utl::info FLW 76 "$name set to sg13g2_buf_$stronger for its extracted load of $load pF"
+    } else {
+      lassign [$inst getLocation] x y
+      set driver [get_pins -of_objects $cell -filter "name==$pin"]
+      set buffer eco_load_buffer_$count
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $driver]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      utl::info FLW 77 "$buffer beside $name/$pin ($master) for its extracted load of $load pF"
+    }
+    incr count
+  }
+  utl::info FLW 79 "$count outputs over [expr {round($fraction * 100)}]% of their capacitance limit on extracted wires"
+}
+eco_heavy_outputs 0.9
+
 # Setup repair needs the kit's wire values (RSZ-0089). They are loaded only after repair_design, which
 # otherwise splits long nets by length and judges the new pieces by wire-load models: one such buffer drove
 # an SRAM input at 0.653 ns (run station-eco-2).
@@ -207,13 +255,25 @@ foreach net [dict values $changed] {
 }
 utl::info FLW 51 "routing [dict size $changed] nets again"
 global_route -end_incremental
-# the trunks keep their Metal4 and Metal5 wiring while the changed nets are routed
-if {[info procs eco_route] eq ""} {
-  proc eco_route {args} {
+# The trunks keep their Metal4 and Metal5 wiring while the changed nets are routed. Antenna repair follows,
+# as in the route stage: the station's ECO once left four of the nets that it routed again over the antenna
+# ratio (up to 554 against 200, run station-trunk-4), and a top round left u_regs/net7519 at 326 on Metal4
+# (run top-route-3). Diodes that land closer than a site to a padded cell are legalized again by the flow's
+# own step.
+set ::eco_common [file normalize [file join [file dirname [info script]] .. common]]
+proc eco_route {args} {
+  trunk_held_route {*}$args
+  set repaired 0
+  for {set round 1} {$round <= 3 && [trunk_antenna_repair]} {incr round} {
     trunk_held_route {*}$args
+    set repaired 1
+  }
+  if {$repaired} {
+    set ::all_args $args
+    source $::eco_common/diode_padding.tcl
   }
 }
-eco_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # no signal net may be left without wire
 set open {}

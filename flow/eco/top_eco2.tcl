@@ -1,20 +1,5 @@
-# The top's second ECO round, with antenna repair after its detailed route. The first round's routing of a
-# repaired net left u_regs/net7519 at an antenna ratio of 326 on Metal4, against 200 (run top-route-3).
-# Diodes that land closer than a site to a padded cell are legalized again by the flow's own step.
-set ::eco_common [file normalize [file join [file dirname [info script]] .. common]]
-
-proc eco_route {args} {
-  trunk_held_route {*}$args
-  set repaired 0
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    trunk_held_route {*}$args
-    set repaired 1
-  }
-  if {$repaired} {
-    set ::all_args $args
-    source $::eco_common/diode_padding.tcl
-  }
-}
-
+# The top's second ECO round: the first round's repair again, on a new extraction of the first round's result,
+# so that the nets that the first round made are judged by extracted wires. Its route ends with antenna repair,
+# as every ECO round's does (flow/eco/eco.tcl); that repair was first written for this round, when the first
+# round's routing left u_regs/net7519 at an antenna ratio of 326 on Metal4, against 200 (run top-route-3).
 source [file join [file dirname [info script]] top_eco.tcl]

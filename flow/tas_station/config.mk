@@ -84,8 +84,7 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON)/diode_padding.tcl
 export SKIP_REPORT_METRICS = 1
 # the trunks are routed first and alone, then held while the rest is routed (flow/common/trunk_route.tcl)
 export TRUNK_ROUTE_ITERATIONS = 20
-export TRUNK_HELD_ITERATIONS = 8
-export ROUTE_ITERATIONS = 64
+export ROUTE_ITERATIONS = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
