@@ -371,10 +371,25 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
    * - TR-10
      - with the access points found under the trunk pass's own layer range, 18 pin vias at ``sg13g2_buf_16`` outputs overhung the pin and left a Metal1 notch, which the full route reported as 37 spacing markers through 64 iterations
      - high
-     - not settled: access points in a session of their own, trunk points moved to the finger's centre and a second trunk pass with the full range inside windows at the pins each left 25 to 37 markers on the final route, which sign-off's ``routing`` check does not report; closing the lower layers for the whole trunk pass left 231 markers, and access points with vias inside the pin stop on pins of ``sg13g2_nand4_1`` that have none
-     - the router's count and the trunk report (runs/station-trunk-3.rst)
+     - no marker is real by the rule deck: sign-off's ``drc`` passed the final layouts with 25 (station-trunk-3) and 21 (station-trunk-4) of them at these fingers. Access points in a session of their own, points moved to the finger's centre or into the output's 1.28 by 0.33 um bar, and a second trunk pass with the full range inside windows at the pins each left 20 to 37 markers; every form that let the router move the trunks to mend them put trunk wire on Metal3 (8 um in the check pass, 51 um after a released full route, run station-trunk-4). The trunks are now routed on Metal4 and Metal5 alone and held through the whole route, so the markers stay where they are and the trunks stay off the lower layers
+     - the router's count, the trunk report and sign-off ``drc`` (runs/station-trunk-3.rst, runs/station-trunk-4.rst)
    * - TR-11
      - the stations' clock pins on Metal3, under the abstract's obstruction of every layer, take no via stack from the top's trunk: the top's trunk pass shorted 8 trunks to the obstruction there
      - high
      - the stations' ``core_clk`` and ``rx_clk`` pins are on Metal5, off the reserved tracks, where the top's trunks arrive
      - the top's trunk pass (runs/station-trunk-3.rst)
+   * - TR-12
+     - the antenna repair after the full route gave one trunk a diode and took its wire away, and the router laid it again on any layer: 568 um of ``clknet_5_15_0_core_clk_regs`` on Metal2 and Metal3 at the top
+     - high
+     - the repair after the full route runs with the trunks held, which the antenna checker skips, so it never touches a trunk; trunks are judged and repaired in the trunk pass instead (TR-13)
+     - the route stage's trunk report, which stops the stage when it is not empty (run top-trunk-1)
+   * - TR-13
+     - a register clocked straight from a trunk has a small gate on a long Metal4 drop: two top trunks stood at antenna ratios of 506 and 296 against 200 on Metal4 at register clock pins after the trunk pass
+     - high
+     - the trunk pass checks the trunks while they are the only nets with wire, repairs them with diodes legalized under the padding rule and fixed, finds access points for the diodes and routes the trunks to them in a second trunk pass, which stops on any trunk still over the ratio; a diode beside every such register instead (159 at the top) was dropped, since it broke the tree step (EST-0104) and would break the fanout limit
+     - the second trunk pass's antenna check and sign-off ``antenna`` at the top (runs top-trunk-2 and top-trunk-3)
+   * - TR-14
+     - the trunk check pass left ``axi_clk``, from its port to the first balance buffer, with a via stack that the router's connectivity check did not join to the port's Metal3 pin (``DRT-0206``), though the first pass had routed it clean
+     - medium
+     - the check pass is gone (TR-10); holding the port trunks through it had cleared the error in a trial (top-trunk-trial-3)
+     - the top's trunk passes (run top-trunk-3)

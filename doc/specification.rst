@@ -219,11 +219,13 @@ Inside each unit, FIFO entries, occupancy groups, capture and sorter stages, con
 Clock trees and trunks
 ----------------------
 
-A trunk is every net from a clock port, through buffers and the root gates that feed a partition, to the clock gates, the always-on registers and the partitions' clock pins. Inside a station its sinks are standard-cell pins only, since the SRAMs' clock pins are behind gates. The stations' ``core_clk`` and ``rx_clk`` pins are on Metal3 at the station's edge, so at the top a trunk reaches each of them by a via stack beside the pin. Each trunk cell (tree buffer above a gate, clock gate, root gate, buffer on a station's run, ``axi_clk`` balance buffer, always-on register, antenna diode on a trunk) is placed where a via stack from its trunk pins reaches Metal4 and Metal5. Room is counted against the supply grid's shapes on Metal2 to Metal5 (rail stacks, Metal4 steps, Metal5 pads and the SRAM straps), never against the cell's own Metal1: some 0.29 um of the pin's width, anywhere on the pin, must lie at least 0.5 um from every such shape that comes within 0.5 um of the pin's height. The gates and always-on registers are placed so before detailed placement, and every trunk cell again once the tree is built, each on the nearest free site with such room. The cells are then fixed (``FIRM``), and the other cells are legalized around them. The tree step then counts the trunk pins without room and stops on any.
+A trunk is every net from a clock port, through buffers and the root gates that feed a partition, to the clock gates, the always-on registers and the partitions' clock pins. Inside a station its sinks are standard-cell pins only, since the SRAMs' clock pins are behind gates. The stations' ``core_clk`` and ``rx_clk`` pins are on Metal5 at the station's edge, off the reserved tracks, where the top's trunks arrive; on Metal3, under the station abstract's obstruction, the top's trunk pass shorted eight trunks to it (trial top-trunk-trial-1, runs/station-trunk-3.rst). Each trunk cell (tree buffer above a gate, clock gate, root gate, buffer on a station's run, ``axi_clk`` balance buffer, always-on register, antenna diode on a trunk) is placed where a via stack from its trunk pins reaches Metal4 and Metal5. Room is counted against the supply grid's shapes on Metal2 to Metal5 (rail stacks, Metal4 steps, Metal5 pads and the SRAM straps), never against the cell's own Metal1: some 0.29 um of the pin's width, anywhere on the pin, must lie at least 0.5 um from every such shape that comes within 0.5 um of the pin's height. The gates and always-on registers are placed so before detailed placement, and every trunk cell again once the tree is built, each on the nearest free site with such room. The cells are then fixed (``FIRM``), and the other cells are legalized around them. The tree step then counts the trunk pins without room and stops on any.
 
 The tree builder places a buffer every 300 um in the station, a spacing that suits Metal4 and Metal5 wire. A gate whose registers lie more than 400 um apart (half-perimeter) is cloned before the tree is built, so that each copy drives the registers of one stretch in x from their center, with the gate's clock, enable and test enable. Without the clones, link 0's crossing gate, whose registers span 1.46 mm, set the depth of the whole tree, and latency balancing delayed every other branch to match it.
 
-Detailed routing starts with the trunks. Access points for every pin are found first, in a session of their own with the full layer range, and a trunk pin's point on a Metal1 finger narrower than 0.3 um is moved to the finger's centre. The trunks are then routed alone with the router's layers set to Metal4 and Metal5, so each trunk pin is reached by a via stack. A second trunk pass, with the full range and Metal2 and Metal3 closed outside a window of 0.75 um around each trunk pin, checks the pin vias against the cells and mends them. The routed trunks are held as fixed wiring while every other net is routed for eight iterations, and the router then mends what is left with every net ordinary. The ECO stages hold the trunks in the same way while they route the nets that they change. The trunk report on the routed result is written at the end of the stage and judged with the other rule reports.
+Detailed routing starts with the trunks. Access points for every pin are found first, in a session of their own with the full layer range, and a trunk pin's point on a Metal1 finger narrower than 0.3 um is moved to the finger's centre. The trunks are then routed alone with the router's layers set to Metal4 and Metal5, so each trunk pin is reached by a via stack and no trunk has wire below Metal4. The trunks' antenna ratio is judged there, while they are the only nets with wire: a trunk over the ratio gets a diode from the repair, legalized with the padding rule and fixed like the other trunk cells, access points are found again for the diodes' pins, and a second trunk pass routes the trunks to them and stops the stage on any trunk still over the ratio. The routed trunks are then held as fixed wiring through the whole route of every other net and through each antenna repair after it, which therefore never takes a trunk's wire away, and are ordinary routed nets again afterwards. The ECO stages hold the trunks in the same way while they route the nets that they change. The stage writes the trunk report on its result and stops when it is not empty.
+
+A held trunk's pin via on an ``sg13g2_buf_16`` output finger stands 0.215 um from the cell's own supply finger, which the router reports as a Metal1 spacing violation that it cannot mend; the rule deck passes these places (sign-off ``drc``, runs station-trunk-3 and station-trunk-5). Letting the router move the trunks to mend them put trunk wire on Metal3 (runs/station-trunk-4.rst).
 
 Clocks and modes
 ----------------

@@ -53,9 +53,11 @@ station-trunk-3a,2026-12-25,,tas_station,detail route,,,,,,37,,,trunk pass on Me
 station-trunk-3b,2026-12-25,,tas_station,trunk pass,,,,,,231,,,lower layers closed outside 0.5 um windows in the trunk pass; 231 markers after 20 iterations (2077 after 1 at 0.75 um); stopped; on the working tree before commit 95c7ddc
 station-trunk-3c,2026-12-25,,tas_station,trunk pass,,,,,,,,,access points with vias inside the Metal1 pin: DRT-0073 on sg13g2_nand4_1 pins; for trunk pins alone the router crashed (signal 11); stopped; on the working tree before commit 95c7ddc
 station-trunk-3,2026-12-25,95c7ddc,tas_station,GDS,0.366,,,0.041,,0,548818,28759,revised clock structure from synthesis; whole signoff FAIL on antenna (15 nets) electrical (fanout 16 on two tree buffers; 309 fF on two register outputs) and record; DRC LVS routing IR 0.06% pass; 25 router markers at sg13g2_buf_16 outputs not seen by signoff routing; ECO flow report setup +0.365 hold +0.022; core_clk insertion 1.816 ns (was 2.49); trunk report 30.14 um in 22 shapes (was 10,984 um)
-top-trunk-trial-1,2026-12-25,,drumlin_tas,trunk pass,,,,,,,,,on the station's placed views with its clock pins on Metal3: 8 trunks shorted to the station abstract's obstruction at the pins; stations' clock pins moved to Metal5; on the working tree before commit 95c7ddc
+top-trunk-trial-1,2026-12-25,,drumlin_tas,trunk pass,,,,,,,,,on the station's placed views with its clock pins on Metal3: 8 trunks shorted to the station abstract's obstruction at the pins; stations' clock pins moved to Metal5; on the working tree before commit 95c7ddc (the comment in flow/floorplan/plan.py calls this trial run top-trunk-1)
 top-trunk-trial-2,2026-12-25,95c7ddc,drumlin_tas,trunk pass,,,,,,,,,on the station's placed views with Metal5 clock pins: 320 trunk nets routed clean on Metal4/Metal5; second trunk pass stopped with DRT-0206 on axi_clk; axi_clk balance chain 35 buffers
 station-trunk-4,2026-12-25,,tas_station,GDS,0.374,,,0.046,,21,549240,,from the tree of station-trunk-3 with antenna repair after routing back in the route stage (13 nets; 0 after one round); tree buffers over fanout 8 split; ECO load buffers on outputs over 90% of their capacitance limit; ECO report setup +0.373 hold +0.026; whole signoff FAIL 28 pass; electrical only on its empty pending row; antenna open on 4 nets that the ECO routed again (no antenna repair in the station ECO); trunk wire 7.98 um after the check pass; 50.87 um after the route stage; 45.88 um final; on the working tree before the next commit
 station-trunk-4-access,2026-12-25,,tas_station,detail route,,,,,,22,,,copy of station-trunk-4's tree; trunk pins' preferred access points moved on their track lattice to where a pin via lies inside one Metal1 shape (9 moved; 2 without a place); still 22 Metal1 markers at sg13g2_buf_16 fingers; stopped; not in the flow
 top-trunk-trial-3,2026-12-25,,drumlin_tas,detail route,,,,,,126,,,trial on the station's placed views; trunks with a port held through the check pass: no DRT-0206; full route with trunks released stuck at 126 Metal1 markers at sg13g2_buf_16 outputs of trunks; stopped
 top-trunk-1,2026-12-25,,drumlin_tas,detail route,,,,,,,,,top from synthesis on station-trunk-4's views; trunk pass only and trunks held through the whole route: router markers 153 to 6; antenna repair after routing took one trunk's wire (clknet_5_15_0_core_clk_regs) and the router laid it again with 568 um on Metal2 and Metal3; the stage failed on its trunk report as written; the trunk pass had left two trunks over the antenna ratio on Metal4 at register clock pins (506 at u_output/in_flight[9])
+top-trunk-2,2026-12-25,,drumlin_tas,clock tree,,,,,,,,,a diode beside every register clocked straight from a trunk in the tree step: 159 diodes; the tree step stopped with EST-0104 (instances made through the database after the parasitic estimate); diodes at that many pins would also break the fanout limit; replaced by antenna repair in the trunk pass; on the working tree before commit 4aa9522
+top-trunk-3,2026-12-25,4aa9522,drumlin_tas,detail route,,,,,,8,,,from synthesis on station-trunk-4's views; trunk pass 2 trunks over the antenna ratio and 2 diodes then 0; full route with trunks held; antenna rounds 63/5/4/0 nets; trunk report 0.00 um (was 11403 um in top-eco-14); axi_clk balance chain 35 buffers (was 45); 8 router markers at sg13g2_buf_16 trunk outputs; final report stopped with PSM-0069 (TopMetal1 column pieces over stations 0 and 1 joined to nothing); gaps filled in the grid step since

@@ -163,4 +163,41 @@ foreach inst [$block getInsts] {
 if {$laid} {
   utl::info FLW 11 "laid $laid TopMetal1 stripes over station supply pins"
 }
+
+# At the top, each TopMetal1 stripe column came out in pieces, over each station (on its supply pins) and in
+# the channels between them (from the Metal4 stripes' extents), with gaps of about 9 um where the stations'
+# edges meet the channels; the pieces over stations 0 and 1 were then joined to nothing, and the flow's
+# final report stopped on them (PSM-0069, run top-trunk-3). Where a level holds partitions, the gaps between
+# consecutive pieces of a column are filled, so that every column runs the height of the core.
+proc pdn_join_columns {block layer} {
+  set joined 0
+  foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set columns {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > [$box getDX]} {
+          dict lappend columns [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    dict for {span pieces} $columns {
+      lassign $span x1 x2
+      set pieces [lsort -integer -index 0 $pieces]
+      set top [lindex $pieces 0 1]
+      foreach piece [lrange $pieces 1 end] {
+        lassign $piece y1 y2
+        if {$y1 > $top} {
+          odb::dbSBox_create $swire $layer $x1 $top $x2 $y1 STRIPE
+          incr joined
+        }
+        set top [expr {max($top, $y2)}]
+      }
+    }
+  }
+  return $joined
+}
+if {$laid} {
+  utl::info FLW 12 "filled [pdn_join_columns $block $topmetal1] gaps in TopMetal1 stripe columns"
+}
 utl::info FLW 10 "dropped $dropped supply pin shapes below TopMetal1"
