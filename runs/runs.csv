@@ -61,3 +61,6 @@ top-trunk-trial-3,2026-12-25,,drumlin_tas,detail route,,,,,,126,,,trial on the s
 top-trunk-1,2026-12-25,,drumlin_tas,detail route,,,,,,,,,top from synthesis on station-trunk-4's views; trunk pass only and trunks held through the whole route: router markers 153 to 6; antenna repair after routing took one trunk's wire (clknet_5_15_0_core_clk_regs) and the router laid it again with 568 um on Metal2 and Metal3; the stage failed on its trunk report as written; the trunk pass had left two trunks over the antenna ratio on Metal4 at register clock pins (506 at u_output/in_flight[9])
 top-trunk-2,2026-12-25,,drumlin_tas,clock tree,,,,,,,,,a diode beside every register clocked straight from a trunk in the tree step: 159 diodes; the tree step stopped with EST-0104 (instances made through the database after the parasitic estimate); diodes at that many pins would also break the fanout limit; replaced by antenna repair in the trunk pass; on the working tree before commit 4aa9522
 top-trunk-3,2026-12-25,4aa9522,drumlin_tas,detail route,,,,,,8,,,from synthesis on station-trunk-4's views; trunk pass 2 trunks over the antenna ratio and 2 diodes then 0; full route with trunks held; antenna rounds 63/5/4/0 nets; trunk report 0.00 um (was 11403 um in top-eco-14); axi_clk balance chain 35 buffers (was 45); 8 router markers at sg13g2_buf_16 trunk outputs; final report stopped with PSM-0069 (TopMetal1 column pieces over stations 0 and 1 joined to nothing); gaps filled in the grid step since
+station-trunk-5,2026-12-25,4aa9522,tas_station,GDS,,,,,,1,,,from the tree; trunk pass (one pass; 0 trunks over the antenna ratio); trunks held through the whole route and each antenna repair; trunk report 0.00 um after the route stage and on the final layout; reserved and padding clean; core_clk insertion 1.804 ns; ECO report setup +0.371 hold +0.021; signoff routing FAIL on 28 shorts and lvs FAIL on 14 shorts between held trunks and other nets; antenna and electrical clean
+station-trunk-5-obstructions,2026-12-25,,tas_station,detail route,,,,,,1,,,copy of station-trunk-5's trunk pass; full route with every held trunk shape above Metal1 also an obstruction (11947); a diagnostic overlap script found 33 net pairs with another net's shape over a trunk shape (27 on station-trunk-5's route); the router keeps off neither the held wiring nor the obstructions there; not in the flow
+top-trunk-4,2026-12-25,6035f8b,drumlin_tas,detail route,,,,,,,,,from the floorplan with the TopMetal1 columns joined (365 gaps filled); stopped in the route stage once station-trunk-5's sign-off showed that held trunks leave shorts
