@@ -55,8 +55,8 @@ On the final layout (``make rule-reports``, ``gated_flops.tcl``, ``clock_arrival
 Sign-off
 --------
 
-Sign-off's whole run on the final layout (runs/excerpts/signoff_tas_station.txt) fails on ``routing`` and
-``lvs``, and on ``antenna`` and ``electrical`` only because their pending rows had nothing left under them
+Sign-off's whole run on the final layout (runs/excerpts/signoff_tas_station.txt) fails on ``routing``,
+``lvs`` and ``drc``, and on ``antenna`` and ``electrical`` only because their pending rows had nothing left under them
 (those rows are gone). Timing (``slack``, 39 of 39), equivalence, the bench, gate-level simulation, mutants, IR
 and power pass.
 
@@ -86,4 +86,12 @@ the trunks' shapes with every other net's on Metal2 to Metal5 found 33 pairs tha
 route stage), so the router crossed the obstructions there too. The cause is not found. The script was a
 diagnostic and is not in the project, since sign-off's ``routing`` and ``lvs`` judge shorts.
 
-The rule deck (``drc``) was still running when this record was written.
+The rule deck (``drc``, 43 minutes) fails on three Metal2 spacings at the same places as shorts:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2554 s
+           fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (287.14, 208.53) in tas_station, (286.94, 208.53) in tas_station, (1049.70, 187.97) in tas_station
+   SIGNOFF FAIL tas_station (not signed off): 25 passed; failed: routing, antenna, drc, lvs, electrical
+
+Sign-off's figures: setup +0.373 ns, hold +0.046 ns, 19.94 mW, cell area 549,300 um2, wire 1,888,600 um.

@@ -14,10 +14,10 @@ The routed top `drumlin_tas` (run top-eco-14, the fourth round of its ECO): the 
 
 **The design is not signed off.** The clock structure is being revised at both levels: trunks on Metal4 and Metal5 from every clock pin, a gate of its own at each SRAM port's clock pin, rails reaching TopMetal1 without Metal4 supply stripes, and a shorter core tree (specification, Clock trees and trunks and Power grid). The flow in this repository builds that structure. The last signed-off state is release 1.0.2 (commit 0045e32, tag `v1.0.2`, runs/release-1.0.2.rst): one uninterrupted `make signoff` from a clean clone in 3 h 28 min, and SIGNOFF PASS from `signoff run --release` at both levels, with the clock-trunk rule reports failing (10,984 um at the station and 11,403 um at the top on Metal1 to Metal3). Run top-eco-14 (commit 0e1dc0c) is one ECO round later on that station. RTL is frozen at commit 8df6b18, with three later changes (commits ca60e09, a6c8468 and 2e34357, the last the SRAM port clock gates), each listed with its report line in the specification.
 
-The station rebuilt on the revised structure (run station-trunk-5, route stage of commit 4aa9522, runs/station-trunk-5.rst) has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 10,984 um), clean reserved-track and padding reports, `core_clk` at its registers 1.804 ns after the pin (2.49 ns in release 1.0.2), and its ECO's report at setup +0.371 ns and hold +0.021 ns. Its `signoff run` fails on `routing` and `lvs`: holding the trunks as fixed wiring through the whole route left 28 shorts between trunks and other nets, which the router did not report. The antenna and electrical misses of run station-trunk-3 are gone (fanout split in the tree step, load buffers and antenna repair in the ECO; run station-trunk-4). The top's route stage on the revised station (run top-trunk-3) ended with no trunk wire below Metal4 (from 11,403 um) and an `axi_clk` balance chain of 35 buffers (from 45); its final report then found the TopMetal1 pieces over two stations joined to nothing, which the grid step now fixes (commit 6035f8b). The top's final layout, ECO rounds, views and sign-off on the revised station are not yet built, so the top's figures below still come from run top-eco-14.
+The station rebuilt on the revised structure (run station-trunk-5, route stage of commit 4aa9522, runs/station-trunk-5.rst) has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 10,984 um), clean reserved-track and padding reports, `core_clk` at its registers 1.804 ns after the pin (2.49 ns in release 1.0.2), and its ECO's report at setup +0.371 ns and hold +0.021 ns. Its `signoff run` fails on `routing`, `lvs` and `drc`: holding the trunks as fixed wiring through the whole route left 28 shorts and 3 Metal2 spacings between trunks and other nets, which the router did not report; timing passes (setup +0.373 ns, hold +0.046 ns). The antenna and electrical misses of run station-trunk-3 are gone (fanout split in the tree step, load buffers and antenna repair in the ECO; run station-trunk-4). The top's route stage on the revised station (run top-trunk-3) ended with no trunk wire below Metal4 (from 11,403 um) and an `axi_clk` balance chain of 35 buffers (from 45); its final report then found the TopMetal1 pieces over two stations joined to nothing, which the grid step now fixes (commit 6035f8b). The top's final layout, ECO rounds, views and sign-off on the revised station are not yet built, so the top's figures below still come from run top-eco-14.
 
 Open items:
-- The 28 shorts between held trunks and other nets at the station (`signoff/pending`, routing and lvs); the same route stage runs at the top. Runs station-trunk-3 and station-trunk-4, which released the trunks to the router after eight held iterations, had no shorts but left 30 to 46 um of trunk wire on Metal3.
+- The 28 shorts and 3 Metal2 spacings between held trunks and other nets at the station (`signoff/pending`, routing, lvs and drc); the same route stage runs at the top. Runs station-trunk-3 and station-trunk-4, which released the trunks to the router after eight held iterations, had no shorts but left 30 to 46 um of trunk wire on Metal3.
 - The top's rebuild on the revised station, its ECO rounds, views, sign-off and release 1.1.
 - Clock-trunk wire on the top's final layout: 11,403 um (top-eco-14, before the trunk stage; `signoff/pending`).
 - In run station-trunk-5 one trunk lost its wire while diodes were legalized for padding, and the router laid it again; it came back on Metal4 and Metal5, and the route stage's trunk check stops a run where it does not. The step that took the wire is not known.
@@ -28,7 +28,7 @@ Open items:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| station sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing (28 shorts) and lvs (14 shorts) between trunks held through the route and other nets, both pending; slack, equivalence, bench, gate-level simulation, mutants, IR and power pass; the ECO's own report reads setup +0.371 ns and hold +0.021 ns | signoff on station-trunk-5 |
+| station sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing (28 shorts), lvs (14 shorts) and drc (3 Metal2 spacings) between trunks held through the route and other nets, all pending; setup +0.373 ns and hold +0.046 ns over both modes and three corners; slack, equivalence, bench, gate-level simulation, mutants, IR and power pass; the ECO's own report reads setup +0.371 ns and hold +0.021 ns | signoff on station-trunk-5 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.132 ns, hold +0.010 ns at the fast corner | signoff on top-eco-14 |
 | flat timing across the hierarchy | met | functional setup +0.132 ns, hold +0.041 ns at the fast corner; shift-mode reset bound +1.205 ns | `make flat-timing` on station-eco-4 and top-eco-14 |
 | flow timer against sign-off | within about 20 ps | 7 ps on setup and 14 ps on hold at the worst endpoints; within 9 ps and 17 ps on the ten worst of the first ECO round | runs/top-route-3.rst |
@@ -48,7 +48,7 @@ Open items:
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-4 and top-eco-14 |
 | reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL and 7 on the final netlists (among them `reset_cases` 1 and `resets` 1, which raises `test_mode`) | `tests/resets/run.sh`: RTL at commit 792dc6d; netlists of station-eco-4 and top-eco-14 at commit 0e1dc0c |
 | hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); every port within 13 ps at each corner | `make handoff-check` on top-eco-14 (handoff-views-4, commit 0e1dc0c) |
-| DRC, LVS | clean | station: LVS fails on 14 shorts (station-trunk-5), DRC not yet read; top clean (top-eco-14) | signoff |
+| DRC, LVS | clean | station: LVS fails on 14 shorts and DRC on 3 Metal2 spacings at the same places (station-trunk-5); top clean (top-eco-14) | signoff |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session. Flat timing across the hierarchy is the project's own script (`make flat-timing`): it reads both netlists with sign-off's constraints, libraries and SPEF, and joins the two parts of each net that crosses a station's pin (`flow/reports/stitch_spef.py`).
 
