@@ -371,7 +371,7 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
    * - TR-10
      - with the access points found under the trunk pass's own layer range, 18 pin vias at ``sg13g2_buf_16`` outputs overhung the pin and left a Metal1 notch, which the full route reported as 37 spacing markers through 64 iterations
      - high
-     - no marker is real by the rule deck: sign-off's ``drc`` passed the final layouts with 25 (station-trunk-3) and 21 (station-trunk-4) of them at these fingers. Access points in a session of their own, points moved to the finger's centre or into the output's 1.28 by 0.33 um bar, and a second trunk pass with the full range inside windows at the pins each left 20 to 37 markers; every form that let the router move the trunks to mend them put trunk wire on Metal3 (8 um in the check pass, 51 um after a released full route, run station-trunk-4). The trunks are now routed on Metal4 and Metal5 alone and held through the whole route, so the markers stay where they are and the trunks stay off the lower layers
+     - no marker is real by the rule deck: sign-off's ``drc`` passed the final layouts with 25 (station-trunk-3) and 21 (station-trunk-4) of them at these fingers. Access points in a session of their own, points moved to the finger's centre or into the output's 1.28 by 0.33 um bar, and a second trunk pass with the full range inside windows at the pins each left 20 to 37 markers; every form that let the router move the trunks to mend them put trunk wire on Metal3 (8 um in the check pass, 51 um after a released full route, run station-trunk-4). The trunks are now routed on Metal4 and Metal5 alone and held through the whole route, so the markers stay where they are and the trunks stay off the lower layers, but the other nets then cross them (TR-15)
      - the router's count, the trunk report and sign-off ``drc`` (runs/station-trunk-3.rst, runs/station-trunk-4.rst)
    * - TR-11
      - the stations' clock pins on Metal3, under the abstract's obstruction of every layer, take no via stack from the top's trunk: the top's trunk pass shorted 8 trunks to the obstruction there
@@ -393,3 +393,8 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
      - medium
      - the check pass is gone (TR-10); holding the port trunks through it had cleared the error in a trial (top-trunk-trial-3)
      - the top's trunk passes (run top-trunk-3)
+   * - TR-15
+     - with the trunks held as special wiring through the whole route, the router laid other nets across them and did not count it: 28 shorts and 3 Metal2 spacings at the station, for example ``g_link[1].pop_valid`` on Metal3 straight across the via stack of ``clknet_leaf_12_core_clk``; obstructions over every held trunk shape did not keep the other nets off either (33 overlapping pairs on a copy)
+     - high
+     - not settled; releasing the trunks for a full route with every net ordinary (runs station-trunk-3 and station-trunk-4) mended such overlaps but moved trunk wire onto Metal3
+     - sign-off ``routing``, ``lvs`` and ``drc`` (runs/station-trunk-5.rst)
