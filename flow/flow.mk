@@ -104,7 +104,7 @@ station-detail-route: $(STATION)/5_route.odb
 station-check: $(STATION)/3_place.odb
 	rm -f $(STATION)/check_placed.ok
 	$(call orfs,tas_station) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/checks/check_placed.tcl \
-		RUN_LOG_NAME_STEM=check_placed CHECK_ODB=3_place.odb CHECK_MAX_UTILIZATION=60
+		RUN_LOG_NAME_STEM=check_placed CHECK_ODB=3_place.odb CHECK_MAX_UTILIZATION=53
 	test -f $(STATION)/check_placed.ok
 
 # station finishing: fill, final netlist and SPEF, GDS
