@@ -38,8 +38,9 @@ FLOORPLAN_INPUTS := flow/floorplan/plan.py flow/common/footprint.tcl flow/common
 	flow/common/tapcell.tcl flow/common/pdn.tcl flow/common/pdn_cut.tcl flow/common/fastroute.tcl \
 	flow/rules/generate_rules.py flow/rules/rules_procs.tcl
 PLACE_INPUTS := flow/common/padding.tcl flow/common/scan_stitch.tcl flow/common/detail_place.tcl flow/common/trunk_room.tcl
-STATION_ROUTE_INPUTS := flow/common/padding.tcl flow/common/post_cts.tcl flow/common/trunk_room.tcl flow/common/gate_clones.tcl flow/common/antennas.tcl \
-	flow/common/diode_padding.tcl flow/common/pin_access.tcl flow/common/trunk_route.tcl flow/common/trunk_detail_route.tcl flow/common/trunk_hold.tcl
+STATION_ROUTE_INPUTS := flow/common/padding.tcl flow/common/post_cts.tcl flow/common/trunk_room.tcl flow/common/gate_clones.tcl flow/common/antennas.tcl
+DETAIL_ROUTE_INPUTS := flow/common/diode_padding.tcl flow/common/pin_access.tcl flow/common/trunk_route.tcl flow/common/trunk_detail_route.tcl \
+	flow/common/trunk_hold.tcl
 
 $(STATION_STAMPS)/synth: FORCE
 	python3 flow/stamp.py $@ $(call design_files,designs/tas_station.json) $(STATION_SDC) flow/tas_station/config.mk:synthesis,*
@@ -52,6 +53,9 @@ $(STATION_STAMPS)/place: FORCE
 
 $(STATION_STAMPS)/route: FORCE
 	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) 'flow/tas_station/config.mk:clock tree and routing,fill'
+
+$(STATION_STAMPS)/detail: FORCE
+	python3 flow/stamp.py $@ $(DETAIL_ROUTE_INPUTS) 'flow/tas_station/config.mk:clock tree and routing,fill'
 
 $(STATION_STAMPS)/views: FORCE
 	python3 flow/stamp.py $@ flow/common/abstract.tcl
@@ -79,20 +83,36 @@ $(STATION)/5_1_grt.odb: $(STATION)/3_place.odb $(STATION_STAMPS)/route
 
 # detailed routing: access points with the full layer range, the trunks alone on Metal4 and Metal5 with
 # antenna repair, access points again for the diodes that it added and the trunks routed to them, then every
-# other net around the held trunks. The stage fails when the trunk report on the result is not empty.
+# other net around the held trunks, in rounds of a session each (flow/common/trunk_detail_route.tcl) with
+# access points found again before each further round. The stage fails when the trunk report on the result is
+# not empty.
+held_rounds = \
+	rm -f $(2)/$(4) && input=$(3) && \
+	for round in 0 1 2 3 4 5 6 7; do \
+		rm -f $(2)/$(5) && \
+		$(call orfs,$(1)) $(6) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_detail_route.tcl RUN_LOG_NAME_STEM=$(7)_$$round \
+			ROUTE_INPUT=$$input ROUTE_ROUND=$$round ROUTE_DONE=$(4) ROUTE_AGAIN=$(5) $(8) || exit 1; \
+		test -f $(2)/$(5) || break; \
+		$(call orfs,$(1)) $(6) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=$(7)_access_$$round \
+			ACCESS_INPUT=$(5) ACCESS_OUTPUT=$(7)_access.odb $(9) || exit 1; \
+		input=$(7)_access.odb; \
+	done && \
+	test -f $(2)/$(4)
+
 route_stage = \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access ACCESS_INPUT=5_1_grt.odb && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks TRUNK_STEP=route && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access_final ACCESS_INPUT=5_2_trunks.odb && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_final TRUNK_STEP=final && \
-	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route && \
+	$(call held_rounds,$(1),$(call results,$(1)),5_2_trunks.odb,5_2_route.odb,5_2_route_again.odb,,5_2_route,\
+		ROUTE_SDC=5_1_grt.sdc ROUTE_DRC=5_route_drc.rpt ROUTE_ANTENNA_REPORT=drt_antennas.log,ACCESS_SDC=5_1_grt.sdc) && \
 	mkdir -p $(BUILD)/reports/$(1) && \
 	RULES_DIR=$(RULES_DIR) ODB=$(call results,$(1))/5_2_route.odb openroad -exit -no_splash flow/rules/report_trunk_layers.tcl \
 		> $(BUILD)/reports/$(1)/trunk_layers_route.txt && tail -1 $(BUILD)/reports/$(1)/trunk_layers_route.txt && \
 	tail -1 $(BUILD)/reports/$(1)/trunk_layers_route.txt | grep -q ' trunk nets, 0 shapes and 0.00 um on ' && \
 	$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(STATION)/5_route.odb: $(STATION)/5_1_grt.odb
+$(STATION)/5_route.odb: $(STATION)/5_1_grt.odb $(STATION_STAMPS)/detail
 	$(call route_stage,tas_station)
 
 station-synth: $(STATION)/1_synth.odb
@@ -111,23 +131,35 @@ station-check: $(STATION)/3_place.odb
 $(STATION)/6_final.odb: $(STATION)/5_route.odb
 	$(call orfs,tas_station) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# an ECO round: extraction and repair, access points, held-route rounds as in the route stage, then fill and
+# the final extraction and reports (flow/eco/eco.tcl)
+eco_steps = \
+	for step in $(6); do \
+		$(call orfs,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/$(4) \
+			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(5) || exit 1; \
+	done
+
+eco_stage = \
+	rm -rf $(3) && mkdir -p $(3) && \
+	$(call eco_steps,$(1),$(2),$(3),$(4),$(5),extract repair) && \
+	$(call orfs,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=eco_access \
+		ACCESS_INPUT=eco_placed.odb ACCESS_OUTPUT=eco_access.odb ACCESS_SDC=eco.sdc && \
+	$(call held_rounds,$(1),$(3),eco_access.odb,eco_routed.odb,eco_again.odb,FLOW_VARIANT=$(2),eco_route,\
+		ROUTE_SDC=eco.sdc ROUTE_DRC=eco_drc.rpt ROUTE_ANTENNA_REPORT=eco_antennas.log ROUTE_ANTENNA_ROUNDS=3,ACCESS_SDC=eco.sdc) && \
+	$(call eco_steps,$(1),$(2),$(3),$(4),$(5),finish extract_final report_slow report_fast)
+
 # station ECO: slew, capacitance and hold repair with extracted wires on the routed database, as the variant
 # eco, whose 6_final is the station's final layout
 STATION_FINAL := $(BUILD)/tas_station/results/ihp-sg13g2/tas_station/eco
 
 $(STATION_FINAL)/6_final.odb: $(STATION)/6_final.odb $(STATION_STAMPS)/eco
-	rm -rf $(STATION_FINAL)
-	mkdir -p $(STATION_FINAL)
-	for step in extract repair extract_final report_slow report_fast; do \
-		$(call orfs,tas_station) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/eco.tcl \
-			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(STATION) || exit 1; \
-	done
+	$(call eco_stage,tas_station,eco,$(STATION_FINAL),eco.tcl,$(STATION))
 	cp $(STATION)/6_final.sdc $(STATION_FINAL)/6_1_fill.sdc
 	cp $(STATION)/6_final.sdc $(STATION_FINAL)/6_final.sdc
 	$(call orfs,tas_station) FLOW_VARIANT=eco do-6_report do-gds
 
 $(STATION_STAMPS)/eco: FORCE
-	python3 flow/stamp.py $@ flow/eco/eco.tcl flow/common/trunk_hold.tcl
+	python3 flow/stamp.py $@ flow/eco/eco.tcl $(DETAIL_ROUTE_INPUTS)
 
 station-route-final: $(STATION)/6_final.odb
 station-final: $(STATION_FINAL)/6_final.odb
@@ -170,6 +202,9 @@ $(TOP_STAMPS)/route: FORCE
 	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl flow/common/station_trunks.tcl flow/common/gate_clones.tcl \
 		flow/common/axi_balance.tcl 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
 
+$(TOP_STAMPS)/detail: FORCE
+	python3 flow/stamp.py $@ $(DETAIL_ROUTE_INPUTS) 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
+
 $(BUILD)/drumlin_tas/flow.sdc: $(TOP_STAMPS)/synth
 	mkdir -p $(@D)
 	cat $(TOP_SDC) > $@
@@ -191,7 +226,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_STAMPS)/place
 $(TOP)/5_1_grt.odb: $(TOP)/3_place.odb $(TOP_STAMPS)/route
 	$(call orfs,drumlin_tas) do-cts do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP_STAMPS)/detail
 	$(call route_stage,drumlin_tas)
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
@@ -210,51 +245,31 @@ TOP_ECO4 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco4
 TOP_FINAL := $(TOP_ECO4)
 
 $(TOP_ECO4)/6_final.odb: $(TOP_ECO3)/6_final.odb $(TOP_STAMPS)/eco4
-	rm -rf $(TOP_ECO4)
-	mkdir -p $(TOP_ECO4)
-	for step in extract repair extract_final report_slow report_fast; do \
-		$(call orfs,drumlin_tas) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco4.tcl \
-			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP_ECO3) || exit 1; \
-	done
+	$(call eco_stage,drumlin_tas,eco4,$(TOP_ECO4),top_eco4.tcl,$(TOP_ECO3))
 	cp $(TOP)/6_final.sdc $(TOP_ECO4)/6_1_fill.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO4)/6_final.sdc
 	$(call orfs,drumlin_tas) FLOW_VARIANT=eco4 do-6_report do-gds
 
 $(TOP_ECO3)/6_final.odb: $(TOP_ECO2)/6_final.odb $(TOP_STAMPS)/eco3
-	rm -rf $(TOP_ECO3)
-	mkdir -p $(TOP_ECO3)
-	for step in extract repair extract_final report_slow report_fast; do \
-		$(call orfs,drumlin_tas) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco3.tcl \
-			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP_ECO2) || exit 1; \
-	done
+	$(call eco_stage,drumlin_tas,eco3,$(TOP_ECO3),top_eco3.tcl,$(TOP_ECO2))
 	cp $(TOP)/6_final.sdc $(TOP_ECO3)/6_1_fill.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO3)/6_final.sdc
 	$(call orfs,drumlin_tas) FLOW_VARIANT=eco3 do-6_report do-gds
 
 $(TOP_ECO2)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_STAMPS)/eco2
-	rm -rf $(TOP_ECO2)
-	mkdir -p $(TOP_ECO2)
-	for step in extract repair extract_final report_slow report_fast; do \
-		$(call orfs,drumlin_tas) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco2.tcl \
-			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP_ECO) || exit 1; \
-	done
+	$(call eco_stage,drumlin_tas,eco2,$(TOP_ECO2),top_eco2.tcl,$(TOP_ECO))
 	cp $(TOP)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO2)/6_final.sdc
 	$(call orfs,drumlin_tas) FLOW_VARIANT=eco2 do-6_report do-gds
 
 $(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb $(TOP_STAMPS)/eco
-	rm -rf $(TOP_ECO)
-	mkdir -p $(TOP_ECO)
-	for step in extract repair extract_final report_slow report_fast; do \
-		$(call orfs,drumlin_tas) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/top_eco.tcl \
-			RUN_LOG_NAME_STEM=eco_$$step ECO_STEP=$$step BASE_RESULTS=$(TOP) || exit 1; \
-	done
+	$(call eco_stage,drumlin_tas,eco,$(TOP_ECO),top_eco.tcl,$(TOP))
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_final.sdc
 	$(call orfs,drumlin_tas) FLOW_VARIANT=eco do-6_report do-gds
 
 $(TOP_STAMPS)/eco: FORCE
-	python3 flow/stamp.py $@ flow/eco/eco.tcl flow/eco/top_eco.tcl flow/common/trunk_hold.tcl
+	python3 flow/stamp.py $@ flow/eco/eco.tcl flow/eco/top_eco.tcl $(DETAIL_ROUTE_INPUTS)
 
 $(TOP_STAMPS)/eco2: FORCE
 	python3 flow/stamp.py $@ flow/eco/top_eco2.tcl

@@ -1,8 +1,6 @@
-source $::env(RULES_DIR)/rules.tcl
-source [file join [file dirname [info script]] trunk_hold.tcl]
-
 # Diodes from the antenna repair after routing are placed without the padding rule. Each one that sits closer
-# than a site to a padded cell is legalized again with every other cell held in place, and its net is routed again.
+# than a site to a padded cell is legalized again with every other cell held in place, and its net is left for
+# the next round's route.
 rules_apply_padding
 set block [ord::get_db_block]
 set site [expr {round($::rules_site_width * [$block getDbUnitsPerMicron])}]
@@ -57,6 +55,5 @@ if {[llength $offending]} {
     }
   }
   global_route -end_incremental
-  trunk_held_route {*}$::all_args
   check_placement -verbose
 }

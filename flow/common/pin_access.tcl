@@ -1,8 +1,9 @@
 source $::env(RULES_DIR)/rules.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 # first on the global route, then again once the trunks are routed, for the pins of any diode that the trunk
-# pass added (flow/common/trunk_route.tcl)
-load_design $::env(ACCESS_INPUT) 5_1_grt.sdc
+# pass added (flow/common/trunk_route.tcl), and before each further round of the held route
+set sdc [expr {[info exists ::env(ACCESS_SDC)] ? $::env(ACCESS_SDC) : "5_1_grt.sdc"}]
+load_design $::env(ACCESS_INPUT) $sdc
 
 # Access points for every pin are found here, in a session of its own, with the flow's full layer range. The
 # trunk pass then routes on Metal4 and Metal5 from these points, since the router takes its layer range once
@@ -43,4 +44,5 @@ foreach net [rules_trunk_nets] {
   }
 }
 utl::info FLW 65 "$moved trunk access points moved to the centre of their Metal1 finger"
-orfs_write_db $::env(RESULTS_DIR)/5_2_access.odb
+set output [expr {[info exists ::env(ACCESS_OUTPUT)] ? $::env(ACCESS_OUTPUT) : "5_2_access.odb"}]
+orfs_write_db $::env(RESULTS_DIR)/$output

@@ -145,14 +145,18 @@ proc trunk_wire_reaches_pins {net} {
 }
 
 # A detailed route with every routed trunk held as special wiring, so that the router routes every other net
-# around the trunks and never moves them; the trunks are ordinary routed nets again afterwards. Access points
-# are found first, while the trunks are ordinary. A held trunk's via on a sg13g2_buf_16 output finger stands
-# 0.215 um from the cell's supply finger, which the router reports as Metal1 spacing and cannot mend (about 20
-# markers at the station); the rule deck passes them (sign-off drc, run station-trunk-3). A second route with
-# the trunks released, as this stage first ran, left those markers too and moved trunk wire onto Metal3 (51 um
-# in run station-trunk-4).
+# around the trunks and never moves them; the trunks are ordinary routed nets again afterwards.
+#
+# The router reads the design once a session, at its first command, and keeps it. Read before the hold, it
+# kept the trunks as ordinary nets and routed 28 other nets across their held shapes, which it never reported
+# (run station-trunk-5). Read after the hold, it crashes (signal 11) when it writes access points back for the
+# held nets' pins. So this is the first router command of its session, on access points found and stored by a
+# session of their own (flow/common/pin_access.tcl) while the trunks were ordinary.
 proc trunk_held_route {args} {
-  pin_access
+  if {[info exists ::trunk_router_used]} {
+    utl::error FLW 80 "a held route must be the first router command of its session"
+  }
+  set ::trunk_router_used 1
   set held {}
   set free {}
   foreach net [rules_trunk_nets] {

@@ -48,6 +48,32 @@ if {$step in {report_slow report_fast}} {
   exit
 }
 
+# finishing, on the routed result of the held-route rounds
+if {$step eq "finish"} {
+  read_db $eco/eco_routed.odb
+  set block [ord::get_db_block]
+
+  # no signal net may be left without wire
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 56 "[llength $open] signal nets without wire after the ECO's routing: [lrange $open 0 19]"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $eco/6_1_fill.odb
+  exit
+}
+
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -255,41 +281,11 @@ foreach net [dict values $changed] {
 }
 utl::info FLW 51 "routing [dict size $changed] nets again"
 global_route -end_incremental
-# The trunks keep their Metal4 and Metal5 wiring while the changed nets are routed. Antenna repair follows,
-# as in the route stage: the station's ECO once left four of the nets that it routed again over the antenna
-# ratio (up to 554 against 200, run station-trunk-4), and a top round left u_regs/net7519 at 326 on Metal4
-# (run top-route-3). Diodes that land closer than a site to a padded cell are legalized again by the flow's
-# own step.
-set ::eco_common [file normalize [file join [file dirname [info script]] .. common]]
-proc eco_route {args} {
-  trunk_held_route {*}$args
-  set repaired 0
-  for {set round 1} {$round <= 3 && [trunk_antenna_repair]} {incr round} {
-    trunk_held_route {*}$args
-    set repaired 1
-  }
-  if {$repaired} {
-    set ::all_args $args
-    source $::eco_common/diode_padding.tcl
-  }
-}
-eco_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-# no signal net may be left without wire
-set open {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend open [$net getName]
-  }
-}
-if {[llength $open]} {
-  utl::error FLW 56 "[llength $open] signal nets without wire after the ECO's routing: [lrange $open 0 19]"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $eco/6_1_fill.odb
+# The changed nets are routed in sessions of their own, with the trunks held (flow/common/trunk_detail_route.tcl),
+# each round followed by antenna repair as in the route stage: the station's ECO once left four of the nets
+# that it routed again over the antenna ratio (up to 554 against 200, run station-trunk-4), and a top round
+# left u_regs/net7519 at 326 on Metal4 (run top-route-3).
+file copy -force $base/6_final.sdc $eco/eco.sdc
+write_db $eco/eco_placed.odb
+exit
