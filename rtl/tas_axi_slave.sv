@@ -37,9 +37,13 @@ module tas_axi_slave (
   logic reset_synced_n;
   logic engine_rst_n;
   logic core_running;
+  logic core_open;
+  logic port_open;
 
   logic write_ready;
   logic read_ready;
+  logic write_response;
+  logic read_response;
   logic idle;
   logic write_waiting;
   logic write_accept;
@@ -68,38 +72,49 @@ module tas_axi_slave (
 
   assign engine_rst_n = test_mode ? axi_rst_n : reset_synced_n;
 
+  // The ready and valid outputs are masked straight from the reset ports, so that no transfer is taken and no
+  // response is shown at the port from the fall of a reset on, while the engine's own reset follows on axi
+  // clock edges. The engine's handshake keeps the unmasked ready, so axi_rst_n reaches no data input but its synchronizer's. In test
+  // mode the registers are reset straight from core_rst_n, so it masks the ready outputs and the handshake.
+  assign core_open = core_rst_n || !test_mode;
+  assign port_open = axi_rst_n && core_open;
+
+  assign s_axi_awready = write_ready && port_open;
+  assign s_axi_wready = write_ready && port_open;
+  assign s_axi_arready = read_ready && port_open;
+  assign s_axi_bvalid = write_response && axi_rst_n;
+  assign s_axi_rvalid = read_response && axi_rst_n;
+
   // handshakes
-  assign idle = !(write_ready || read_ready || request_valid || s_axi_bvalid || s_axi_rvalid);
+  assign idle = !(write_ready || read_ready || request_valid || write_response || read_response);
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
-  assign write_accept = write_ready && write_waiting;
-  assign read_accept = read_ready && s_axi_arvalid;
+  assign write_accept = write_ready && core_open && write_waiting;
+  assign read_accept = read_ready && core_open && s_axi_arvalid;
 
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
-      write_ready   <= 1'b0;
-      read_ready    <= 1'b0;
-      request_valid <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      write_ready    <= 1'b0;
+      read_ready     <= 1'b0;
+      request_valid  <= 1'b0;
+      write_response <= 1'b0;
+      read_response  <= 1'b0;
     end else begin
-      write_ready   <= idle && core_running && write_waiting;
-      read_ready    <= idle && core_running && s_axi_arvalid && !write_waiting;
-      request_valid <= write_accept || read_accept;
-      s_axi_bvalid  <= (request_valid && request_write) || (s_axi_bvalid && !s_axi_bready);
-      s_axi_rvalid  <= (request_valid && !request_write) || (s_axi_rvalid && !s_axi_rready);
+      write_ready    <= idle && core_running && write_waiting;
+      read_ready     <= idle && core_running && s_axi_arvalid && !write_waiting;
+      request_valid  <= write_accept || read_accept;
+      write_response <= (request_valid && request_write) || (write_response && !s_axi_bready);
+      read_response  <= (request_valid && !request_write) || (read_response && !s_axi_rready);
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign s_axi_arready = read_ready;
-
   // accepted request
-  // every gate here also opens during reset, because simulators act on the
-  // falling edge of an asynchronous reset and a reset net that starts low has none
+  // The request is loaded on every edge with a ready flop high, and not on the handshake, so that core_rst_n
+  // falling at an edge in test mode can stop request_valid but never leaves it high over a request not loaded.
+  // Every gate here also opens during reset, because simulators act on the falling edge of an asynchronous
+  // reset and a reset net that starts low has none.
   tas_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (write_accept || read_accept || !engine_rst_n),
+    .enable      (write_ready || read_ready || !engine_rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -111,8 +126,8 @@ module tas_axi_slave (
       request_data    <= '0;
       request_strobe  <= '0;
     end else begin
-      request_write   <= write_accept;
-      request_address <= write_accept ? s_axi_awaddr : s_axi_araddr;
+      request_write   <= write_ready;
+      request_address <= write_ready ? s_axi_awaddr : s_axi_araddr;
       request_data    <= s_axi_wdata;
       request_strobe  <= s_axi_wstrb;
     end

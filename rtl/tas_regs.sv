@@ -158,8 +158,10 @@ module tas_regs
   assign write_error = !writable || !in_range;
 
   // response
-  // every gate here also opens during reset, because simulators act on the
-  // falling edge of an asynchronous reset and a reset net that starts low has none
+  // The response has no reset and is loaded on every edge of a reset, so a request that the slave accepted
+  // just before the registers' reset is answered with a value that the register holds before or after it.
+  // Every gate here also opens during reset, because simulators act on the falling edge of an asynchronous
+  // reset and a reset net that starts low has none.
   tas_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_take || !rst_n),
@@ -167,12 +169,8 @@ module tas_regs
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_data <= '0;
-    end else begin
-      response_data <= read_value;
-    end
+  always_ff @(posedge read_clk) begin
+    response_data <= read_value;
   end
 
   tas_clock_gate u_response_gate (
@@ -182,12 +180,8 @@ module tas_regs
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_error <= 1'b0;
-    end else begin
-      response_error <= request_write ? write_error : !mapped;
-    end
+  always_ff @(posedge response_clk) begin
+    response_error <= request_write ? write_error : !mapped;
   end
 
   // latency and link enables

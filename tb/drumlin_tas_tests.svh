@@ -18,7 +18,11 @@
       "latency": test_latency();
       "window": test_replay("window");
       "orbit": test_replay("orbit");
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_reset_held_response();
+        test_mode_reads();
+      end
       "ring_protocol": test_ring_protocol();
       "bypass": test_bypass();
       "reset_ports": test_reset_ports();
@@ -27,6 +31,8 @@
       "reset_bus": test_reset_bus();
       "reset_start": test_reset_start();
       "reset_cases": test_reset_cases();
+      "test_mode_reads": test_mode_reads();
+      "reset_held_response": test_reset_held_response();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1871,4 +1877,330 @@
     test_reset_fifo();
     test_reset_wake();
     test_reset_bus();
+  endtask
+
+  // handshakes judged at each AXI edge, from the port levels 100 ps before it
+  bit handshake_monitor_running = 1'b0;
+
+  function automatic string transfer_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  task automatic before_axi_edge();
+    longint at_ps = edge_time_ps(next_axi_edge_after_ps(now_ps(), 1)) - 100;
+    if (at_ps <= now_ps()) at_ps += 2 * core_ps;
+    #((at_ps - now_ps()) / 1000.0);
+  endtask
+
+  // Nothing may be taken while axi_rst_n is low, nor while core_rst_n is low in test mode, where the registers are
+  // reset from its fall.
+  task automatic handshake_monitor();
+    forever begin
+      bit write;
+      bit read;
+      bit bus_reset;
+      bit core_reset;
+      before_axi_edge();
+      write = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+      read = s_axi_arvalid && s_axi_arready;
+      bus_reset = !axi_rst_n;
+      core_reset = test_mode && !core_rst_n;
+      @(posedge axi_clk);
+      if ((write || read) && (bus_reset || core_reset))
+        fail($sformatf("%s taken at AXI edge %0d while %s is low", transfer_name(write), core_edge,
+                       bus_reset ? string'("axi_rst_n") : string'("core_rst_n")));
+    end
+  endtask
+
+  task automatic start_handshake_monitor();
+    if (handshake_monitor_running) return;
+    handshake_monitor_running = 1'b1;
+    fork
+      handshake_monitor();
+    join_none
+  endtask
+
+  // a request raised at once and held until it is taken, then answered with its ready as the bench holds it
+  task automatic timed_request(input bit write, input logic [11:0] address, input logic [31:0] value,
+                               output longint accepted, output logic [31:0] data, output logic [1:0] response);
+    bit ready;
+    bit valid;
+    logic [31:0] seen_data;
+    logic [1:0] seen_response;
+    int waited = 0;
+    accepted = -1;
+    data = 'x;
+    response = 2'bxx;
+    take_bus();
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+
+    forever begin
+      before_axi_edge();
+      ready = write ? s_axi_awready && s_axi_wready : s_axi_arready;
+      @(posedge axi_clk);
+      if (ready) break;
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("%s of %h never accepted", transfer_name(write), address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        axi_lock = 1'b0;
+        return;
+      end
+    end
+    accepted = core_edge;
+    if (write) last_aw_edge = core_edge;
+    else last_ar_edge = core_edge;
+    accept_edges.push_back(core_edge);
+    #(core_period / 2.0);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+
+    waited = 0;
+    forever begin
+      before_axi_edge();
+      valid = write ? s_axi_bvalid && s_axi_bready : s_axi_rvalid && s_axi_rready;
+      seen_data = s_axi_rdata;
+      seen_response = write ? s_axi_bresp : s_axi_rresp;
+      @(posedge axi_clk);
+      if (valid) break;
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("%s of %h accepted at edge %0d but never answered", transfer_name(write), address,
+                       accepted));
+        axi_lock = 1'b0;
+        return;
+      end
+    end
+    data = seen_data;
+    response = seen_response;
+    axi_lock = 1'b0;
+  endtask
+
+  // a core reset of 36 core cycles in test mode, with the timer found again after it
+  task automatic test_mode_core_reset();
+    core_rst_n = 1'b0;
+    core_assert_edge = core_edge;
+    core_fall_rx_edge = rx_edge;
+    forbid_all_offered();
+    have_previous = 1'b0;
+    #(36 * core_period);
+    core_rst_n = 1'b1;
+    core_release_edge = core_edge;
+    core_release_rx_edge = rx_edge;
+    reset_shadows();
+    allow_jump = 1'b0;
+    anchor_after_test_reset();
+  endtask
+
+  // A read of ID or LATENCY is raised a quarter into core cycle fall_edge + position, where the cycle of the
+  // fall starts at an AXI edge (kinds 0 and 2) or between two (kind 1). core_rst_n falls 0.4 of the way into
+  // that cycle, clear of the falling edge at which the bench samples out_*, or 79 ps after its edge (kind 2).
+  // Kind 3 lets it fall 79 ps after the edge that takes the read.
+  task automatic test_mode_read_round(bit latency, int kind, int position);
+    logic [11:0] address = latency ? ADDR_LATENCY : ADDR_ID;
+    logic [31:0] written_value = latency ? 32'h28 : ID_VALUE;
+    logic [31:0] reset_value = latency ? 32'd128 : ID_VALUE;
+    longint fall_edge;
+    longint fall_ps = -1;
+    longint raise_ps;
+    longint accepted;
+    logic [31:0] data;
+    logic [1:0] response;
+    string where = kind == 3 ? $sformatf("test mode, %s read, core_rst_n falls 79 ps after the edge that takes it",
+                                         latency ? string'("LATENCY") : string'("ID"))
+                             : $sformatf("test mode, %s read raised in core cycle %0d from the fall, fall kind %0d",
+                                         latency ? string'("LATENCY") : string'("ID"), position, kind);
+    wait (!axi_lock);
+    if (latency) set_latency(32'h28);
+    fall_edge = core_edge + 8;
+    if (fall_edge % 2 != (kind == 1 ? 0 : 1)) fall_edge++;
+    raise_ps = edge_time_ps(fall_edge + position) + core_ps / 4;
+    if (kind != 3) fall_ps = edge_time_ps(fall_edge) + (kind == 2 ? 79 : 2 * core_ps / 5);
+
+    fork
+      begin
+        #((raise_ps - now_ps()) / 1000.0);
+        timed_request(1'b0, address, 0, accepted, data, response);
+      end
+      begin
+        if (kind == 3) begin
+          bit taken = 1'b0;
+          int waited = 0;
+          while (!taken && waited < 100) begin
+            before_axi_edge();
+            taken = s_axi_arvalid && s_axi_arready;
+            @(posedge axi_clk);
+            waited++;
+          end
+          #(0.079);
+          fall_ps = now_ps();
+        end else begin
+          #((fall_ps - now_ps()) / 1000.0);
+        end
+        test_mode_core_reset();
+      end
+    join
+
+    // a read taken before the fall sees the register before or after its reset, and one taken later after it
+    if (accepted < 0) return;
+    if (edge_time_ps(accepted) < fall_ps) begin
+      if ((data !== written_value && data !== reset_value) || response !== OKAY)
+        fail($sformatf("%s: read taken at edge %0d before the fall returned %h/%0d, expected %h or %h", where,
+                       accepted, data, response, reset_value, written_value));
+    end else if (data !== reset_value || response !== OKAY) begin
+      fail($sformatf("%s: read taken at edge %0d after the fall returned %h/%0d, expected %h", where, accepted,
+                     data, response, reset_value));
+    end
+  endtask
+
+  task automatic test_mode_reads();
+    power_up();
+    anchor_timer();
+    read_ring_depth();
+    enter_test_mode();
+    start_handshake_monitor();
+    for (int latency = 0; latency < 2; latency++) begin
+      for (int kind = 0; kind < 3; kind++)
+        for (int position = -4; position <= 6; position++) test_mode_read_round(latency[0], kind, position);
+      test_mode_read_round(latency[0], 3, 0);
+    end
+    check_registers("reads across core resets in test mode");
+  endtask
+
+  // BVALID and RVALID from the first AXI edge after the fall of axi_rst_n until its rise, and the held response
+  // not presented again in the 12 AXI cycles after it
+  task automatic response_silence(string where, bit write);
+    @(posedge axi_clk);
+    #(0.1);
+    while (axi_rst_n === 1'b0) begin
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail($sformatf("%s: BVALID %b RVALID %b at AXI edge %0d or later, with axi_rst_n low since edge %0d", where,
+                       s_axi_bvalid, s_axi_rvalid, core_edge, axi_assert_edge));
+        break;
+      end
+      @(s_axi_bvalid or s_axi_rvalid or axi_rst_n);
+    end
+    wait (axi_rst_n === 1'b1);
+    repeat (12) begin
+      @(posedge axi_clk);
+      #(0.1);
+      if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b0) begin
+        fail($sformatf("%s: the held %s response is presented at AXI edge %0d after the reset", where,
+                       transfer_name(write), core_edge));
+        break;
+      end
+    end
+  endtask
+
+  // A write or read of OFFSET[15] is answered with BREADY or RREADY low, and axi_rst_n falls for 16 AXI cycles at
+  // one of eight points of the AXI cycle, in the cycle in which the response rises or in the next. A request of
+  // the other kind is raised after the fall and waits at the port through the reset.
+  task automatic held_response_round(bit write, bit next_cycle, int point);
+    int target = LINKS - 1;
+    logic [11:0] address = ADDR_OFFSET + 12'(4 * target);
+    logic [31:0] value = 1 + $urandom % (ORBIT - 1);
+    logic [31:0] waiting_value = 1 + $urandom % (ORBIT - 1);
+    longint offset_ps = 300 + longint'(point) * core_ps / 4;
+    longint accepted;
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited = 0;
+    string where = $sformatf("%s response held, axi_rst_n falls %0d ps after AXI edge %0d of the response",
+                             transfer_name(write), offset_ps, next_cycle ? 2 : 1);
+    wait (!axi_lock);
+    take_bus();
+    axi_drive_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    forever begin
+      bit ready;
+      before_axi_edge();
+      ready = write ? s_axi_awready && s_axi_wready : s_axi_arready;
+      @(posedge axi_clk);
+      if (ready || waited > 100) break;
+      waited++;
+    end
+    if (waited > 100) fail($sformatf("%s: request never accepted", where));
+    #(core_period / 2.0);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (write) offset_register[target] = value;
+
+    // the response's edge
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      #(0.1);
+      waited++;
+    end while ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 && waited < 20);
+    if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) fail($sformatf("%s: no response to hold", where));
+    if (next_cycle) begin
+      @(posedge axi_clk);
+      #(offset_ps / 1000.0);
+    end else begin
+      #((offset_ps - 100) / 1000.0);
+    end
+
+    axi_rst_n = 1'b0;
+    axi_assert_edge = core_edge;
+    axi_lock = 1'b0;
+    fork
+      response_silence(where, write);
+      begin
+        axi_drive_point();
+        timed_request(!write, write ? ADDR_ID : address, waiting_value, accepted, data, response);
+      end
+      begin
+        #(32 * core_period);
+        axi_rst_n = 1'b1;
+        axi_release_edge = core_edge;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+    join
+
+    // the request that waited, and a read of ID
+    if (accepted >= 0) begin
+      if (response !== OKAY || (write && data !== ID_VALUE))
+        fail($sformatf("%s: the waiting %s, taken at edge %0d, answered %h/%0d", where, transfer_name(!write),
+                       accepted, data, response));
+      if (!write) offset_register[target] = waiting_value;
+    end
+    expect_read(ADDR_ID, ID_VALUE, OKAY);
+    expect_read(address, offset_register[target], OKAY);
+  endtask
+
+  task automatic test_reset_held_response();
+    power_up();
+    anchor_timer();
+    read_ring_depth();
+    start_handshake_monitor();
+    for (int write = 1; write >= 0; write--)
+      for (int next_cycle = 0; next_cycle < 2; next_cycle++)
+        for (int point = 0; point < 8; point++) held_response_round(write[0], next_cycle[0], point);
+    check_registers("responses held across AXI resets");
   endtask
