@@ -91,7 +91,7 @@ Second review of the plan
    * - R2-4
      - the AXI slave accepts writes for several core cycles after ``tas_regs`` entered reset, and answers them
      - high
-     - ``tas_regs`` is reset 16 to 20 core cycles after ``core_rst_n`` falls, after the slave has dropped its ready outputs and completed an accepted transfer
+     - ``tas_regs`` is reset at the 16th or 17th core edge after ``core_rst_n`` falls, after the slave has dropped its ready outputs and completed an accepted transfer
      - ``test=resets`` seeds 1 to 4
 
 Review of the changed plan
@@ -396,5 +396,69 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
    * - TR-15
      - with the trunks held as special wiring through the whole route, the router laid other nets across them and did not count it: 28 shorts and 3 Metal2 spacings at the station, for example ``g_link[1].pop_valid`` on Metal3 straight across the via stack of ``clknet_leaf_12_core_clk``; obstructions over every held trunk shape did not keep the other nets off either (33 overlapping pairs on a copy)
      - high
-     - not settled; releasing the trunks for a full route with every net ordinary (runs station-trunk-3 and station-trunk-4) mended such overlaps but moved trunk wire onto Metal3
-     - sign-off ``routing``, ``lvs`` and ``drc`` (runs/station-trunk-5.rst)
+     - the router reads the design at its first command of a session and keeps it, and the held route had called ``pin_access`` before the hold, so the router kept the trunks as ordinary nets. Each held route is now the first router command of its own session, on access points stored by a session before it, and antenna repair and diode legalization are followed by another access session and another held route. On the station's tree the router then read 196 special nets, ended each round at 0 markers, and no trunk shape overlapped another net's wire (run station-trunk-6)
+     - sign-off ``routing``, ``lvs`` and ``drc`` (runs/station-trunk-5.rst, runs/station-trunk-6.rst)
+
+Review of the AXI slave's reset masks
+-------------------------------------
+
+The AXI slave's ready and valid outputs were masked straight from the reset ports, so that the master sees no transfer taken and no response once a reset has fallen, and the register block's response flops lost their reset. A reviewer with only the requirements, the specification and the interface document worked the change through edge by edge, on the form in which the masked ready outputs also stopped the engine's handshake in functional mode (AX-1 to AX-5), and a second reviewer worked the form that landed (AX-6 to AX-10). The second review also found six places where the two documents disagreed on the slave's resets, which were brought into line. The bench's ``registers`` run covers the change with ``reset_held_response`` and ``test_mode_reads``, which both fail on the slave before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - AX-1
+     - a request loaded only at a handshake that the mask decides: ``axi_rst_n`` falling 50 ps before the handshake's AXI edge of an ``OFFSET[5]`` write can leave ``request_valid`` set over an address and data loaded in part, which the core side then writes
+     - high
+     - the request is loaded at every AXI edge at which a ready flop is high, whatever the mask, so ``request_valid`` is never high over a request that was not loaded
+     - ``reset_held_response`` and ``resets`` seeds 1 to 4; the specification states the load (Reset structure)
+   * - AX-2
+     - the masked handshake put ``axi_rst_n`` on the data input of ``request_valid`` with no synchronizer; a late resolution at the core edge could split a ``CLEAR_LATE`` write among the 16 counters it clears
+     - medium
+     - in functional mode the engine's handshake keeps the unmasked ready flops, so ``axi_rst_n`` reaches no data input but its synchronizer's. A handshake that the mask hides at the first or second AXI edge after the fall can then still be applied in full, with no response, which the interface states; with ``test_mode`` high, ``core_rst_n`` still masks the engine's handshake, where every reset port drives its flops directly
+     - sign-off ``crossings`` at the top; a copy of the bench with ``AWREADY`` high at the fall applied ``OFFSET[3]`` with no handshake at the port, as stated
+   * - AX-3
+     - the new paths from a reset port through the masks to the five outputs had no bound, and against the outputs' 8.3 ns budget a plain 8.0 ns bound leaves -0.3 ns before any gate
+     - medium
+     - each path from ``core_rst_n`` or ``axi_rst_n`` to those five outputs is bound to the other reset paths' 8.0 ns inside the block plus the outputs' 8.3 ns budget, with the reason in the constraints
+     - sign-off ``slack``, ``constrained`` and ``exceptions`` at the top
+   * - AX-4
+     - with ``test_mode`` high, a read whose ready output the mask hid at the fall of ``core_rst_n`` was still taken by the engine and answered, a response without a handshake at the port
+     - low
+     - ``core_rst_n`` masks the engine's handshake as well as the ready outputs when ``test_mode`` is high
+     - ``test_mode_reads``
+   * - AX-5
+     - the interface put the window in which a fall of ``core_rst_n`` can split a handshake at the setup and hold window of an AXI edge, where the master sees the ready outputs through their 8.3 ns budget
+     - low
+     - the interface gives the outputs' budget as the window (Test mode)
+     - none at the ports: the bench's master samples the outputs with no delay
+   * - AX-6
+     - ``axi_rst_n`` with a master that it does not reset: a response held by ``RREADY`` low falls at the port with no handshake and never comes back, so the master waits for it
+     - medium
+     - none: ``axi_rst_n`` is the interface's reset and resets the master's side as well (AMBA AXI and ACE Protocol Specification, section A3.1.2), and the response was lost in the same way before the masks, at the engine's reset
+     - ``reset_held_response``, which checks that the response stays low after the reset
+   * - AX-7
+     - a master whose own reset clears ``AWVALID``, ``AWADDR`` and ``WDATA`` by paths of different delay just before an AXI edge can give the engine's unmasked handshake a partly cleared write, which the core side then holds
+     - medium
+     - none: the master's outputs must meet their 8.3 ns input budget at every AXI edge, during its reset as well, like any synchronous input; the engine took its handshake from the same inputs before the masks
+     - none
+   * - AX-8
+     - with ``test_mode`` high, ``axi_rst_n`` clears the request flops straight from the port, so a fall just before the core edge that holds a write can give the core side a request cleared in part
+     - low
+     - none in the design: with ``test_mode`` high the reset ports must change with the tester's setup and hold margins to every running clock, which the specification and the interface now state
+     - none
+   * - AX-9
+     - with ``test_mode`` high, ``core_rst_n`` reaches the response flops' data and the engine's handshake, so a fall near a core or AXI edge can give a read a mix of old and reset bits or a response without a handshake
+     - low
+     - as AX-8, the tester's margins
+     - ``test_mode_reads``, whose falls keep 79 ps or more from an edge
+   * - AX-10
+     - the paths from the reset ports through the masks had no published delay, and the split window left out the delay inside the block
+     - low
+     - the paths are bound to 8.0 ns inside the block (AX-3), which the interface now gives in the Ports sentence and in the split window; paths that act only with ``test_mode`` high and ``scan_en`` low at full speed are timed in neither mode, as before the change
+     - sign-off ``slack`` and ``exceptions`` at the top

@@ -45,7 +45,7 @@ Ports
    * - ``orbit_start``
      - in
      - ``core_clk``
-     - start of orbit, one cycle high
+     - start of orbit, taken at each rising edge, whatever its length
    * - ``out_strobe``
      - out
      - ``core_clk``
@@ -79,7 +79,7 @@ Ports
      - test
      - scan chains 0 to 31 are the stations' (eight each, station 0 first), 32 to 35 the top's own
 
-Every output is driven by a flip-flop. ``out_*`` change only on rising edges of ``core_clk`` and ``s_axi_*`` outputs only on rising edges of ``axi_clk``.
+Every output is driven by a flip-flop, and ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are also gated by the reset ports. ``out_*`` change only on rising edges of ``core_clk``, except that they fall to zero when ``core_rst_n`` falls. ``s_axi_*`` outputs change only on rising edges of ``axi_clk``, except that those five fall as soon as ``axi_rst_n`` falls, within 8.0 ns. Test mode adds further exceptions (see Test mode).
 
 Link records
 ------------
@@ -109,7 +109,7 @@ Crossing timer and orbit start
 
 The timer counts a phase of 0 to 2 in core cycles and the local crossing ``T``. After a core reset the timer starts at crossing 0, phase 0, in the cycle that begins at the second or third core edge at which ``core_rst_n`` is high (the reset synchronizer decides which).
 
-An orbit start is taken from each rising edge of ``orbit_start``: a cycle in which it is high after a cycle in which it was low. If that cycle ends at core edge ``n``, the first crossing that begins after edge ``n`` is crossing 0. The phase is never changed, so no crossing is shortened or lengthened, and crossing 0 begins one, two or three core cycles after edge ``n``. Where ``T`` would have become 0 there anyway, nothing else happens. Otherwise the crossing has jumped, and every ring is flushed (see below). ``orbit_start`` is expected once per orbit, at the same phase each time, so after the first one every later one finds the timer aligned. It is ignored while the core reset lasts. ``out_strobe`` shows the phase at the ports, because it is high in phase 0 at the timer.
+An orbit start is taken from each rising edge of ``orbit_start``: a cycle in which it is high after a cycle in which it was low. If that cycle ends at core edge ``n``, the first crossing that begins after edge ``n`` is crossing 0. The phase is never changed, so no crossing is shortened or lengthened, and crossing 0 begins one, two or three core cycles after edge ``n``. Where ``T`` would have become 0 there anyway, nothing else happens. Otherwise the crossing has jumped, and every ring is flushed (see below). ``orbit_start`` is expected once per orbit, at the same phase each time, so after the first one every later one finds the timer aligned. It is ignored until the timer starts. A rising edge counts only if its high cycle is the timer's first cycle or later, so a level held high through the reset is not one. ``out_strobe`` shows the phase at the ports, because it is high in phase 0 at the timer.
 
 The release crossing is ``R = T - LATENCY``. The record of crossing ``c`` is released once, in crossing ``T = c + LATENCY``. Its release edge, from which the release latency is counted, is the core edge that ends phase 1 of that crossing at the timer (the partitions see the timer through one register, so for them it ends phase 0).
 
@@ -147,12 +147,12 @@ Each crossing's result is presented for three core cycles. ``out_strobe`` is hig
    * - [31:0]
      - stored record
 
-A result that is not valid has all 37 bits zero. ``out_second`` is valid only when ``out_first`` is. After a core reset the first strobe is in phase 0 of crossing 4, and ``out_strobe`` stays low until then. With no orbit start and no ``LATENCY`` change, ``out_crossing`` increases by one modulo 3564 from one strobe to the next.
+A result that is not valid has all 37 bits zero. ``out_second`` is valid only when ``out_first`` is. After a core reset the first strobe is in phase 0 of crossing 4, and every ``out_*`` port stays zero until then. With no orbit start and no ``LATENCY`` change, ``out_crossing`` increases by one modulo 3564 from one strobe to the next.
 
 Flush
 -----
 
-A flush empties every slot of all sixteen rings on one core edge, the flush edge, and counts each record discarded there in ``LATE`` of its link. A record that reaches its ring on the flush edge is counted late too. The flush edge takes the place of a release edge, so the crossing that would have been released there is presented with no valid result. Discarded records join a pending-late count in their ring, which is passed to ``LATE`` at one record per core cycle together with ordinary late drops. With no late records arriving meanwhile, ``LATE`` reaches its final value within 600 core cycles of the flush edge; each late record that arrives during the drain adds one cycle. A ``CLEAR_LATE`` during the drain clears what has been counted so far, and the rest is counted after it.
+A flush empties every slot of all sixteen rings on one core edge, the flush edge, and counts each record discarded there in ``LATE`` of its link. A record that reaches its ring on the flush edge is counted late too. The flush edge takes the place of a release edge, so the crossing that would have been released there under the new ``LATENCY`` or the moved timer is presented with no valid result. Discarded records join a pending-late count in their ring, which is passed to ``LATE`` at one record per core cycle together with ordinary late drops. With no late records arriving meanwhile, ``LATE`` reaches its final value within 600 core cycles of the flush edge; each late record that arrives during the drain adds one cycle. A ``CLEAR_LATE`` during the drain clears what has been counted so far, and the rest is counted after it.
 
 A flush happens when
 
@@ -236,7 +236,7 @@ Responses. A read of a mapped address returns ``OKAY``. A write returns ``OKAY``
 
 Byte strobes. A byte lane whose ``WSTRB`` bit is low is left as it was (for a ``CLEAR_*`` register, its counters are not cleared). The range checks apply to the value after the merge.
 
-Transactions. The slave handles one transaction at a time. It accepts a write when both ``AWVALID`` and ``WVALID`` are high, raising ``AWREADY`` and ``WREADY`` together for one cycle, and a read when ``ARVALID`` is high. The master may raise ``AWVALID`` and ``WVALID`` in either order. After accepting a write the slave accepts nothing until ``BVALID`` and ``BREADY`` have met, and after accepting a read nothing until ``RVALID`` and ``RREADY`` have met. A register write is held at the core side before its response is given. Ready outputs are low while the slave is busy, and from at most three AXI edges after a reset port falls until the reset has ended (see Resets).
+Transactions. The slave handles one transaction at a time. It accepts a write when both ``AWVALID`` and ``WVALID`` are high, raising ``AWREADY`` and ``WREADY`` together for one cycle, and a read when ``ARVALID`` is high. An idle slave raises its ready outputs at the first AXI edge at which it samples the request (``AWVALID`` and ``WVALID`` both high for a write), so the handshake is at the next AXI edge, and ``BVALID`` or ``RVALID`` rises at the AXI edge after the handshake. The master may raise ``AWVALID`` and ``WVALID`` in either order. After accepting a write the slave accepts nothing until ``BVALID`` and ``BREADY`` have met, and after accepting a read nothing until ``RVALID`` and ``RREADY`` have met. A register write is held at the core side at the core edge after its handshake, before its response is given. Ready outputs are low while the slave is busy, and from the fall of ``axi_rst_n``, or from at most four AXI edges after ``core_rst_n`` falls, until that reset has ended (see Resets).
 
 Where requests meet
 -------------------
@@ -246,14 +246,14 @@ Where requests meet
 
    * - case
      - outcome
-   * - a write and a read wait in the same cycle
+   * - a write and a read both waiting at an AXI edge at which the slave is idle
      - the write is taken first, and the read returns the register's value after the write, whether the write was applied or refused
    * - a read after a write response to one register
      - returns the new value
    * - a counter event and a clear of that counter in one core cycle
      - the clear wins, so the counter is 0 and that event is not counted
    * - a counter read while events arrive
-     - returns the count at one core edge between the read's address handshake and its data, never a torn value
+     - returns the count at one core edge between the read's address handshake and the AXI edge at which ``RVALID`` rises, never a torn value
    * - two records to one slot in consecutive core cycles
      - both are stored; a third record to that slot is dropped and counted in ``THIRD``
    * - a record and the release of its slot in one cycle
@@ -261,9 +261,9 @@ Where requests meet
    * - the ring's write port and release port on one SRAM word
      - cannot happen, because a slot is written only while ``d >= 1``
    * - an ``OFFSET[i]`` or ``LINK_ENABLE`` write while records flow
-     - records sampled after the write response use the new value, records sampled at least 16 core cycles before the write's address handshake the old one, others either; records already stored in a ring are released as usual
+     - records sampled after ``BVALID`` rises use the new value, records sampled at least 16 core cycles before the write's address handshake the old one, others either; records already stored in a ring are released as usual
    * - a ``LATENCY`` write while records flow
-     - a flush as above, at the first release edge after the first phase 0 that follows the core side's hold of the new value; the write response comes after that hold and before the flush edge
+     - a flush as above, at the first release edge after the first phase 0 that begins after the core side's hold of the new value; the write response comes after that hold and before the flush edge
    * - ``orbit_start`` and a ``LATENCY`` change at one phase 0
      - one flush, at the first release edge after both
 
@@ -280,19 +280,21 @@ Each domain has its own reset. A reset port may be asserted at any time, with no
      - effect of this reset alone
    * - ``core_rst_n``
      - 32 core cycles
-     - Resets the timer, the rings (all slots empty), the sort and output pipelines and the link FIFOs on both sides, and, 16 to 20 core cycles after it falls, the registers and counters. ``out_strobe``, ``out_crossing``, ``out_first`` and ``out_second`` are zero. Records on the links are ignored while it lasts (see the windows below), and records in the link FIFOs are discarded uncounted. The AXI slave drops its ready outputs within three AXI edges after the fall and completes a transaction that it already accepted with a response, on the register values from before the reset. It can accept the next transfer from the fourth or fifth AXI edge after ``core_rst_n`` rises.
+     - Resets the timer, the rings (all slots empty), the sort and output pipelines and the link FIFOs on both sides, and, at the 16th or 17th core edge after it falls, the registers and counters. ``out_strobe``, ``out_crossing``, ``out_first`` and ``out_second`` are zero. Records on the links are ignored while it lasts (see the windows below), and records in the link FIFOs are discarded uncounted. The AXI slave drops its ready outputs within four AXI edges after the fall and completes a transaction that it already accepted with a response, on the register values from before the reset. It can accept the next transfer from the fourth or fifth AXI edge after ``core_rst_n`` rises, and a transfer already waiting is accepted at that edge.
    * - ``rx_rst_n``
      - 32 ``rx_clk`` cycles
      - Resets the receive side. Records whose ``link_valid`` is sampled while it is asserted are ignored and counted nowhere (see the windows below). Records already in the link FIFOs are delivered and judged as usual. Nothing else changes.
    * - ``axi_rst_n``
      - 16 AXI cycles
-     - Resets the AXI protocol engine only, at the second or third AXI edge after the fall, so every ``s_axi_*`` output still changes only on an AXI edge. ``BVALID`` and ``RVALID`` then fall, and a transaction in progress is either applied in full or not at all, with no response. Registers and counters keep their values. It can accept the next transfer from the fourth or fifth AXI edge after ``axi_rst_n`` rises.
+     - Resets the AXI protocol engine only. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` fall as soon as it falls and stay low while it lasts. The rest of the engine, which holds the request to the core side, ``RDATA`` and the response codes, is reset at the second or third AXI edge after the fall, so the request changes only on AXI edges. A transaction in progress, or one whose handshake the low ready outputs hide at the first or second AXI edge after the fall, is either applied in full or not at all, with no response. Registers and counters keep their values. It can accept the next transfer from the fourth or fifth AXI edge after ``axi_rst_n`` rises, and a transfer already waiting is accepted at that edge.
 
 Records and resets. For ``rx_rst_n`` and for ``core_rst_n``, a record sampled at the first or second receive edge after the reset port falls, or at the first, second or third receive edge after it rises, may be ignored or handled. Every other record sampled while the port is low is ignored, and every record sampled outside those windows is handled as usual. A receive reset never creates a record, and no reset changes a register value other than by resetting it. A record counted in a snapshot is never counted late as well, and every record that is handled is counted exactly once on arrival, in ``STORED``, ``THIRD`` or ``LATE``, or is discarded by a disabled link. A stored record that a flush discards is counted in ``LATE`` as well, so over a flush ``STORED`` counts records released plus records flushed.
 
 Test mode
 ---------
 
-With ``test_mode`` high, every reset synchronizer and every delayed reset (the registers' reset and the receive side's synchronous reset) is bypassed, and each reset port drives its flip-flops directly. With ``scan_en`` high, every clock gate is open and the scan chains shift on all three clocks at 25 MHz. Each chain stays within one clock domain. Functional mode holds both at 0.
+With ``test_mode`` high, every reset synchronizer and every delayed reset (the registers' reset and the receive side's synchronous reset) is bypassed, except the AXI slave's sample of ``core_rst_n`` below, and each reset port drives its flip-flops directly. With ``scan_en`` high, every clock gate is open and the scan chains shift on all three clocks at 25 MHz. Each chain stays within one clock domain. Functional mode holds both at 0.
 
-Test mode is for manufacturing test, where the block is judged by scan patterns. The reset windows, the minimum lengths and the timer's start in the Resets table hold in functional mode only. With ``test_mode`` high a reset acts from its port's edge, so an AXI response that is held when ``axi_rst_n`` falls is dropped at once, and the registers are reset while ``core_rst_n`` is low. The AXI slave's sample of ``core_rst_n``, which tells it when the registers are in reset, is a plain synchronizer and is not bypassed.
+Test mode is for manufacturing test, where the block is judged by scan patterns. The reset windows, the minimum lengths and the timer's start in the Resets table hold in functional mode only. With ``test_mode`` high a reset acts from its port's edge. A record sampled at the last receive edge before ``rx_rst_n`` or ``core_rst_n`` falls or rises may be ignored or handled, and every other record sampled while that port is low is ignored. The whole AXI engine, with the request to the core side, ``RDATA`` and the response codes, is reset as soon as ``axi_rst_n`` falls, and the registers are reset while ``core_rst_n`` is low. The reset ports must change with the tester's setup and hold margins to every running clock, and the outcomes here assume it.
+
+The AXI slave drops ``AWREADY``, ``WREADY`` and ``ARREADY`` as soon as ``core_rst_n`` falls and keeps them low while it is low. A transfer accepted before the fall is answered, and a read returns the value that the register holds before the fall or its reset value. A fall within the ready outputs' budget before an AXI edge (8.3 ns, Drumlin-TAS integration notes), plus up to 8.0 ns inside the block, can split a handshake between the master and the slave. The slave samples ``core_rst_n`` through a two-flop synchronizer on ``axi_clk`` that is not bypassed. After a reset that lasts past the fourth AXI edge after its fall, it therefore accepts the next transfer from the fourth or fifth AXI edge after the rise, as in functional mode. After a shorter reset the ready outputs can rise as soon as ``core_rst_n`` rises.

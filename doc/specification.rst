@@ -202,9 +202,11 @@ The receive side of a link FIFO is never reset asynchronously, because its write
 - ``core_rst_n`` also clears the write pointer, the entries' valid state and the read-pointer synchronizer on the receive side. The core side stays in reset long enough (the reset's minimum length) for that clear to reach it through the write-pointer synchronizer, so the two pointers meet at zero.
 - ``rx_rst_n`` alone leaves both pointers as they are. Records already written are delivered, and the core side sees no pointer move that it did not expect, so a receive reset can lose records but never create one.
 
-Registers and counters (``tas_regs``) are reset 16 core cycles after ``core_rst_n`` falls, through a synchronizer and a counter on the always-on core branch, and released two core edges after it rises. By then the AXI slave, which sees ``core_rst_n`` through a ``tas_sync`` on ``axi_clk``, has dropped its ready outputs and finished a transfer that it accepted, so no transfer is accepted while the registers are in reset. Every flop that drives a signal between the core and AXI domains is reset on its own clock edge.
+Registers and counters (``tas_regs``) are reset at the 16th or 17th core edge after ``core_rst_n`` falls, through a synchronizer and a counter on the always-on core branch, and released two core edges after it rises. By then the AXI slave, which sees ``core_rst_n`` through a ``tas_sync`` on ``axi_clk``, has dropped its ready outputs and finished a transfer that it accepted, so no transfer is accepted while the registers are in reset. Every flop with a reset that drives a signal between the core and AXI domains is reset on its own clock edge.
 
-In ``test_mode`` every reset synchronizer and every delayed reset (the registers' reset counter and the receive side's synchronous reset) is bypassed, and the reset ports drive the flops directly.
+The slave's ready and valid outputs are also masked at the port straight from ``axi_rst_n``, and its ready outputs from ``core_rst_n`` in test mode, where the registers are reset straight from the port. The master therefore sees no transfer taken and no response from the fall of ``axi_rst_n`` on, and with ``test_mode`` high no transfer taken from the fall of ``core_rst_n`` on. In functional mode the engine's own handshake keeps the unmasked ready flops, so ``axi_rst_n`` reaches no flop's data input but its synchronizer's. A handshake that the mask hides at the first or second AXI edge after the fall can still be applied in full, with no response, as for a transaction in progress. In test mode ``core_rst_n`` masks the engine's handshake too. The request to the core side is loaded at every AXI edge at which a ready flop is high, not only at a handshake, so a fall of ``core_rst_n`` at an edge can stop ``request_valid`` but never leaves it high over a request that was not loaded. The register block's response flops have no reset and are loaded at every core edge of a register reset. In functional mode a read is answered long before the delayed register reset, with the value from before it. With ``test_mode`` high, where the register reset follows the port at once, a read taken just before the fall returns the value that the register held before it or its reset value.
+
+In ``test_mode`` every reset synchronizer and every delayed reset (the registers' reset counter and the receive side's synchronous reset) is bypassed, and the reset ports drive the flops directly. The AXI slave's sample of ``core_rst_n``, which is a data input and not a reset, is not bypassed. The reset ports must then change with the tester's setup and hold margins to every running clock, because a port that changes near an edge reaches data inputs and several reset flops of one word at once.
 
 Clock gates
 -----------
@@ -340,7 +342,7 @@ Budgets
      - registered at the top's east edge
    * - AXI
      - 8.3 ns in and out of 16.632 ns
-     - registered in ``tas_axi_slave``
+     - registered in ``tas_axi_slave``; the ready and valid outputs pass one mask gate after their flop, and the path from a reset port through it is bound to 8.0 ns
    * - crossings
      - 8.0 ns on Gray pointers and asynchronous resets
      - one receive period
@@ -387,10 +389,16 @@ Bench tests
      - Directed cases from the reference model: the ring window edges, and orbit starts in each phase.
    * - ``registers``
      - 1
-     - Reset values, unmapped and read-only addresses, range checks after the byte merge, strobes, address and data in either order, a write and a read in one cycle, counters read while counting, and a clear against an event.
+     - Reset values, unmapped and read-only addresses, range checks after the byte merge, strobes, address and data in either order, a write and a read in one cycle, counters read while counting, and a clear against an event. Then ``reset_held_response`` and ``test_mode_reads``, from a new power-up each, in the same run.
    * - ``ring_protocol``
      - 1
      - The ring protocol's counterexample scenarios at full size: records across their own release edge, and records at the ring's far edge and around the flush edge of an orbit start in each phase.
+   * - ``test_mode_reads``
+     - in ``registers``
+     - With ``test_mode`` high, a read of ``ID`` or of ``LATENCY`` (written with 0x28 first) is raised in each core cycle from four before to six after the fall of ``core_rst_n``, which falls inside a core cycle or 79 ps after an AXI edge. No transfer may be taken at an AXI edge while ``core_rst_n`` is low, and a read taken before the fall must return ``OKAY`` with the register's value from before or after the reset.
+   * - ``reset_held_response``
+     - in ``registers``
+     - A write or read of ``OFFSET[15]`` is answered while ``BREADY`` or ``RREADY`` is low, and ``axi_rst_n`` falls at one of eight points of the AXI cycle. ``BVALID`` and ``RVALID`` must be low from the first AXI edge after the fall until the rise, no transfer may be taken while the reset lasts, and a request that waited through the reset and a read of ``ID`` must then be answered normally.
    * - ``bypass``
      - 1, in the station's list only
      - The test-mode part of ``resets`` alone. All three domains are reset with ``test_mode`` high, and tracked traffic is followed by engine resets from the port, receive and core resets in mid-traffic, and core resets with ``core_clk`` held. It takes 68 us of simulated time.
@@ -412,7 +420,7 @@ Mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 in control logic at each level, and runs that level's bench list against each one. The station is tested through the top's bench, with ``workload`` and ``bypass`` in its own list. ``bypass`` is there because the station's draw holds test-mode logic that ``workload`` never reaches.
 
-The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` at both levels on the RTL in which each SRAM port's clock has a gate of its own. Both levels drew the same mutants as on the RTL before that change, with the same verdicts. A second pair of runs on the same RTL and bench, with ``bypass`` in the station's list, gave the same draw and verdicts (mutants check 754 s at the top and 218 s at the station).
+The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` at both levels on the RTL in which each SRAM port's clock has a gate of its own. Both levels drew the same mutants as on the RTL before that change, with the same verdicts. A second pair of runs on the same RTL and bench, with ``bypass`` in the station's list, gave the same draw and verdicts (mutants check 754 s at the top and 218 s at the station). On the RTL with the AXI slave's reset masks (commit ae78459) the top drew the same mutations, two of them under new numbers (6 is now 7 and 29 is now 30) and one on a line moved by the change (``tas_regs.sv`` 288 is now 282), and caught 27 of 30 and 17 of 20 again (mutants check 918 s); the station's RTL did not change.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +453,7 @@ The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` 
 
 Each survivor is listed below with the mutation as sign-off states it. The root gates only decide when a station's clocks run. A mutant that keeps a station's core clock running through idle time costs power, and a record that arrives at the idle station then reaches its ring in about 8 core cycles instead of about 11. Both lie within the 16 cycles that the interface allows, so a record sampled near a release edge may be judged against either release crossing. In ``resets`` 3 with station mutant 17 or 30, one record of link 0 that the design stores at the far edge of the ring lands one release edge earlier and is counted late, and the bench accepts both. A flop that loses its reset but is loaded on the first edge of the reset from flops that the reset clears is stale for one cycle, in which everything that reads it is held in reset.
 
-Station mutants 17 and 30 and top mutants 6 and 14 each keep a root gate open through idle time. That breaks the hold of 32 cycles after the last reason (Clock gates) and the meaning of ``wake_pending`` and ``wake_busy`` (Partition interface), and the idle power requirement makes it a fault of the block. Top mutant 99 breaks the saturation of the counters (Drumlin-TAS interface, Registers). No port of the block shows either fault in a short run, so a check must see the root gates' outputs, the stations' wake ports or a counter's flops. Sign-off keeps the bench at the block's ports, and its design check fails the bench on any ``bind`` or path into ``dut`` (item ``bench/inside``). These five mutants therefore remain survivors.
+Station mutants 17 and 30 and top mutants 7 and 14 each keep a root gate open through idle time. That breaks the hold of 32 cycles after the last reason (Clock gates) and the meaning of ``wake_pending`` and ``wake_busy`` (Partition interface), and the idle power requirement makes it a fault of the block. Top mutant 99 breaks the saturation of the counters (Drumlin-TAS interface, Registers). No port of the block shows either fault in a short run, so a check must see the root gates' outputs, the stations' wake ports or a counter's flops. Sign-off keeps the bench at the block's ports, and its design check fails the bench on any ``bind`` or path into ``dut`` (item ``bench/inside``). These five mutants therefore remain survivors.
 
 Checks of that kind were tried on a copy of the bench, with modules bound into the root gate cells, ``tas_station`` and ``tas_regs``. Binding to the cells was needed because sign-off's mutant netlist is flattened and keeps the gate cells' names but not the RTL hierarchy. In ``idle_wake`` every station had to pass no root gate edge and hold both wake ports low for 64 core cycles after a settling time of 64 cycles, after the resets, before each station's records and at the end, and the other three stations had to stay closed while one took its records. In ``registers`` every counter was preset to 0xFFFFFFFD before two bursts of traffic on every link. On copies of the RTL with each mutation, ``idle_wake`` 1 and 2 failed on mutants 17, 30, 6 and 14, and ``registers`` 1 failed on mutant 99 (``STORED[10]`` read 0x22 where 0xFFFFFFFF was due). All twelve runs of the top's list and ``bypass`` passed on the design. Sign-off's station run with that bench caught mutants 17 and 30 (28 of 30 and 18 of 20) but failed the design check, so the bench was not changed. The preset could not have caught mutant 99 in sign-off's run in any case, because the flattened netlist gives the counter flops no names.
 
@@ -481,7 +489,7 @@ Checks of that kind were tried on a copy of the bench, with modules bound into t
      - control
      - 106
      - ``rtl/tas_ring.sv:189: g_link[1].u_ring.event_third is never reset``
-     - The event flop is cleared on the first core edge of the reset instead of at its fall. A pulse held there can be counted in ``THIRD`` at the top, in a counter that the same reset clears 16 to 20 cycles later. A read that spans that edge may return the count from either side of it (Drumlin-TAS interface, Where requests meet), so no check can tell the two apart.
+     - The event flop is cleared on the first core edge of the reset instead of at its fall. A pulse held there can be counted in ``THIRD`` at the top, in a counter that the same reset clears at its 16th or 17th core edge. A read that spans that edge may return the count from either side of it (Drumlin-TAS interface, Where requests meet), so no check can tell the two apart.
    * - station
      - control
      - 107
@@ -494,7 +502,7 @@ Checks of that kind were tried on a copy of the bench, with modules bound into t
      - ``bypass`` 1. With ``test_mode`` high, link 0 of each station accepts no record, and the run fails at crossing 109, which shows no result where a record from link 0 of station 2 was expected.
    * - top
      - all
-     - 6
+     - 7
      - ``rtl/tas_root_gate.sv:81: 'core_hold != '0' stuck at 1, in the logic of u_root_gate2.core_enable``
      - Keeps station 2's core clock running through idle time. As for station mutant 17, power and the write path's time within its bound change, and only a check of the root gate's output can catch it.
    * - top
@@ -504,13 +512,13 @@ Checks of that kind were tried on a copy of the bench, with modules bound into t
      - Holds station 3's receive hold counter in reset at 32, so its receive root gate never closes. The gate already passes the edge that samples a record, because its enable takes ``link_valid`` from the ports, so only power changes, and only a check of the root gate's output can catch it.
    * - top
      - all
-     - 29
+     - 30
      - ``rtl/tas_ring.sv:230: u_station2.g_link[1].u_ring.candidate_valid is never reset``
      - Equivalent at the ports. The flop is loaded from release flags that the same reset clears, so it is zero from the first core edge of the reset. Its readers, the sorter's transport register and ``wake_busy``, are in reset until long after.
    * - top
      - control
      - 99
-     - ``rtl/tas_regs.sv:288: 'high == '1' stuck at 0 in 'low_full && high == '1', in the logic of u_regs.g_counter[10].saturated``
+     - ``rtl/tas_regs.sv:282: 'high == '1' stuck at 0 in 'low_full && high == '1', in the logic of u_regs.g_counter[10].saturated``
      - Not caught. ``STORED[10]`` wraps instead of saturating, which takes 2^32 events, about 69 s of traffic at one record every two receive cycles. No short test reaches it from the ports, and a preset of the counter is neither allowed by sign-off nor possible in its flattened netlist (see above).
    * - top
      - control
@@ -658,3 +666,6 @@ The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run 
    * - 2e34357
      - ``tas_ring_ram``: each SRAM port's clock pin is driven through a ``tas_clock_gate`` enabled by that port's memory enable (``A_MEN``, ``B_MEN``), with ``scan_en`` as test enable
      - trunk rule report on station-eco-4: ``trunk layers: 238 trunk nets, 1179 shapes and 10984.35 um on Metal1, Metal2, Metal3 beyond a pin's via stack``; the ungated trunk ended at the 32 SRAM clock pins, Metal2 shapes under the macro's Metal3 and Metal4 obstruction that take no via stack (29 of the 98 router markers of the first trunk-routing attempt, runs/station-trunk-2.rst); the SRAM does nothing on an edge with its memory enable low, so every output is unchanged in every cycle
+   * - ae78459
+     - ``tas_axi_slave``: ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are masked at the port by ``axi_rst_n``, and the ready outputs by ``core_rst_n`` with ``test_mode`` high, which also stops the engine's handshake there; the request is loaded at every AXI edge with a ready flop high. ``tas_regs``: ``response_data`` and ``response_error`` have no reset and load at every core edge of a register reset
+     - bench on the RTL of commit 7991439: with ``test_mode`` high a read of ``ID`` taken at the third AXI edge after the fall of ``core_rst_n``, while the registers were in reset, returned ``00000000`` with ``OKAY`` (``read taken at AXI edge 265 while core_rst_n is low``), against the requirements' rule that no port accepts a transfer while the logic behind it is in reset; ``BVALID`` stayed high at the first and second AXI edges after the fall of ``axi_rst_n`` (``BVALID 1 RVALID 0 at AXI edge 65 or later, with axi_rst_n low since edge 63``), against AMBA AXI and ACE Protocol Specification, section A3.1.2 (Reset), where a slave drives ``BVALID`` and ``RVALID`` low during reset
