@@ -82,7 +82,7 @@ $(STATION)/5_1_grt.odb: $(STATION)/3_place.odb $(STATION_STAMPS)/route
 	$(call orfs,tas_station) do-cts do-5_1_grt
 
 # detailed routing: access points with the full layer range, the trunks alone on Metal4 and Metal5 with
-# antenna repair, access points again for the diodes that it added and the trunks routed to them, then every
+# antenna repair, twice more with access points again for the diodes that it added, then every
 # other net around the held trunks, in rounds of a session each (flow/common/trunk_detail_route.tcl) with
 # access points found again before each further round. The stage fails when the trunk report on the result is
 # not empty.
@@ -102,6 +102,8 @@ held_rounds = \
 route_stage = \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access ACCESS_INPUT=5_1_grt.odb && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks TRUNK_STEP=route && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access_again ACCESS_INPUT=5_2_trunks.odb && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_again TRUNK_STEP=again && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access_final ACCESS_INPUT=5_2_trunks.odb && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_final TRUNK_STEP=final && \
 	$(call held_rounds,$(1),$(call results,$(1)),5_2_trunks.odb,5_2_route.odb,5_2_route_again.odb,,5_2_route,\

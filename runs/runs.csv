@@ -64,3 +64,6 @@ top-trunk-3,2026-12-25,4aa9522,drumlin_tas,detail route,,,,,,8,,,from synthesis 
 station-trunk-5,2026-12-25,4aa9522,tas_station,GDS,,,,,,1,,,from the tree; trunk pass (one pass; 0 trunks over the antenna ratio); trunks held through the whole route and each antenna repair; trunk report 0.00 um after the route stage and on the final layout; reserved and padding clean; core_clk insertion 1.804 ns; ECO report setup +0.371 hold +0.021; signoff routing FAIL on 28 shorts and lvs FAIL on 14 shorts between held trunks and other nets; antenna and electrical clean
 station-trunk-5-obstructions,2026-12-25,,tas_station,detail route,,,,,,1,,,copy of station-trunk-5's trunk pass; full route with every held trunk shape above Metal1 also an obstruction (11947); a diagnostic overlap script found 33 net pairs with another net's shape over a trunk shape (27 on station-trunk-5's route); the router keeps off neither the held wiring nor the obstructions there; not in the flow
 top-trunk-4,2026-12-25,6035f8b,drumlin_tas,detail route,,,,,,,,,from the floorplan with the TopMetal1 columns joined (365 gaps filled); stopped in the route stage once station-trunk-5's sign-off showed that held trunks leave shorts
+station-trunk-6-own-access,2026-12-26,,tas_station,detail route,,,,,,0,,,from synthesis at bbadccb; trunks held before the router read the design and the router's own access step: router markers 12533 to 0 in five iterations; then signal 11 writing access points back for the held pins (odb::dbITerm::setAccessPoint); no database
+station-trunk-6,2026-12-26,dac40ec,tas_station,GDS,0.382,,,0.025,,0,,,each held route the first router command of its session on stored access points; two rounds (12 antenna nets repaired after the first); 0 router markers; trunk report 0.00 um; ECO report setup +0.382 hold +0.025; signoff lvs 12 shorts at the trunks' min-area patches (RECT) which the hold did not copy; signoff stopped after lvs
+top-axi-1,2026-12-26,,drumlin_tas,trunk pass,,,,,,,,,from synthesis with the AXI slave's reset masks (ae78459) on station-trunk-6's views; first trunk pass 3 trunks over the antenna ratio and 3 diodes; second pass clknet_5_1_0_core_clk_regs 505 against 200 on Metal4 at another register pin; stage stopped (FLW-0081); a third trunk pass added

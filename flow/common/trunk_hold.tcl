@@ -12,11 +12,75 @@ proc hold_guides {net} {
   }
 }
 
-proc hold_net {net} {
+# The router's patches (the RECT entries of a routed net in DEF), which the wire path iterator skips, by net
+# name. The router took the held trunks for their path shapes alone and laid other nets across a trunk's
+# Metal3 patch at a via stack, 12 shorts at the station (run station-trunk-6). odb gives no reader of a
+# patch's offsets, so they are read back from the DEF writer.
+proc trunk_patches {nets} {
+  set wanted {}
+  foreach net $nets {
+    dict set wanted [$net getName] {}
+  }
+  set file [file join $::env(RESULTS_DIR) trunk_patches.def]
+  write_def $file
+  set stream [open $file]
+  set patches {}
+  set inside 0
+  set current ""
+  set found 0
+  set read 0
+  set seen {}
+  while {[gets $stream line] >= 0} {
+    if {!$inside} {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set current [expr {[dict exists $wanted $name] ? $name : ""}]
+      if {$current ne ""} {
+        dict set seen $name 1
+      }
+    }
+    if {$current eq "" || [string first RECT $line] < 0} {
+      continue
+    }
+    incr found
+    if {[regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $current [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      incr read
+    }
+  }
+  close $stream
+  file delete $file
+  if {[dict size $seen] != [dict size $wanted]} {
+    utl::error FLW 85 "[expr {[dict size $wanted] - [dict size $seen]}] trunk nets not found in the DEF writer's nets"
+  }
+  if {$read != $found} {
+    utl::error FLW 83 "[expr {$found - $read}] trunk patches in a form not read"
+  }
+  utl::info FLW 84 "$read router patches on [dict size $patches] trunk nets"
+  return $patches
+}
+
+proc hold_net {net {patches {}}} {
   set special NULL
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
+    set tech [[ord::get_db] getTech]
+    foreach patch $patches {
+      lassign $patch layer x1 y1 x2 y2
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        utl::error FLW 86 "patch of [$net getName] on unknown layer $layer"
+      }
+      if {$layer ne [lindex $::rules_signal_layers 0]} {
+        odb::dbSBox_create $special $tech_layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -159,6 +223,7 @@ proc trunk_held_route {args} {
   set ::trunk_router_used 1
   set held {}
   set free {}
+  set patches [trunk_patches [rules_trunk_nets]]
   foreach net [rules_trunk_nets] {
     if {[$net getWire] eq "NULL"} {
       continue
@@ -167,7 +232,11 @@ proc trunk_held_route {args} {
     if {![trunk_wire_reaches_pins $net]} {
       lappend free [$net getName]
     } else {
-      lappend held [hold_net $net]
+      set own {}
+      if {[dict exists $patches [$net getName]]} {
+        set own [dict get $patches [$net getName]]
+      }
+      lappend held [hold_net $net $own]
     }
   }
   utl::info FLW 63 "holding [llength $held] routed trunk nets; [llength $free] with a pin off their wire left to the router: [lrange $free 0 9]"

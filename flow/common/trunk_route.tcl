@@ -60,10 +60,12 @@ set failed [route_trunks $drc_report $trunk_names]
 # trunks broke the rule on Metal4 at register clock pins (clknet_5_15_0_core_clk_regs at
 # u_output/in_flight[9], ratio 506 against 200; run top-trunk-1). In the first pass the repair's diodes are
 # legalized with the padding rule while every other cell is held, and fixed like the other trunk cells; their
-# pins get access points in a session of their own, and the second pass routes the trunks to them in this
-# range and fails the stage on any trunk still over the ratio.
+# pins get access points in a session of their own, and the next pass routes the trunks to them in this
+# range. A trunk can break the rule again at another pin once it is routed to its diode (the top's
+# clknet_5_1_0_core_clk_regs, 505 against 200 on Metal4, run top-axi-1), so a second pass repairs as well,
+# and the third fails the stage on any trunk still over the ratio.
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_2_trunks_${step}_antennas.log]
-if {$step eq "route" && $antennas} {
+if {$step in {route again} && $antennas} {
   set known {}
   foreach inst [$block getInsts] {
     dict set known [$inst getName] 1
