@@ -371,7 +371,7 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
    * - TR-10
      - with the access points found under the trunk pass's own layer range, 18 pin vias at ``sg13g2_buf_16`` outputs overhung the pin and left a Metal1 notch, which the full route reported as 37 spacing markers through 64 iterations
      - high
-     - no marker is real by the rule deck: sign-off's ``drc`` passed the final layouts with 25 (station-trunk-3) and 21 (station-trunk-4) of them at these fingers. Access points in a session of their own, points moved to the finger's centre or into the output's 1.28 by 0.33 um bar, and a second trunk pass with the full range inside windows at the pins each left 20 to 37 markers; every form that let the router move the trunks to mend them put trunk wire on Metal3 (8 um in the check pass, 51 um after a released full route, run station-trunk-4). The trunks are now routed on Metal4 and Metal5 alone and held through the whole route, so the markers stay where they are and the trunks stay off the lower layers, but the other nets then cross them (TR-15)
+     - no marker is real by the rule deck: sign-off's ``drc`` passed the final layouts with 25 (station-trunk-3) and 21 (station-trunk-4) of them at these fingers. Access points in a session of their own, points moved to the finger's centre or into the output's 1.28 by 0.33 um bar, and a second trunk pass with the full range inside windows at the pins each left 20 to 37 markers; every form that let the router move the trunks to mend them put trunk wire on Metal3 (8 um in the check pass, 51 um after a released full route, run station-trunk-4). The trunks are now routed on Metal4 and Metal5 alone and held through the whole route, so the trunks stay off the lower layers; once the router read the held trunks in sessions of their own (TR-15) it reported no such marker (run station-trunk-7)
      - the router's count, the trunk report and sign-off ``drc`` (runs/station-trunk-3.rst, runs/station-trunk-4.rst)
    * - TR-11
      - the stations' clock pins on Metal3, under the abstract's obstruction of every layer, take no via stack from the top's trunk: the top's trunk pass shorted 8 trunks to the obstruction there
@@ -396,8 +396,8 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
    * - TR-15
      - with the trunks held as special wiring through the whole route, the router laid other nets across them and did not count it: 28 shorts and 3 Metal2 spacings at the station, for example ``g_link[1].pop_valid`` on Metal3 straight across the via stack of ``clknet_leaf_12_core_clk``; obstructions over every held trunk shape did not keep the other nets off either (33 overlapping pairs on a copy)
      - high
-     - the router reads the design at its first command of a session and keeps it, and the held route had called ``pin_access`` before the hold, so the router kept the trunks as ordinary nets. Each held route is now the first router command of its own session, on access points stored by a session before it, and antenna repair and diode legalization are followed by another access session and another held route. On the station's tree the router then read 196 special nets, ended each round at 0 markers, and no trunk shape overlapped another net's wire (run station-trunk-6)
-     - sign-off ``routing``, ``lvs`` and ``drc`` (runs/station-trunk-5.rst, runs/station-trunk-6.rst)
+     - the router reads the design at its first command of a session and keeps it, and the held route had called ``pin_access`` before the hold, so the router kept the trunks as ordinary nets. Each held route is now the first router command of its own session, on access points stored by a session before it, and antenna repair and diode legalization are followed by another access session and another held route (run station-trunk-6, where 12 shorts remained). The hold copied a trunk's path shapes but not the router's min-area patches, which the path iterator skips, and the remaining shorts were other nets across a trunk's Metal3 patch at a via stack; the hold now reads the patches back from the DEF writer (1,860 on the station's trunks) and holds them too (run station-trunk-7)
+     - sign-off ``routing``, ``lvs`` and ``drc`` (runs/station-trunk-5.rst, runs/station-trunk-6.rst, runs/station-trunk-7.rst)
 
 Review of the AXI slave's reset masks
 -------------------------------------

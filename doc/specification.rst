@@ -225,9 +225,11 @@ A trunk is every net from a clock port, through buffers and the root gates that 
 
 The tree builder places a buffer every 300 um in the station, a spacing that suits Metal4 and Metal5 wire. A gate whose registers lie more than 400 um apart (half-perimeter) is cloned before the tree is built, so that each copy drives the registers of one stretch in x from their center, with the gate's clock, enable and test enable. Without the clones, link 0's crossing gate, whose registers span 1.46 mm, set the depth of the whole tree, and latency balancing delayed every other branch to match it.
 
-Detailed routing starts with the trunks. Access points for every pin are found first, in a session of their own with the full layer range, and a trunk pin's point on a Metal1 finger narrower than 0.3 um is moved to the finger's centre. The trunks are then routed alone with the router's layers set to Metal4 and Metal5, so each trunk pin is reached by a via stack and no trunk has wire below Metal4. The trunks' antenna ratio is judged there, while they are the only nets with wire: a trunk over the ratio gets a diode from the repair, legalized with the padding rule and fixed like the other trunk cells, access points are found again for the diodes' pins, and a second trunk pass routes the trunks to them and stops the stage on any trunk still over the ratio. The routed trunks are then held as fixed wiring through the whole route of every other net and through each antenna repair after it, which therefore never takes a trunk's wire away, and are ordinary routed nets again afterwards. The ECO stages hold the trunks in the same way while they route the nets that they change. The stage writes the trunk report on its result and stops when it is not empty.
+Detailed routing starts with the trunks. Access points for every pin are found first, in a session of their own with the full layer range, and a trunk pin's point on a Metal1 finger narrower than 0.3 um is moved to the finger's centre. The trunks are then routed alone with the router's layers set to Metal4 and Metal5, so each trunk pin is reached by a via stack and no trunk has wire below Metal4. The trunks' antenna ratio is judged there, while they are the only nets with wire. A trunk over the ratio gets a diode from the repair, legalized with the padding rule and fixed like the other trunk cells, access points are found again for the diodes' pins, and the next trunk pass routes the trunks to them. Two passes repair in this way, since a trunk routed to its diode can break the ratio at another pin, and a third stops the stage on any trunk still over the ratio.
 
-A held trunk's pin via on an ``sg13g2_buf_16`` output finger stands 0.215 um from the cell's own supply finger, which the router reports as a Metal1 spacing violation that it cannot mend; the rule deck passes these places (sign-off ``drc``, runs station-trunk-3 and station-trunk-5). Letting the router move the trunks to mend them put trunk wire on Metal3 (runs/station-trunk-4.rst).
+The routed trunks are then held as fixed wiring, with the router's min-area patches, through the whole route of every other net and through each antenna repair after it, which therefore never takes a trunk's wire away, and are ordinary routed nets again afterwards. The router reads the design once a session, at its first command, so each held route is the first router command of its own session, on access points stored by the session before it. An antenna repair or a diode legalization after a held route is followed by another access session and another held route. The ECO stages route the nets that they change in the same way. The stage writes the trunk report on its result and stops when it is not empty.
+
+Held in this way, the router ends each round with no marker, including at the held pin vias on ``sg13g2_buf_16`` output fingers, where it used to report Metal1 spacing (runs/station-trunk-7.rst).
 
 Clocks and modes
 ----------------

@@ -231,8 +231,13 @@ $(TOP)/5_1_grt.odb: $(TOP)/3_place.odb $(TOP_STAMPS)/route
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP_STAMPS)/detail
 	$(call route_stage,drumlin_tas)
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb
-	$(call orfs,drumlin_tas) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# finishing, with the supply bridges at the die's edges removed before the final report (flow/common/supply_stubs.tcl)
+$(TOP_STAMPS)/final: FORCE
+	python3 flow/stamp.py $@ flow/common/supply_stubs.tcl
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb $(TOP_STAMPS)/final
+	$(call orfs,drumlin_tas) POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/supply_stubs.tcl do-6_1_fill
+	$(call orfs,drumlin_tas) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # top ECO: the station's scripted stage in the variant eco, then rounds in the variants eco2, eco3 and eco4,
 # each on the one before; eco4's 6_final is the top's final layout. The first round judges the nets that it
