@@ -357,6 +357,7 @@ module drumlin_tas
     .clk             (core_clk),
     .rst_n           (regs_rst_n),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),

@@ -38,12 +38,18 @@ module tas_axi_slave (
   logic engine_rst_n;
   logic core_running;
   logic core_open;
-  logic port_open;
+  logic port_rst_n;
+  logic ready_rst_n;
 
   logic write_ready;
   logic read_ready;
   logic write_response;
   logic read_response;
+  logic next_write_ready;
+  logic next_read_ready;
+  logic next_write_response;
+  logic next_read_response;
+  logic port_write_ready;
   logic idle;
   logic write_waiting;
   logic write_accept;
@@ -72,24 +78,17 @@ module tas_axi_slave (
 
   assign engine_rst_n = test_mode ? axi_rst_n : reset_synced_n;
 
-  // The ready and valid outputs are masked straight from the reset ports, so that no transfer is taken and no
-  // response is shown at the port from the fall of a reset on, while the engine's own reset follows on axi
-  // clock edges. The engine's handshake keeps the unmasked ready, so axi_rst_n reaches no data input but its synchronizer's. In test
-  // mode the registers are reset straight from core_rst_n, so it masks the ready outputs and the handshake.
-  assign core_open = core_rst_n || !test_mode;
-  assign port_open = axi_rst_n && core_open;
-
-  assign s_axi_awready = write_ready && port_open;
-  assign s_axi_wready = write_ready && port_open;
-  assign s_axi_arready = read_ready && port_open;
-  assign s_axi_bvalid = write_response && axi_rst_n;
-  assign s_axi_rvalid = read_response && axi_rst_n;
-
   // handshakes
   assign idle = !(write_ready || read_ready || request_valid || write_response || read_response);
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
+  assign core_open = core_rst_n || !test_mode;
   assign write_accept = write_ready && core_open && write_waiting;
   assign read_accept = read_ready && core_open && s_axi_arvalid;
+
+  assign next_write_ready = idle && core_running && write_waiting;
+  assign next_read_ready = idle && core_running && s_axi_arvalid && !write_waiting;
+  assign next_write_response = (request_valid && request_write) || (write_response && !s_axi_bready);
+  assign next_read_response = (request_valid && !request_write) || (read_response && !s_axi_rready);
 
   always_ff @(posedge clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
@@ -99,11 +98,43 @@ module tas_axi_slave (
       write_response <= 1'b0;
       read_response  <= 1'b0;
     end else begin
-      write_ready    <= idle && core_running && write_waiting;
-      read_ready     <= idle && core_running && s_axi_arvalid && !write_waiting;
+      write_ready    <= next_write_ready;
+      read_ready     <= next_read_ready;
       request_valid  <= write_accept || read_accept;
-      write_response <= (request_valid && request_write) || (write_response && !s_axi_bready);
-      read_response  <= (request_valid && !request_write) || (read_response && !s_axi_rready);
+      write_response <= next_write_response;
+      read_response  <= next_read_response;
+    end
+  end
+
+  // port copies of the ready and valid flops
+  // The ports are driven by copies that are also cleared straight from the reset ports, so that the master
+  // sees no transfer taken and no response from the fall of a reset on, while the engine's own reset follows
+  // on axi clock edges and axi_rst_n reaches no data input but its synchronizer's. With test_mode high the
+  // registers are reset straight from core_rst_n, which clears the ready copies and stops the engine's
+  // handshake as well.
+  assign port_rst_n = axi_rst_n && engine_rst_n;
+  assign ready_rst_n = port_rst_n && core_open;
+
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      port_write_ready <= 1'b0;
+      s_axi_arready    <= 1'b0;
+    end else begin
+      port_write_ready <= next_write_ready;
+      s_axi_arready    <= next_read_ready;
+    end
+  end
+
+  assign s_axi_awready = port_write_ready;
+  assign s_axi_wready = port_write_ready;
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_bvalid <= next_write_response;
+      s_axi_rvalid <= next_read_response;
     end
   end
 

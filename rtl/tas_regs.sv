@@ -6,6 +6,7 @@ module tas_regs
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  input  logic                           test_mode,
 
   // request from the AXI slave
   input  logic                           request_valid,
@@ -75,6 +76,7 @@ module tas_regs
   logic link_enable_clk;
   logic read_clk;
   logic response_clk;
+  logic response_rst_n;
 
   // one action per request
   // the request stays high for one axi cycle, two core edges, and only the
@@ -158,10 +160,13 @@ module tas_regs
   assign write_error = !writable || !in_range;
 
   // response
-  // The response has no reset and is loaded on every edge of a reset, so a request that the slave accepted
-  // just before the registers' reset is answered with a value that the register holds before or after it.
-  // Every gate here also opens during reset, because simulators act on the falling edge of an asynchronous
-  // reset and a reset net that starts low has none.
+  // With test_mode high the register reset follows core_rst_n at once, so the response flops are left out of
+  // it there and loaded on every edge of the reset: a read that the slave took just before the fall returns
+  // the register's value from before or after it, not a cleared word. In functional mode the register reset
+  // comes long after the slave's last transfer. Every gate here also opens during reset, because simulators
+  // act on the falling edge of an asynchronous reset and a reset net that starts low has none.
+  assign response_rst_n = rst_n || test_mode;
+
   tas_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_take || !rst_n),
@@ -169,8 +174,12 @@ module tas_regs
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    response_data <= read_value;
+  always_ff @(posedge read_clk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
+      response_data <= '0;
+    end else begin
+      response_data <= read_value;
+    end
   end
 
   tas_clock_gate u_response_gate (
@@ -180,8 +189,12 @@ module tas_regs
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk) begin
-    response_error <= request_write ? write_error : !mapped;
+  always_ff @(posedge response_clk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
+      response_error <= 1'b0;
+    end else begin
+      response_error <= request_write ? write_error : !mapped;
+    end
   end
 
   // latency and link enables

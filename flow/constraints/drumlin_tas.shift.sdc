@@ -57,10 +57,6 @@ set_output_delay {*}[at_mean_arrival axi_clk] -min 0.0 $axi_outputs
 # asserted with no relation to any clock and released through synchronizers; bound to one receive period
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n axi_rst_n}]
-# The reset ports also mask the AXI handshake outputs through one gate each. That path gets the same 8.0 ns
-# inside the block, and the bound adds the outputs' 8.3 ns budget, which the timer counts in a path to a port.
-set_max_delay [expr {8.0 + 8.3}] -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] \
-  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # clock crossings
 # wake_pending leaves each station on rx_clk and is synchronized on core_clk; bound it to one receive period
