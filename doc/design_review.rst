@@ -402,7 +402,7 @@ The revision after release 1.0.2 ends every trunk at standard-cell pins, gives t
 Review of the AXI slave's reset masks
 -------------------------------------
 
-The AXI slave's ready and valid outputs were masked straight from the reset ports, so that the master sees no transfer taken and no response once a reset has fallen, and the register block's response flops lost their reset. A reviewer with only the requirements, the specification and the interface document worked the change through edge by edge, on the form in which the masked ready outputs also stopped the engine's handshake in functional mode (AX-1 to AX-5), and a second reviewer worked the form that landed (AX-6 to AX-10). The second review also found six places where the two documents disagreed on the slave's resets, which were brought into line. The bench's ``registers`` run covers the change with ``reset_held_response`` and ``test_mode_reads``, which both fail on the slave before the change.
+The AXI slave's ready and valid outputs are cleared straight from the reset ports, so that the master sees no transfer taken and no response once a reset has fallen, and with ``test_mode`` high the register block's response flops are left out of the register reset. A reviewer with only the requirements, the specification and the interface document worked the change through edge by edge on a first form, in which gates on the outputs masked them and also stopped the engine's handshake in functional mode (AX-1 to AX-5). A second reviewer worked the form with the engine's handshake unmasked (AX-6 to AX-10) and found six places where the two documents disagreed on the slave's resets, which were brought into line. CI's early sign-off and the top's first ECO round found the last two (AX-11 and AX-12), which gave the form that landed: flop copies of the ready and valid outputs with asynchronous clears, and response flops that keep their reset in functional mode. The bench's ``registers`` run covers the change with ``reset_held_response`` and ``test_mode_reads``, which both fail on the slave before the change.
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +425,8 @@ The AXI slave's ready and valid outputs were masked straight from the reset port
    * - AX-3
      - the new paths from a reset port through the masks to the five outputs had no bound, and against the outputs' 8.3 ns budget a plain 8.0 ns bound leaves -0.3 ns before any gate
      - medium
-     - each path from ``core_rst_n`` or ``axi_rst_n`` to those five outputs is bound to the other reset paths' 8.0 ns inside the block plus the outputs' 8.3 ns budget, with the reason in the constraints
-     - sign-off ``slack``, ``constrained`` and ``exceptions`` at the top
+     - no path runs from a reset port to an output: the five outputs are flops, and the reset reaches their asynchronous clears within the 8.0 ns of every other reset path (AX-11)
+     - sign-off ``slack``, ``constrained`` and ``sdc`` at the top
    * - AX-4
      - with ``test_mode`` high, a read whose ready output the mask hid at the fall of ``core_rst_n`` was still taken by the engine and answered, a response without a handshake at the port
      - low
@@ -460,5 +460,15 @@ The AXI slave's ready and valid outputs were masked straight from the reset port
    * - AX-10
      - the paths from the reset ports through the masks had no published delay, and the split window left out the delay inside the block
      - low
-     - the paths are bound to 8.0 ns inside the block (AX-3), which the interface now gives in the Ports sentence and in the split window; paths that act only with ``test_mode`` high and ``scan_en`` low at full speed are timed in neither mode, as before the change
+     - the paths end at the output flops' clears (AX-3, AX-11), bound to 8.0 ns, which the interface gives in the split window; paths that act only with ``test_mode`` high and ``scan_en`` low at full speed are timed in neither mode, as before the change
      - sign-off ``slack`` and ``exceptions`` at the top
+   * - AX-11
+     - with gates on the outputs, a path from ``axi_rst_n`` to ``BVALID`` needs the outputs' 8.3 ns budget on top of its bound, and a bound of 16.3 ns is beyond the specification's 8.0 ns limit on a path's maximum delay (CI's early sign-off, ``sdc``: ``set_max_delay: 16.3 (at most 8)``)
+     - high
+     - the ports are driven by copies of the engine's ready and valid flops, cleared asynchronously by the reset ports and released by the engine's reset, so every output is a flop again and each reset path ends at a flop's clear
+     - sign-off ``sdc``, ``constrained`` and ``slack`` at the top; ``reset_held_response`` and ``test_mode_reads``
+   * - AX-12
+     - with no reset on the register block's response flops, synthesis turned the read value's zero default into a synchronous reset gate in front of ``response_data``, and the top's first ECO round ended 0.401 ns short of setup at ``u_regs/response_data[17]`` (run top-axi-3)
+     - high
+     - the response flops keep the register reset in functional mode and leave it only with ``test_mode`` high, which the test-mode reads need
+     - sign-off ``slack`` at the top; ``test_mode_reads``

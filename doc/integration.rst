@@ -128,7 +128,7 @@ Budgets count from the mean clock arrival at the block's registers. Each input i
 Resets and test ports
 ---------------------
 
-``core_rst_n``, ``rx_rst_n`` and ``axi_rst_n`` are asynchronous, active low and released through synchronizers inside the block. Their minimum lengths and windows are in the interface document (Drumlin-TAS interface, Resets). Each port drives one tree of ``sg13g2_buf_8`` at the top into the stations. With ``test_mode`` high, each reset reaches its flops directly, and a path from a reset port to any flop is bound by one receive period (8.0 ns); the block's flat timing holds that bound. ``axi_rst_n`` also masks ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` through one gate each, and ``core_rst_n`` masks the three ready outputs with ``test_mode`` high, so these are combinational paths from a reset port to an output, bound by the same 8.0 ns.
+``core_rst_n``, ``rx_rst_n`` and ``axi_rst_n`` are asynchronous, active low and released through synchronizers inside the block. Their minimum lengths and windows are in the interface document (Drumlin-TAS interface, Resets). Each port drives one tree of ``sg13g2_buf_8`` at the top into the stations. With ``test_mode`` high, each reset reaches its flops directly, and a path from a reset port to any flop is bound by one receive period (8.0 ns); the block's flat timing holds that bound. ``axi_rst_n`` also clears ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` at once through their flops' asynchronous resets, and ``core_rst_n`` clears the three ready outputs with ``test_mode`` high.
 
 ``scan_en`` and ``test_mode`` are held low in functional mode. In scan shift every clock runs at 25 MHz with both high. The block has 36 chains, each within one clock domain, stitched by location. Chain ``k`` of station ``s`` is on ``scan_in[8s + k]`` and ``scan_out[8s + k]``.
 

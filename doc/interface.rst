@@ -79,7 +79,7 @@ Ports
      - test
      - scan chains 0 to 31 are the stations' (eight each, station 0 first), 32 to 35 the top's own
 
-Every output is driven by a flip-flop, and ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are also gated by the reset ports. ``out_*`` change only on rising edges of ``core_clk``, except that they fall to zero when ``core_rst_n`` falls. ``s_axi_*`` outputs change only on rising edges of ``axi_clk``, except that those five fall as soon as ``axi_rst_n`` falls, within 8.0 ns. Test mode adds further exceptions (see Test mode).
+Every output is driven by a flip-flop. ``out_*`` change only on rising edges of ``core_clk``, except that they fall to zero when ``core_rst_n`` falls. ``s_axi_*`` outputs change only on rising edges of ``axi_clk``, except that ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` fall as soon as ``axi_rst_n`` falls. Test mode adds further exceptions (see Test mode).
 
 Link records
 ------------

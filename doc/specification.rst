@@ -204,7 +204,7 @@ The receive side of a link FIFO is never reset asynchronously, because its write
 
 Registers and counters (``tas_regs``) are reset at the 16th or 17th core edge after ``core_rst_n`` falls, through a synchronizer and a counter on the always-on core branch, and released two core edges after it rises. By then the AXI slave, which sees ``core_rst_n`` through a ``tas_sync`` on ``axi_clk``, has dropped its ready outputs and finished a transfer that it accepted, so no transfer is accepted while the registers are in reset. Every flop with a reset that drives a signal between the core and AXI domains is reset on its own clock edge.
 
-The slave's ready and valid outputs are also masked at the port straight from ``axi_rst_n``, and its ready outputs from ``core_rst_n`` in test mode, where the registers are reset straight from the port. The master therefore sees no transfer taken and no response from the fall of ``axi_rst_n`` on, and with ``test_mode`` high no transfer taken from the fall of ``core_rst_n`` on. In functional mode the engine's own handshake keeps the unmasked ready flops, so ``axi_rst_n`` reaches no flop's data input but its synchronizer's. A handshake that the mask hides at the first or second AXI edge after the fall can still be applied in full, with no response, as for a transaction in progress. In test mode ``core_rst_n`` masks the engine's handshake too. The request to the core side is loaded at every AXI edge at which a ready flop is high, not only at a handshake, so a fall of ``core_rst_n`` at an edge can stop ``request_valid`` but never leaves it high over a request that was not loaded. The register block's response flops have no reset and are loaded at every core edge of a register reset. In functional mode a read is answered long before the delayed register reset, with the value from before it. With ``test_mode`` high, where the register reset follows the port at once, a read taken just before the fall returns the value that the register held before it or its reset value.
+The slave's ready and valid outputs are driven by copies of the engine's ready and valid flops that are also cleared straight from ``axi_rst_n``, and the ready copies from ``core_rst_n`` in test mode, where the registers are reset straight from the port. The master therefore sees no transfer taken and no response from the fall of ``axi_rst_n`` on, and with ``test_mode`` high no transfer taken from the fall of ``core_rst_n`` on. In functional mode the engine's own handshake keeps its own ready flops, so ``axi_rst_n`` reaches no flop's data input but its synchronizer's. A handshake that the cleared copies hide at the first or second AXI edge after the fall can still be applied in full, with no response, as for a transaction in progress. In test mode ``core_rst_n`` stops the engine's handshake too. The request to the core side is loaded at every AXI edge at which a ready flop is high, not only at a handshake, so a fall of ``core_rst_n`` at an edge can stop ``request_valid`` but never leaves it high over a request that was not loaded. In functional mode a read is answered long before the delayed register reset, with the value from before it. With ``test_mode`` high, where the register reset follows the port at once, the register block's response flops are left out of that reset and are loaded at every core edge of it, so a read taken just before the fall returns the value that the register held before it or its reset value.
 
 In ``test_mode`` every reset synchronizer and every delayed reset (the registers' reset counter and the receive side's synchronous reset) is bypassed, and the reset ports drive the flops directly. The AXI slave's sample of ``core_rst_n``, which is a data input and not a reset, is not bypassed. The reset ports must then change with the tester's setup and hold margins to every running clock, because a port that changes near an edge reaches data inputs and several reset flops of one word at once.
 
@@ -344,7 +344,7 @@ Budgets
      - registered at the top's east edge
    * - AXI
      - 8.3 ns in and out of 16.632 ns
-     - registered in ``tas_axi_slave``; the ready and valid outputs pass one mask gate after their flop, and the path from a reset port through it is bound to 8.0 ns
+     - registered in ``tas_axi_slave``
    * - crossings
      - 8.0 ns on Gray pointers and asynchronous resets
      - one receive period
@@ -668,6 +668,6 @@ The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run 
    * - 2e34357
      - ``tas_ring_ram``: each SRAM port's clock pin is driven through a ``tas_clock_gate`` enabled by that port's memory enable (``A_MEN``, ``B_MEN``), with ``scan_en`` as test enable
      - trunk rule report on station-eco-4: ``trunk layers: 238 trunk nets, 1179 shapes and 10984.35 um on Metal1, Metal2, Metal3 beyond a pin's via stack``; the ungated trunk ended at the 32 SRAM clock pins, Metal2 shapes under the macro's Metal3 and Metal4 obstruction that take no via stack (29 of the 98 router markers of the first trunk-routing attempt, runs/station-trunk-2.rst); the SRAM does nothing on an edge with its memory enable low, so every output is unchanged in every cycle
-   * - ae78459
-     - ``tas_axi_slave``: ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are masked at the port by ``axi_rst_n``, and the ready outputs by ``core_rst_n`` with ``test_mode`` high, which also stops the engine's handshake there; the request is loaded at every AXI edge with a ready flop high. ``tas_regs``: ``response_data`` and ``response_error`` have no reset and load at every core edge of a register reset
+   * - ae78459, af576cd
+     - ``tas_axi_slave``: ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are driven by copies of the engine's ready and valid flops, cleared asynchronously by ``axi_rst_n`` and the ready copies by ``core_rst_n`` with ``test_mode`` high, which also stops the engine's handshake there; the request is loaded at every AXI edge with a ready flop high. ``tas_regs``: ``response_data`` and ``response_error`` leave the register reset with ``test_mode`` high and are loaded at every core edge of it. The first commit used gates on the outputs, which needed a 16.3 ns bound against the specification's 8.0 ns, and response flops with no reset, which cost 0.401 ns of setup (design review AX-11 and AX-12)
      - bench on the RTL of commit 7991439: with ``test_mode`` high a read of ``ID`` taken at the third AXI edge after the fall of ``core_rst_n``, while the registers were in reset, returned ``00000000`` with ``OKAY`` (``read taken at AXI edge 265 while core_rst_n is low``), against the requirements' rule that no port accepts a transfer while the logic behind it is in reset; ``BVALID`` stayed high at the first and second AXI edges after the fall of ``axi_rst_n`` (``BVALID 1 RVALID 0 at AXI edge 65 or later, with axi_rst_n low since edge 63``), against AMBA AXI and ACE Protocol Specification, section A3.1.2 (Reset), where a slave drives ``BVALID`` and ``RVALID`` low during reset
