@@ -422,7 +422,7 @@ Mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 in control logic at each level, and runs that level's bench list against each one. The station is tested through the top's bench, with ``workload`` and ``bypass`` in its own list. ``bypass`` is there because the station's draw holds test-mode logic that ``workload`` never reaches.
 
-The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` at both levels on the RTL in which each SRAM port's clock has a gate of its own. Both levels drew the same mutants as on the RTL before that change, with the same verdicts. A second pair of runs on the same RTL and bench, with ``bypass`` in the station's list, gave the same draw and verdicts (mutants check 754 s at the top and 218 s at the station). On the RTL with the AXI slave's reset masks (commit ae78459) the top drew the same mutations, two of them under new numbers (6 is now 7 and 29 is now 30) and one on a line moved by the change (``tas_regs.sv`` 288 is now 282), and caught 27 of 30 and 17 of 20 again (mutants check 918 s); the station's RTL did not change.
+The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` at both levels on the RTL in which each SRAM port's clock has a gate of its own. Both levels drew the same mutants as on the RTL before that change, with the same verdicts. A second pair of runs on the same RTL and bench, with ``bypass`` in the station's list, gave the same draw and verdicts (mutants check 754 s at the top and 218 s at the station). On the RTL with the AXI slave's reset repair (commit af576cd) the top drew the same mutations, one under a new number (6 is now 7) and one on a line moved by the change (``tas_regs.sv`` 288 is now 295), and caught 27 of 30 and 17 of 20 again (mutants check 1,425 s); the station's RTL did not change.
 
 .. list-table::
    :header-rows: 1
@@ -514,13 +514,13 @@ Checks of that kind were tried on a copy of the bench, with modules bound into t
      - Holds station 3's receive hold counter in reset at 32, so its receive root gate never closes. The gate already passes the edge that samples a record, because its enable takes ``link_valid`` from the ports, so only power changes, and only a check of the root gate's output can catch it.
    * - top
      - all
-     - 30
+     - 29
      - ``rtl/tas_ring.sv:230: u_station2.g_link[1].u_ring.candidate_valid is never reset``
      - Equivalent at the ports. The flop is loaded from release flags that the same reset clears, so it is zero from the first core edge of the reset. Its readers, the sorter's transport register and ``wake_busy``, are in reset until long after.
    * - top
      - control
      - 99
-     - ``rtl/tas_regs.sv:282: 'high == '1' stuck at 0 in 'low_full && high == '1', in the logic of u_regs.g_counter[10].saturated``
+     - ``rtl/tas_regs.sv:295: 'high == '1' stuck at 0 in 'low_full && high == '1', in the logic of u_regs.g_counter[10].saturated``
      - Not caught. ``STORED[10]`` wraps instead of saturating, which takes 2^32 events, about 69 s of traffic at one record every two receive cycles. No short test reaches it from the ports, and a preset of the counter is neither allowed by sign-off nor possible in its flattened netlist (see above).
    * - top
      - control
