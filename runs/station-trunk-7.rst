@@ -39,13 +39,41 @@ On the final layout (``make rule-reports``, ``gated_flops.tcl``, ``clock_arrival
 Sign-off
 --------
 
+The first whole run on the final layout found no short and no rule-deck marker; ``routing``, ``lvs`` and ``drc``
+failed only because their pending rows had nothing left under them:
+
 .. code-block:: text
 
    FAIL  routing      6 of 7 items passed, 401 s
            fail pending/*: nothing fails under the pending row tas_station:routing: remove the row
    FAIL  lvs          10 of 11 items passed, 1135 s
            fail pending/*: nothing fails under the pending row tas_station:lvs: remove the row
-   PASS  slack        39 of 39 items passed, 1361 s
+   FAIL  drc          3 of 4 items passed, 3629 s
+           fail pending/*: nothing fails under the pending row tas_station:drc: remove the row
 
-The shorts of runs station-trunk-5 and station-trunk-6 are gone from ``routing`` and ``lvs``; both fail only
-because their pending rows had nothing left under them, and the rows are removed.
+With the three rows removed, a second whole run on the same layout (runs/excerpts/signoff_tas_station.txt)
+gives ``SIGNOFF PASS tas_station: 30 passed``. Its figures: setup +0.381 ns, hold +0.042 ns (fast corner),
+19.93 mW, static drop 0.07%, 28,811 placed cells, 549,346 um2 of cells, 1,890,465 um of wire, mutants 26 of
+30 and 18 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - station-trunk-5
+     - station-trunk-7
+   * - shorts in sign-off ``routing`` and ``lvs``
+     - 28 and 14
+     - 0 and 0
+   * - rule-deck markers (``drc``)
+     - 3 (M2.b)
+     - 0
+   * - router markers at the end of the route stage
+     - 1
+     - 0
+   * - setup and hold at sign-off
+     - +0.373 and +0.046 ns
+     - +0.381 and +0.042 ns
+   * - ``core_clk`` insertion
+     - 1.804 ns
+     - 1.851 ns
