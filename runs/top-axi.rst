@@ -48,3 +48,52 @@ reset on the response flops, synthesis had made the read value's zero default a 
 front of them. Meanwhile CI's early sign-off failed ``sdc`` on the 16.3 ns bound that the gated outputs
 needed (``set_max_delay: 16.3 (at most 8)``). The run was stopped, and the RTL gives the ports flop copies
 with asynchronous clears and keeps the response flops' reset in functional mode (commit af576cd).
+
+top-axi-4: the top on the repaired RTL
+--------------------------------------
+
+From synthesis at commit af576cd on station-trunk-7's views, at eleven threads:
+
+.. code-block:: text
+
+   [INFO FLW-0050] 35 delay buffers at the axi_clk root; axi_clk registers -0.077 ns ahead
+   5_2_trunks        1 trunk net over the antenna ratio, 1 diode; again and final: 0
+   5_2_route_0..2    [INFO FLW-0084] 2149 router patches on 323 trunk nets
+                     router markers 11460 ... 0; 1145 ... 0; 183 ... 0 (70, 1, 0 antenna nets)
+   trunk layers: 323 trunk nets, 0 shapes and 0.00 um on Metal1, Metal2, Metal3 beyond a pin's via stack
+   [INFO FLW-0087] removed 8 TopMetal1 supply shapes joined to nothing
+   ECO rounds (nets routed again; setup and hold on the ECO's own extraction)
+     eco    55   +0.0609 ns  +0.0211 ns
+     eco2    0   +0.0609 ns  +0.0211 ns
+     eco3   34   +0.1481 ns  +0.0210 ns
+     eco4   18   +0.1667 ns  +0.0211 ns
+
+On the final layout (``make rule-reports``, ``gated_flops.tcl``, ``clock_arrivals.tcl``):
+
+.. code-block:: text
+
+   trunk layers: 323 trunk nets, 0 shapes and 0.00 um on Metal1, Metal2, Metal3 beyond a pin's via stack
+   reserved tracks: 0 block shapes on Metal5 within 0.31 um of a reserved track
+   padding: 0 of 3994 listed cells without one free site on each side
+   drumlin_tas: 20499 of 20662 flops behind a clock gate, 99.2% (limit 90%)
+   drumlin_tas core_clk   2371 clock pins (0 on SRAMs), insertion delay 3.973 ns, spread 0.333 ns (3.813 to 4.146)
+   drumlin_tas axi_clk      75 clock pins (0 on SRAMs), insertion delay 4.245 ns, spread 0.030 ns (4.226 to 4.256)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-eco-14 (release 1.0.2's structure)
+     - top-axi-4
+   * - trunk wire on Metal1 to Metal3
+     - 11,403 um
+     - 0.00 um
+   * - ``core_clk`` insertion at the top's registers
+     - 5.02 ns
+     - 3.973 ns
+   * - ``axi_clk`` balance chain
+     - 45 buffers
+     - 35 buffers
+   * - ECO report, setup and hold
+     - +0.121 and +0.024 ns
+     - +0.167 and +0.021 ns

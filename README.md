@@ -8,7 +8,7 @@ The picture shows the routed station `tas_station` from its final GDS (run stati
 
 ![Routed top level](doc/images/drumlin_tas_routed.png)
 
-The routed top `drumlin_tas` (run top-eco-14, the fourth round of its ECO): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
+The routed top `drumlin_tas` (run top-axi-4, the fourth round of its ECO): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
 
 ## Status
 
@@ -37,14 +37,14 @@ Open items:
 | placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160; 138,289 routed (4 x 29,030 + 22,169) | synth-depth, station-place-6, top-place-2; station-eco-4 and top-eco-14 |
 | outline | station 1,522,000 um2, top 7,070,000 um2 | 3,049.92 by 498.96 um (1,521,788 um2) and 3,400.32 by 2,079.0 um (7,069,265 um2) | signoff `goals` |
 | start utilization | station 53%, top 50% | station 53.2%, top 44.7% of the rows east of the stations; CI's placed-design check reads 53.0% at the station on its own measure | `flow/reports/utilization.tcl` on the placements of station-trunk-3 and top-trunk-3; `make station-check` on station-trunk-6's placement |
-| flops behind clock gates | at least 90% | station 97.4% (station-trunk-7); top 99.2% with the stations' flops (93.6% of the top's own, top-eco-14) | `make gated-flops` |
-| core clock insertion | about 2.0 ns in a station, about 3.5 ns to any register | 1.851 ns in the station (station-trunk-7, was 2.49 ns); 5.02 ns at the top (top-eco-14, not yet rebuilt); the top's `axi_clk` balance chain is 35 buffers on the revised station (top-axi-3, was 45) | `make clock-arrivals`; runs/top-axi.rst |
+| flops behind clock gates | at least 90% | station 97.4% (station-trunk-7); top 99.2% with the stations' flops (93.4% of the top's own, top-axi-4) | `make gated-flops` |
+| core clock insertion | about 2.0 ns in a station, about 3.5 ns to any register | 1.851 ns in the station (station-trunk-7, was 2.49 ns); 3.973 ns to the top's own registers (top-axi-4, was 5.02 ns); the top's `axi_clk` balance chain is 35 buffers (was 45) | `make clock-arrivals`; runs/top-axi.rst |
 | static IR drop | 2% in a station, 1% at the top | station 0.07% (station-trunk-7); top 0.77% (top-eco-14) | signoff |
 | idle standard-cell power | at most 16% of full load | 9.95% (10.47 mW against 105.17 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-eco-4 and top-eco-14 |
 | mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 18 of 20 (station-trunk-7's sign-off); top 27 of 30 and 17 of 20 (commit af576cd); every survivor is named in the specification (Bench tests, Mutants) | signoff `mutants` |
-| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports` on station-trunk-7 and top-eco-14 |
-| listed cells padded | all | 0 of 6,244 unpadded at the station (station-trunk-7), 0 of 3,935 at the top (top-eco-14) | same |
-| clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 0.00 um at the station (station-trunk-7, was 10,984 um); 11,403 um on the top's final layout (top-eco-14, before the trunk stage; miss), 0.00 um at the end of the rebuilt top's route stage (top-axi-3) | same; route stage |
+| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports` on station-trunk-7 and top-axi-4 |
+| listed cells padded | all | 0 of 6,244 unpadded at the station (station-trunk-7), 0 of 3,994 at the top (top-axi-4) | same |
+| clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 0.00 um at the station (station-trunk-7, was 10,984 um) and on the top's final layout (top-axi-4, was 11,403 um) | same |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-eco-4 and top-eco-14 |
 | reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit af576cd; 7 pass on the netlists of station-eco-4 and top-eco-14 (commit 0e1dc0c), not yet run on the rebuilt levels | `tests/resets/run.sh` |
 | hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); every port within 13 ps at each corner | `make handoff-check` on top-eco-14 (handoff-views-4, commit 0e1dc0c) |
