@@ -97,3 +97,29 @@ On the final layout (``make rule-reports``, ``gated_flops.tcl``, ``clock_arrival
    * - ECO report, setup and hold
      - +0.121 and +0.024 ns
      - +0.167 and +0.021 ns
+
+Sign-off of top-axi-4
+---------------------
+
+The whole run on the final layout (``signoff run signoff/drumlin_tas.toml``) had passed ``slack`` (39 of 39),
+``electrical``, ``sdc``, ``gatesim``, ``grid``, ``corners`` and the function and structure checks when this
+record was written, and had failed three:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 155 s
+           fail reset/core_rst_n: axi_rst_n to u_axi_slave.s_axi_arready: stage 1 of 2 (u_axi_slave.s_axi_arready)
+           must feed one flip-flop of its own clock and nothing else, and feeds s_axi_arready, ...
+   FAIL  clocks       20 of 22 items passed, 595 s
+           fail slew/func/typ_1p20V_25C: 150.64 ps (at most 150), u_sector_sort/first[95]$_DFF_PN0_/CLK; 2 of 2478 pins over
+   FAIL  ir           0 of 2 items passed, 700 s
+           fail drop/VSS: 1.1376 % (at most 1), 13.7 mV at clkbuf_3_7_0_rx_clk_regs (18, 1323.39)
+           fail drop/VDD: 1.9124 % (at most 1), 22.9 mV at u_root_gate0/place8308 (3.33, 1326.95)
+
+``crossings`` took the AXI slave's port copies, which ``axi_rst_n`` clears directly, for reset synchronizers;
+they have a listed scheme now, with its reason, and the check alone then passes (9 of 9). The clock slew is
+0.64 ps over at two pins at the typical corner and needs the leaf buffer sized after the last ECO round. The
+drop is worst in the west channel beside station 1, where the revised grid has no TopMetal1 column (the
+earlier grid gave 0.77%). Both stand in ``signoff/pending``; neither has been worked on. ``lvs``, ``drc`` and
+the remaining checks were still running, and flat timing, the hand-off views and their checks were not run on
+this layout.

@@ -106,6 +106,14 @@ to = ["u_station*.core_rst_n", "u_station*.rx_rst_n"]
 modes = ["func"]
 reason = "passed to the stations, whose own reset synchronizers release them; the station's sign-off checks those"
 
+# the AXI slave's port copies of its ready and valid flops
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_slave.s_axi_arready", "u_axi_slave.s_axi_awready", "u_axi_slave.s_axi_bvalid", "u_axi_slave.s_axi_rvalid"]
+modes = ["func"]
+reason = "cleared at once by axi_rst_n so that the port shows no transfer or response during the reset, and released by the engine's synchronized reset two or three AXI edges after the port rises; their data inputs are the engine's own flops' next values, so the release edge never comes from the port"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "axi_rst_n"]
