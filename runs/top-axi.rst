@@ -102,7 +102,7 @@ Sign-off of top-axi-4
 ---------------------
 
 The whole run on the final layout (``signoff run signoff/drumlin_tas.toml``) had passed ``slack`` (39 of 39),
-``electrical``, ``sdc``, ``gatesim``, ``grid``, ``corners`` and the function and structure checks when this
+``electrical``, ``sdc``, ``gatesim``, ``grid``, ``corners``, ``routing``, ``lvs`` and the function and structure checks when this
 record was written, and had failed three:
 
 .. code-block:: text
@@ -120,6 +120,6 @@ record was written, and had failed three:
 they have a listed scheme now, with its reason, and the check alone then passes (9 of 9). The clock slew is
 0.64 ps over at two pins at the typical corner and needs the leaf buffer sized after the last ECO round. The
 drop is worst in the west channel beside station 1, where the revised grid has no TopMetal1 column (the
-earlier grid gave 0.77%). Both stand in ``signoff/pending``; neither has been worked on. ``lvs``, ``drc`` and
-the remaining checks were still running, and flat timing, the hand-off views and their checks were not run on
+earlier grid gave 0.77%). Both stand in ``signoff/pending``; neither has been worked on. ``drc`` and the
+remaining checks were still running, and flat timing, the hand-off views and their checks were not run on
 this layout.

@@ -16,7 +16,7 @@ The routed top `drumlin_tas` (run top-axi-4, the fourth round of its ECO): the f
 
 The station on the revised structure (run station-trunk-7, flow of commit 85e53df, runs/station-trunk-7.rst) has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 10,984 um in release 1.0.2), clean reserved-track and padding reports, `core_clk` at its registers 1.851 ns after the pin (2.49 ns in release 1.0.2), and sign-off's `routing`, `lvs` and `drc` clean: the shorts between held trunks and other nets in runs station-trunk-5 and station-trunk-6 came from the router's once-a-session read of the design and from the trunks' min-area patches, which the hold left out (runs/station-trunk-6.rst). `signoff run` gives SIGNOFF PASS on it (30 checks; setup +0.381 ns and hold +0.042 ns over both modes and three corners).
 
-The top was laid out again on this station with the repaired AXI slave (run top-axi-4, commit af576cd, runs/top-axi.rst): no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 11,403 um), clean reserved-track and padding reports, `core_clk` at the top's registers 3.973 ns after the pin (5.02 ns before), and its last ECO round's report at setup +0.167 ns and hold +0.021 ns. Its `signoff run` does not yet pass: `slack` (39 of 39), `electrical`, `sdc`, `gatesim`, `grid` and `corners` pass, but static IR drop reads 1.91% on VDD and 1.14% on VSS against the top's 1% in the west channel, where the revised grid has no TopMetal1 column, and two clock pins reach 150.64 ps of slew against 150 ps at the typical corner (both pending rows). Its `crossings` check failed on the new port copies, which had no listed scheme; the entry added since passes when that check is run alone. The rest of that run had not finished when this was written. The earlier attempts found three faults that the flow and the RTL now avoid: a trunk that broke the antenna rule again once routed to its diode, supply bridges past the outermost stations that joined nothing, and two costs of the first form of the reset repair (a 16.3 ns bound on gated outputs, and a synchronous-reset gate that synthesis put in front of the response flops).
+The top was laid out again on this station with the repaired AXI slave (run top-axi-4, commit af576cd, runs/top-axi.rst): no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 11,403 um), clean reserved-track and padding reports, `core_clk` at the top's registers 3.973 ns after the pin (5.02 ns before), and its last ECO round's report at setup +0.167 ns and hold +0.021 ns. Its `signoff run` does not yet pass: `slack` (39 of 39), `electrical`, `sdc`, `gatesim`, `grid`, `corners`, `routing` and `lvs` pass, but static IR drop reads 1.91% on VDD and 1.14% on VSS against the top's 1% in the west channel, where the revised grid has no TopMetal1 column, and two clock pins reach 150.64 ps of slew against 150 ps at the typical corner (both pending rows). Its `crossings` check failed on the new port copies, which had no listed scheme; the entry added since passes when that check is run alone. The rest of that run had not finished when this was written. The earlier attempts found three faults that the flow and the RTL now avoid: a trunk that broke the antenna rule again once routed to its diode, supply bridges past the outermost stations that joined nothing, and two costs of the first form of the reset repair (a 16.3 ns bound on gated outputs, and a synchronous-reset gate that synthesis put in front of the response flops).
 
 Open items:
 - The top's sign-off on top-axi-4: static IR drop in the west channel (1.91% on VDD, 1.14% on VSS, against 1%) and 150.64 ps of clock slew at two pins (limit 150 ps), both in `signoff/pending`; a whole run with the new `crossings` entry; then flat timing, the hand-off views and checks, and release 1.1.
@@ -47,7 +47,7 @@ Open items:
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-trunk-7 and top-axi-4 |
 | reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit af576cd; 7 pass on the netlists of station-eco-4 and top-eco-14 (commit 0e1dc0c), not yet run on the rebuilt levels | `tests/resets/run.sh` |
 | hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); every port within 13 ps at each corner | `make handoff-check` on top-eco-14 (handoff-views-4, commit 0e1dc0c) |
-| DRC, LVS | clean | station clean (station-trunk-7); top not yet judged on top-axi-4 (clean on top-eco-14) | signoff |
+| DRC, LVS | clean | station clean (station-trunk-7); top LVS and routing clean on top-axi-4, its DRC still running when this was written (clean on top-eco-14) | signoff |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session. Flat timing across the hierarchy is the project's own script (`make flat-timing`): it reads both netlists with sign-off's constraints, libraries and SPEF, and joins the two parts of each net that crosses a station's pin (`flow/reports/stitch_spef.py`).
 
