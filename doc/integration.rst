@@ -64,7 +64,7 @@ With these views every port agrees with the block within 13 ps at each corner (r
 Supply
 ------
 
-The block's supply pins are its TopMetal1 stripes, VSS and VDD in pairs every 75.6 um, 2.2 um wide and 6.4 um apart, the first VSS stripe centred 48.3 um and the first VDD stripe 56.9 um from the west edge. The chip's horizontal TopMetal2 straps cross them, and the current enters only at those crossings. The static IR-drop analysis assumes straps every 150 um for each net, VDD and VSS alternating every 75 um (VDD at y = 37.5 um plus multiples of 150 um, VSS 75 um above each). The feed points are generated from that assumption and listed in the block's sign-off configuration. A chip with a wider strap pitch must repeat the analysis, because the drop grows with the distance between feed points.
+The block's supply pins are its TopMetal1 stripes, each declared whole from the south to the north end of its column, in the abstract and as pin shapes in the GDS (``flow/common/supply_pins.tcl``). VSS and VDD stand in pairs every 75.6 um, 2.2 um wide and 6.4 um apart, the first VSS stripe centred 48.3 um and the first VDD stripe 56.9 um from the west edge. One more pair runs the height of the west channel beside the stations, VSS centred at 8.16 um and VDD at 16.8 um; it feeds the cells of that channel. The chip's horizontal TopMetal2 straps cross the pins, and the current enters only at those crossings. The static IR-drop analysis assumes straps every 150 um for each net, VDD and VSS alternating every 75 um (VDD at y = 37.5 um plus multiples of 150 um, VSS 75 um above each). The feed points are generated from that assumption and from the supply pins of the abstract (``flow/floorplan/power_sources.py``), and listed in the block's sign-off configuration. A chip with a wider strap pitch must repeat the analysis, because the drop grows with the distance between feed points; a chip that does not connect the west pair leaves the west channel fed only through its rails, which read 1.91% of drop on VDD in run top-axi-4.
 
 The VDD stripe that would stand 0.5 um east of the stations' east edge (x = 3,080.9 um) is left out, because its rail via stacks crowded the stations' pin wires, so the chip finds no supply pin there. The drop limit of 3% per rail is shared between the levels: 2.0% inside a station and 1.0% at the top.
 
