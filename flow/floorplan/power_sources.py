@@ -82,7 +82,14 @@ def supply_columns(lef, net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="signoff")
+    parser.add_argument("--lef", action="append", default=[], metavar="LEVEL=PATH",
+                        help="read a level's supply pins from another abstract")
     args = parser.parse_args()
+    for item in args.lef:
+        level, _, path = item.partition("=")
+        if level not in LEVELS or not path:
+            sys.exit(f"--lef {item}: not LEVEL=PATH for a level of {sorted(LEVELS)}")
+        LEVELS[level]["lef"] = path
     for level, plan in LEVELS.items():
         width, height = plan["die"]
         lef = Path(plan["lef"])
