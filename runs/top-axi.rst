@@ -123,3 +123,86 @@ drop is worst in the west channel beside station 1, where the revised grid has n
 earlier grid gave 0.77%). Both stand in ``signoff/pending``; neither has been worked on. ``drc`` and the
 remaining checks were still running, and flat timing, the hand-off views and their checks were not run on
 this layout.
+
+top-axi-5: the fifth ECO round, whole supply pins and the west channel's feed points
+-------------------------------------------------------------------------------------
+
+Run top-axi-5 is one more ECO round on top-axi-4's final layout (commit 840f902, eleven threads, 22 min),
+made for the two sign-off misses above. Both causes were read from the layout, not tuned for.
+
+*Clock slew.* The three pins over the limit hang on one leaf, ``clknet_3_2_0_u_sector_sort/capture_clk_clone4``:
+its ``sg13g2_buf_16`` stands at y = 669 um in the east column with four registers beside it and three about
+700 um north (``u_sector_sort/first[95]``, ``second[73]``, ``first[103]``). The wire alone gave them 150.6, 150.5
+and 148.8 ps at the typical corner and 0.188 ns at the slow corner; no other register clock pin of the top was
+over 0.135 ns at the slow corner. The round (``flow/eco/top_eco5.tcl``) moves every register clock pin over
+0.16 ns at the slow corner on its own extraction to a new buffer halfway between the leaf buffer and those pins:
+
+.. code-block:: text
+
+   [INFO FLW-0090] buffer sg13g2_buf_8 at (3150.78, 1016.17) um on clknet_3_2_0_u_sector_sort/capture_clk_clone4
+                   for u_sector_sort/first[103], first[95], second[73] (slow-corner slews 0.1976 0.1996 0.1994 ns)
+   [INFO FLW-0091] 1 clock leaves split for register clock pins over 0.16 ns at the slow corner
+   [INFO FLW-0051] routing 2 nets again
+   [INFO FLW-0057] ECO result at the slow corner: worst setup slack 0.1667 ns
+   [INFO FLW-0057] ECO result at the fast corner: worst hold slack 0.0210 ns
+
+*IR drop.* The drop of top-axi-4 was worst at x = 3 to 18 um, in the west channel beside the stations. That
+channel has a TopMetal1 pair of its own, VSS at x = 8.16 um and VDD at 16.8 um, which the grid generator lays
+there and the stripe plan does not give, and the feed-point generator had placed feed points only on the
+plan's stripes; the channel's cells were fed through their rails from the next columns east. The same pair is
+a supply pin in the top's abstract. A sign-off ``ir`` run on top-axi-4's layout with feed points added at the
+pair's strap crossings read 0.134% on VDD and 0.111% on VSS (from 1.91% and 1.14%).
+
+Reading the abstract for the feed points showed a fault of the hand-off: the top's abstract declared the
+columns over the stations only in one channel (a piece 8 um high at y = 517.6 um), since over a station a
+column is the top's copy of the station's pin and the pieces that join the copies, all plain wires. A chip
+that feeds the block where its straps cross the declared pins would have fed those columns at one point
+each. The round's result now declares each TopMetal1 column whole as a pin (``flow/common/supply_pins.tcl``;
+45 VDD and 46 VSS columns), and ``flow/floorplan/power_sources.py`` reads the feed points from the
+abstracts' supply pins: 630 on VDD and 644 on VSS at the top, the station's unchanged.
+
+Sign-off of top-axi-5 (``signoff run signoff/drumlin_tas.toml``, 35 min with ``drc`` on four cores): every
+check passed but ``record``, whose figures were those of release 1.0.2's top (top-eco-14) and were recorded
+from this run (commit 92db2e4).
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed
+   PASS  drc          3 of 3 items passed, 2053 s
+   PASS  slack        39 of 39 items passed     setup +0.164 ns (func, slow), hold +0.004 ns (func and shift, fast)
+   PASS  clocks       22 of 22 items passed     worst clock-pin slew 104.06 ps at typical (u_sector_sort/first[40])
+   PASS  ir           2 of 2 items passed       VDD 0.130%, VSS 0.108%
+   FAIL  record       16 of 21 items passed     cell area, excepted endpoints, power, synthesized cells and wire
+                                                 length against top-eco-14's record
+   figures: power 93.65 mW, cells 350,357 um2, wire 1,330,310 um, core_clk latency 4.02 ns (slow)
+
+The worst hold path runs from station 3's ``result_second[29]`` to ``u_sector_sort/second[29]`` at the fast
+corner, timed through the station's Liberty view; flat timing across the boundary is in the next section.
+
+After recording, a second whole run gave SIGNOFF PASS, 31 checks (runs/excerpts/signoff_drumlin_tas.txt),
+with the same figures.
+
+Flat timing, own checks and hand-off on top-axi-5
+-------------------------------------------------
+
+Run one by one on station-trunk-7 and top-axi-5 at commit 92db2e4 (runs/excerpts/own_checks.txt):
+
+.. code-block:: text
+
+   flat timing        PASS in both modes at three corners: functional setup +0.164 ns (slow), hold +0.029 ns
+                      (fast, station 3's result_second[29] into u_sector_sort/second[29], which sign-off reads
+                      at +0.004 ns through the station's view); shift-mode reset bound +0.722 ns
+   scan shift         PASS, 36 chains after 1,698 cycles, and the station's 8 after 1,091
+   gated flops        PASS, 97.4% and 99.2%
+   clock arrivals     core_clk 3.973 ns at the top's registers, spread 0.376 ns
+   idle power         PASS, 8.18% (7.89 mW against 96.56 mW)
+   rule reports       trunk 0.00 um, reserved tracks and padding clean at both levels
+   hand-off LEF       PASS, with the whole TopMetal1 supply pins
+   hand-off views     FAIL: at the slow corner 15 out_* ports over 20 ps on setup (worst -20.3 ps at
+                      out_first[23], view minus block) and scan_in[32], scan_in[33] at -20.1 and -20.2 ps
+                      on hold; fast within 14 ps, typical within 17 ps
+
+The view miss is uniform: at the slow corner every ``out_*`` port's clock-to-output in the view is 18.5 to
+20.3 ps later than in the block, pessimistic for setup and optimistic by up to 18.5 ps for output hold. On
+top-eco-14 the same check read at most 13 ps at every corner. Its cause was not looked for in this run; it is
+listed in the README.

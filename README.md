@@ -8,19 +8,20 @@ The picture shows the routed station `tas_station` from its final GDS (run stati
 
 ![Routed top level](doc/images/drumlin_tas_routed.png)
 
-The routed top `drumlin_tas` (run top-axi-4, the fourth round of its ECO): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
+The routed top `drumlin_tas` (run top-axi-5, the fifth round of its ECO): the four stations stacked in the core, the top's own logic in the east column, and the link pins on the west edge.
 
 ## Status
 
-**The design is not signed off.** After release 1.0.2 the clock structure was revised at both levels (trunks on Metal4 and Metal5 from every clock pin, a gate of its own at each SRAM port's clock pin, rails reaching TopMetal1 without Metal4 supply stripes, and a shorter core tree; specification, Clock trees and trunks and Power grid), and the AXI slave's reset handling was repaired after the RTL freeze (commits ae78459 and af576cd, listed in the specification's RTL freeze table). The last release is 1.0.2 (commit 0045e32, tag `v1.0.2`, runs/release-1.0.2.rst), which gave SIGNOFF PASS at both levels on the earlier structure with the clock-trunk rule reports failing.
+**The top on the repaired AXI slave signs off: `signoff run` gives SIGNOFF PASS at both levels on the final layouts (station-trunk-7 and top-axi-5).** After release 1.0.2 the clock structure was revised at both levels (trunks on Metal4 and Metal5 from every clock pin, a gate of its own at each SRAM port's clock pin, rails reaching TopMetal1 without Metal4 supply stripes, and a shorter core tree; specification, Clock trees and trunks and Power grid), and the AXI slave's reset handling was repaired after the RTL freeze (commits ae78459 and af576cd, listed in the specification's RTL freeze table). The last release is 1.0.2 (commit 0045e32, tag `v1.0.2`, runs/release-1.0.2.rst), on the earlier structure.
 
-The station on the revised structure (run station-trunk-7, flow of commit 85e53df, runs/station-trunk-7.rst) has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 10,984 um in release 1.0.2), clean reserved-track and padding reports, `core_clk` at its registers 1.851 ns after the pin (2.49 ns in release 1.0.2), and sign-off's `routing`, `lvs` and `drc` clean: the shorts between held trunks and other nets in runs station-trunk-5 and station-trunk-6 came from the router's once-a-session read of the design and from the trunks' min-area patches, which the hold left out (runs/station-trunk-6.rst). `signoff run` gives SIGNOFF PASS on it (30 checks; setup +0.381 ns and hold +0.042 ns over both modes and three corners).
+The station (run station-trunk-7, flow of commit 85e53df, runs/station-trunk-7.rst) has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 10,984 um in release 1.0.2), clean reserved-track and padding reports and `core_clk` at its registers 1.851 ns after the pin (2.49 ns in release 1.0.2). `signoff run` gives SIGNOFF PASS on it (30 checks; setup +0.381 ns and hold +0.042 ns over both modes and three corners).
 
-The top was laid out again on this station with the repaired AXI slave (run top-axi-4, commit af576cd, runs/top-axi.rst): no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 11,403 um), clean reserved-track and padding reports, `core_clk` at the top's registers 3.973 ns after the pin (5.02 ns before), and its last ECO round's report at setup +0.167 ns and hold +0.021 ns. Its `signoff run` does not yet pass: `slack` (39 of 39), `electrical`, `sdc`, `gatesim`, `grid`, `corners`, `routing` and `lvs` pass, but static IR drop reads 1.91% on VDD and 1.14% on VSS against the top's 1% in the west channel, where the revised grid has no TopMetal1 column, and two clock pins reach 150.64 ps of slew against 150 ps at the typical corner (both pending rows). Its `crossings` check failed on the new port copies, which had no listed scheme; the entry added since passes when that check is run alone. The rest of that run had not finished when this was written. The earlier attempts found three faults that the flow and the RTL now avoid: a trunk that broke the antenna rule again once routed to its diode, supply bridges past the outermost stations that joined nothing, and two costs of the first form of the reset repair (a 16.3 ns bound on gated outputs, and a synchronous-reset gate that synthesis put in front of the response flops).
+The top was laid out again from synthesis on this station with the repaired AXI slave (run top-axi-4, commit af576cd), and one more ECO round on that layout is its final layout (run top-axi-5, commit 840f902, runs/top-axi.rst). That round moves three registers whose clock pins saw 150.6 ps at the typical corner to a buffer halfway along their 700 um clock leaf, and declares every TopMetal1 supply column whole as a pin; the IR-drop feed points are now read from the abstracts' supply pins, which adds the pair of columns in the west channel that the stripe plan did not give (the drop of top-axi-4 there, 1.91%, came from that omission). On top-axi-5 the top has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 11,403 um), clean reserved-track and padding reports, `core_clk` at its registers 3.973 ns after the pin (5.02 ns before), and `signoff run` gives SIGNOFF PASS (31 checks; setup +0.164 ns, hold +0.004 ns, static drop 0.13%, worst clock-pin slew 104 ps). Flat timing across the hierarchy passes (hold +0.029 ns at the boundary, where sign-off reads +0.004 ns through the station's view).
 
 Open items:
-- The top's sign-off on top-axi-4: static IR drop in the west channel (1.91% on VDD, 1.14% on VSS, against 1%) and 150.64 ps of clock slew at two pins (limit 150 ps), both in `signoff/pending`; a whole run with the new `crossings` entry; then flat timing, the hand-off views and checks, and release 1.1.
-- Scan shift, the reset netlist tests and the hand-off checks have not been run on station-trunk-7; the reset tests pass on the RTL of commit af576cd (14 runs).
+- Release 1.1 has not been made yet: a clean-clone `make signoff` of commit 92db2e4 at eight threads was started for it.
+- The reset tests on the routed netlists of station-trunk-7 and top-axi-5: six of seven passed; `reset_cases` 1 (random start) ended at the runner's 3,600 s limit on shared cores, with no result, and is being run again with a longer limit (specification, Coverage of the reset cases).
+- The hand-off view check fails by up to 0.3 ps: at the slow corner the top's Liberty views give every `out_*` port's clock-to-output 18.5 to 20.3 ps later than the block (15 ports over the check's 20 ps; pessimistic for setup, optimistic by at most 18.5 ps for output hold), and `scan_in[32]` and `scan_in[33]` 20.1 and 20.2 ps pessimistic for hold; the fast and typical corners agree within 17 ps. On top-eco-14 every port agreed within 13 ps. The cause has not been found (runs/top-axi.rst).
 - Five mutants survive on reasons that no test at the ports can show (specification, Bench tests, Mutants); the bench may not reach inside the design.
 - With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8 and AX-9), and an AXI handshake hidden by the cleared ready outputs at the first or second AXI edge after the fall of `axi_rst_n` can still be applied in full (AX-2).
 - The station's views carry no derates on their check arcs and no driver slew at their inputs; flat timing covers the boundary (doc/design_review.rst, BT-3).
@@ -28,26 +29,26 @@ Open items:
 | target | limit | measured | run |
 |---|---|---|---|
 | station sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.381 ns and hold +0.042 ns over both modes and three corners; no short, rule deck clean; the ECO's own report reads setup +0.380 ns and hold +0.025 ns | signoff on station-trunk-7 |
-| top sign-off | SIGNOFF PASS | not passed on top-axi-4: `ir` (1.91% VDD, 1.14% VSS against 1%) and `clocks` (150.64 ps against 150 ps at two pins) fail and are pending; `crossings` failed on the AXI port copies and passes alone with the entry added since; setup and hold pass in both modes at every corner (`slack` 39 of 39). Release 1.0.2's top (top-eco-14, on the RTL before commit ae78459) gave SIGNOFF PASS, 31 checks | signoff on top-axi-4 |
-| flat timing across the hierarchy | met | functional setup +0.132 ns, hold +0.041 ns at the fast corner; shift-mode reset bound +1.205 ns | `make flat-timing` on station-eco-4 and top-eco-14 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; setup +0.164 ns (functional, slow corner), hold +0.004 ns (fast corner, station 3's `result_second[29]` into the sector sort, through the station's view); static drop 0.130% on VDD and 0.108% on VSS; worst clock-pin slew 104.06 ps at typical | signoff on top-axi-5 (second whole run; the first passed every check but `record`, whose figures were top-eco-14's) |
+| flat timing across the hierarchy | met | functional setup +0.164 ns, hold +0.029 ns at the fast corner (the boundary path that sign-off reads at +0.004 ns); shift-mode reset bound +0.722 ns | `make flat-timing` on station-trunk-7 and top-axi-5 |
 | flow timer against sign-off | within about 20 ps | 7 ps on setup and 14 ps on hold at the worst endpoints; within 9 ps and 17 ps on the ten worst of the first ECO round | runs/top-route-3.rst |
 | records at full link rate handled | 100% | 100% | bench `test=workload` |
 | release read to block output | at most 13 core cycles | 10 cycles | bench, every run that measures it |
-| placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160; 138,289 routed (4 x 29,030 + 22,169) | synth-depth, station-place-6, top-place-2; station-eco-4 and top-eco-14 |
+| placed cells | about 85,000 | 121,385 at first placement (4 x 26,297 + 16,197), with `RING_DEPTH` at its smallest allowed value of 160; 135,957 routed (4 x 28,811 + 20,713) | synth-depth, station-place-6, top-place-2; signoff on station-trunk-7 and top-axi-5 |
 | outline | station 1,522,000 um2, top 7,070,000 um2 | 3,049.92 by 498.96 um (1,521,788 um2) and 3,400.32 by 2,079.0 um (7,069,265 um2) | signoff `goals` |
-| start utilization | station 53%, top 50% | station 53.2%, top 44.7% of the rows east of the stations; CI's placed-design check reads 53.0% at the station on its own measure | `flow/reports/utilization.tcl` on the placements of station-trunk-3 and top-trunk-3; `make station-check` on station-trunk-6's placement |
-| flops behind clock gates | at least 90% | station 97.4% (station-trunk-7); top 99.2% with the stations' flops (93.4% of the top's own, top-axi-4) | `make gated-flops` |
-| core clock insertion | about 2.0 ns in a station, about 3.5 ns to any register | 1.851 ns in the station (station-trunk-7, was 2.49 ns); 3.973 ns to the top's own registers (top-axi-4, was 5.02 ns); the top's `axi_clk` balance chain is 35 buffers (was 45) | `make clock-arrivals`; runs/top-axi.rst |
-| static IR drop | 2% in a station, 1% at the top | station 0.07% (station-trunk-7); top 1.91% on VDD and 1.14% on VSS (top-axi-4; miss, pending), 0.77% on the earlier grid (top-eco-14) | signoff |
-| idle standard-cell power | at most 16% of full load | 9.95% (10.47 mW against 105.17 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-eco-4 and top-eco-14 |
-| mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 18 of 20 (station-trunk-7's sign-off); top 27 of 30 and 17 of 20 (commit af576cd); every survivor is named in the specification (Bench tests, Mutants) | signoff `mutants` |
-| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports` on station-trunk-7 and top-axi-4 |
-| listed cells padded | all | 0 of 6,244 unpadded at the station (station-trunk-7), 0 of 3,994 at the top (top-axi-4) | same |
-| clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 0.00 um at the station (station-trunk-7, was 10,984 um) and on the top's final layout (top-axi-4, was 11,403 um) | same |
-| scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-trunk-7 and top-axi-4 |
-| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit af576cd; 7 pass on the netlists of station-eco-4 and top-eco-14 (commit 0e1dc0c), not yet run on the rebuilt levels | `tests/resets/run.sh` |
-| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, supply pins, blockages, reserved Metal5 tracks open); every port within 13 ps at each corner | `make handoff-check` on top-eco-14 (handoff-views-4, commit 0e1dc0c) |
-| DRC, LVS | clean | station clean (station-trunk-7); top LVS and routing clean on top-axi-4, its DRC still running when this was written (clean on top-eco-14) | signoff |
+| start utilization | station 53%, top 50% | station 53.2%, top 43.1% of the rows east of the stations; CI's placed-design check reads 53.0% at the station on its own measure | `make utilization` on the placements of the final layouts (station-trunk-6's, which station-trunk-7 routes, and top-axi-4's); `make station-check` on station-trunk-6's placement |
+| flops behind clock gates | at least 90% | station 97.4% (station-trunk-7); top 99.2% with the stations' flops (20,499 of 20,662, top-axi-5) | `make gated-flops` |
+| core clock insertion | about 2.0 ns in a station, about 3.5 ns to any register | 1.851 ns in the station (station-trunk-7, was 2.49 ns); 3.973 ns to the top's own registers (top-axi-5, was 5.02 ns); the top's `axi_clk` balance chain is 35 buffers (was 45) | `make clock-arrivals`; runs/top-axi.rst |
+| static IR drop | 2% in a station, 1% at the top | station 0.07% (station-trunk-7); top 0.130% on VDD and 0.108% on VSS (top-axi-5) | signoff |
+| idle standard-cell power | at most 16% of full load | 8.18% (7.89 mW against 96.56 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-trunk-7 and top-axi-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 18 of 20 (station-trunk-7's sign-off); top 27 of 30 and 17 of 20 (top-axi-5's sign-off); every survivor is named in the specification (Bench tests, Mutants) | signoff `mutants` |
+| reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports` on station-trunk-7 and top-axi-5 |
+| listed cells padded | all | 0 of 6,244 unpadded at the station (station-trunk-7), 0 of 3,994 at the top (top-axi-5) | same |
+| clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 0.00 um at the station (station-trunk-7, was 10,984 um) and at the top (top-axi-5, was 11,403 um) | same |
+| scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-trunk-7 and top-axi-5 |
+| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit af576cd; on the netlists of station-trunk-7 and top-axi-5, 6 of 7 pass and `reset_cases` 1 gave no result within 3,600 s (miss; run again with a longer limit) | `tests/resets/run.sh` |
+| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, whole TopMetal1 supply pins, blockages, reserved Metal5 tracks open); view check fails: 17 ports over 20 ps at the slow corner, worst 20.3 ps (`out_first[23]`, view later than the block), all others and the fast and typical corners within 20 ps | `make handoff-check` on top-axi-5 |
+| DRC, LVS | clean | clean at both levels | signoff on station-trunk-7 and top-axi-5 |
 
 The placed cell count is 43% above the plan. Every unit is at full size, and the ring depth, which moves size most, is already at the smallest value allowed, so nothing more can be taken out without cutting function. The top is timed by sign-off against the station's Liberty views, written from the routed station one corner a session. Flat timing across the hierarchy is the project's own script (`make flat-timing`): it reads both netlists with sign-off's constraints, libraries and SPEF, and joins the two parts of each net that crosses a station's pin (`flow/reports/stitch_spef.py`).
 
@@ -71,7 +72,7 @@ This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock
 | `rules` | the rule set and track file from the kit's LEF |
 | `station-synth` ... `station-detail-route`, `station-route-final` | the station's flow by stage, to its routed GDS |
 | `station-final` | the station's ECO stage on the routed database, whose result is the station's final layout |
-| `top-eco` | the top's first ECO round (variant eco); `top-final` runs all four, whose last is the top's final layout |
+| `top-eco` | the top's first ECO round (variant eco); `top-final` runs all five, whose last is the top's final layout |
 | `station-views` | the station's LEF, Liberty and SPEF views, one corner a session |
 | `top-synth` ... `top-final` | the top's flow by stage, to GDS |
 | `top-views`, `handoff` | the top's views, and every hand-off file collected in `build/handoff` |
