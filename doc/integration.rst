@@ -6,7 +6,7 @@ Drumlin-TAS is delivered as one hard block, ``drumlin_tas``, that contains four 
 Hand-off views
 --------------
 
-``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The figures on this page come from runs station-eco-4 (commit 37fa462) and top-eco-14 (commit 0e1dc0c) unless a row names another.
+``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The figures on this page come from runs station-trunk-7 (flow of commit 85e53df) and top-axi-5 (commit 840f902) unless a row names another.
 
 .. list-table::
    :header-rows: 1
@@ -18,9 +18,9 @@ Hand-off views
    * - ``drumlin_tas.gds``
      - the block's layout, with the four stations and their SRAMs merged in
      - none
-     - final GDS of the top's third ECO round, KLayout merge in the flow
+     - final GDS of the top's fifth ECO round, KLayout merge in the flow
    * - ``drumlin_tas.lef``
-     - abstract: 1,000 signal pins on the die edges, TopMetal1 supply pins, every signal layer blocked over the stations, the cells and the wiring, Metal5 open on the reserved tracks
+     - abstract: 1,000 signal pins on the die edges, TopMetal1 supply pins (each column whole), every signal layer blocked over the stations, the cells and the wiring, Metal5 open on the reserved tracks
      - none
      - OpenROAD ``write_abstract_lef`` on the final top, then ``flow/handoff/fix_lef.py``
    * - ``drumlin_tas_slow.lib``, ``drumlin_tas_typ.lib``, ``drumlin_tas_fast.lib``
@@ -55,11 +55,11 @@ View check
 
 ``make handoff-check`` compares the views with the block. The Liberty view of each corner, placed in a wrapper with the block's own ports, is timed against the block's final netlist with its SPEF and the stations' views, with the same SDC on both sides, and the worst setup and hold slack of every port path that a port budget bounds is compared. The LEF check reads the LEF against the GDS. Its results are given in the README's targets table, with the run that made them.
 
-The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.44 ns for ``s_axi_wvalid`` at the slow corner). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
+The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.28 ns for the setup of ``s_axi_wvalid`` at the slow corner). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
 
-Every arc of a view is a scalar, with no index for the slew at the port. The views are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 32 ps on ``link_data[100]`` and 176 ps on ``core_clk`` at the slow corner (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
+Every arc of a view is a scalar, with no index for the slew at the port. The views are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 33 ps on ``link_data[100]`` and 198 ps (rising) on ``core_clk`` at the slow corner (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
 
-With these views every port agrees with the block within 13 ps at each corner (run handoff-views-4 on top-eco-14). Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
+With these views every port agreed with the block within 13 ps at each corner on top-eco-14 (run handoff-views-4). On the final layout (top-axi-5) the fast and typical corners agree within 17 ps, but at the slow corner every ``out_*`` port's clock-to-output is 18.5 to 20.3 ps later in the view than in the block, and ``scan_in[32]`` and ``scan_in[33]`` read 20.2 ps pessimistic for hold: the view is pessimistic there for setup and up to 18.5 ps optimistic for output hold, and the view check fails on 17 ports at its 20 ps tolerance. The cause has not been found. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
 
 Supply
 ------
@@ -85,18 +85,18 @@ Clocks
      - note
    * - ``core_clk``
      - 120.24 MHz
-     - 5.02 ns, spread 0.40 ns over 2,371 pins of the top; the stations' pins at 2.13 to 2.24 ns, and 2.49 ns more inside a station
+     - 3.973 ns, spread 0.376 ns over 2,371 pins of the top; the stations' pins at 1.762 to 2.024 ns, and 1.851 ns more inside a station
      - three times the bunch clock
    * - ``axi_clk``
      - 60.12 MHz
-     - 5.42 ns, spread 0.04 ns over 71 pins
+     - 4.245 ns, spread 0.030 ns over 75 pins
      - ``core_clk`` divided by two outside the block, rising edges aligned
    * - ``rx_clk``
      - 125 MHz
-     - 2.18 ns over 32 pins of the top; the stations' pins at 1.04 to 1.05 ns, and 1.22 ns more inside a station
+     - 2.213 ns over 32 pins of the top; the stations' pins at 0.866 to 0.890 ns, and 1.309 ns more inside a station
      - asynchronous to both
 
-The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-eco-4 and top-eco-14). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
+The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-trunk-7 and top-axi-5). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
 
 Port timing
 -----------
