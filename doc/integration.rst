@@ -59,7 +59,7 @@ The timing model writer leaves the SDC's derates out of every arc. A clock-to-ou
 
 Every arc of a view is a scalar, with no index for the slew at the port. The views are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 33 ps on ``link_data[100]`` and 198 ps (rising) on ``core_clk`` at the slow corner (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
 
-With these views every port agreed with the block within 13 ps at each corner on top-eco-14 (run handoff-views-4). On the final layout (top-axi-5) the fast and typical corners agree within 17 ps, but at the slow corner every ``out_*`` port's clock-to-output is 18.5 to 20.3 ps later in the view than in the block, and ``scan_in[32]`` and ``scan_in[33]`` read 20.2 ps pessimistic for hold: the view is pessimistic there for setup and up to 18.5 ps optimistic for output hold, and the view check fails on 17 ports at its 20 ps tolerance. The cause has not been found. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
+With these views every port agreed with the block within 13 ps at each corner on top-eco-14 (run handoff-views-4). On the final layout (top-axi-5) the fast and typical corners agree within 17 ps, but at the slow corner every ``out_*`` port's clock-to-output is 18.5 to 20.3 ps later in the view than in the block, and ``scan_in[32]`` and ``scan_in[33]`` read 20.2 ps pessimistic for hold: the view is pessimistic there for setup and up to 18.5 ps optimistic for output hold, and the view check fails on 17 ports at its 20 ps tolerance. For ``out_first[23]`` the view's clock-to-output arc, with the SDC's derates, is 36 ps longer than the block's path from the ``core_clk`` port, and the driver's delay into the view's lumped 0.116 pF clock pin 15 ps shorter than into the block's port net; why the arc is longer was not found. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
 
 Supply
 ------

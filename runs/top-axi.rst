@@ -204,5 +204,8 @@ Run one by one on station-trunk-7 and top-axi-5 at commit 92db2e4 (runs/excerpts
 
 The view miss is uniform: at the slow corner every ``out_*`` port's clock-to-output in the view is 18.5 to
 20.3 ps later than in the block, pessimistic for setup and optimistic by up to 18.5 ps for output hold. On
-top-eco-14 the same check read at most 13 ps at every corner. Its cause was not looked for in this run; it is
-listed in the README.
+top-eco-14 the same check read at most 13 ps at every corner. Timed alone (``report_checks -to out_first[23]``
+in the check's two sessions, slow corner): the driver of ``core_clk`` took 0.150 ns into the view's lumped
+0.116 pF pin and 0.166 ns into the block's port net; the view's arc read 5.229 ns with the SDC's derates and
+the block's path from the port 5.193 ns, so the arrival was 5.379 against 5.359 ns. Why the arc is 36 ps
+longer was not found; the miss is listed in the README.
