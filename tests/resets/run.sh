@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Reset and clock tests of the bench, on the RTL and on the routed netlists, with Verilator.
 # Usage: tests/resets/run.sh [rtl|netlist|all] (default all). OUT_DIR sets the work folder (default build/resets),
-# RESET_TIMEOUT the limit of each run in seconds (default 3600: a random-start run on the netlists took 2,312 s) and RESET_JOBS the parallel runs (default 4).
+# RESET_TIMEOUT the limit of each run in seconds (default 7200: a random-start run on the netlists took 3,681 s on shared cores) and RESET_JOBS the parallel runs (default 4).
 set -uo pipefail
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 what="${1:-all}"
 out="$(realpath -ms "${OUT_DIR:-$root/build/resets}")"
-limit="${RESET_TIMEOUT:-3600}"
+limit="${RESET_TIMEOUT:-7200}"
 jobs="${RESET_JOBS:-4}"
 cd "$root"
 mkdir -p "$out"

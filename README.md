@@ -20,7 +20,6 @@ The top was laid out again from synthesis on this station with the repaired AXI 
 
 Open items:
 - Release 1.1 has not been made yet: a clean-clone `make signoff` of commit 92db2e4 at eight threads was started for it.
-- The reset tests on the routed netlists of station-trunk-7 and top-axi-5: six of seven passed; `reset_cases` 1 (random start) ended at the runner's 3,600 s limit on shared cores, with no result, and is being run again with a longer limit (specification, Coverage of the reset cases).
 - The hand-off view check fails by up to 0.3 ps: at the slow corner the top's Liberty views give every `out_*` port's clock-to-output 18.5 to 20.3 ps later than the block (15 ports over the check's 20 ps; pessimistic for setup, optimistic by at most 18.5 ps for output hold), and `scan_in[32]` and `scan_in[33]` 20.1 and 20.2 ps pessimistic for hold; the fast and typical corners agree within 17 ps. On top-eco-14 every port agreed within 13 ps. Timed alone at the slow corner, `out_first[23]`'s clock-to-output arc in the view, with the SDC's derates, is 36 ps longer than the block's path from the `core_clk` port, and the chip driver's delay into the view's lumped 0.116 pF clock pin is 15 ps shorter than into the block's port net; why the arc is longer was not found (runs/top-axi.rst).
 - Five mutants survive on reasons that no test at the ports can show (specification, Bench tests, Mutants); the bench may not reach inside the design.
 - With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8 and AX-9), and an AXI handshake hidden by the cleared ready outputs at the first or second AXI edge after the fall of `axi_rst_n` can still be applied in full (AX-2).
@@ -46,7 +45,7 @@ Open items:
 | listed cells padded | all | 0 of 6,244 unpadded at the station (station-trunk-7), 0 of 3,994 at the top (top-axi-5) | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 0.00 um at the station (station-trunk-7, was 10,984 um) and at the top (top-axi-5, was 11,403 um) | same |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-trunk-7 and top-axi-5 |
-| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit af576cd; on the netlists of station-trunk-7 and top-axi-5, 6 of 7 pass and `reset_cases` 1 gave no result within 3,600 s (miss; run again with a longer limit) | `tests/resets/run.sh` |
+| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit af576cd; 7 pass on the netlists of station-trunk-7 and top-axi-5 (a first run of the list stopped `reset_cases` 1 at the old limit of 3,600 s) | `tests/resets/run.sh` |
 | hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | LEF check passes (pins, whole TopMetal1 supply pins, blockages, reserved Metal5 tracks open); view check fails: 17 ports over 20 ps at the slow corner, worst 20.3 ps (`out_first[23]`, view later than the block), all others and the fast and typical corners within 20 ps | `make handoff-check` on top-axi-5 |
 | DRC, LVS | clean | clean at both levels | signoff on station-trunk-7 and top-axi-5 |
 
