@@ -22,7 +22,7 @@ Open items:
 - Release 1.1 has not been made yet: a clean-clone `make signoff` of commit 92db2e4 at eight threads was started for it.
 - The hand-off view check fails by up to 0.3 ps: at the slow corner the top's Liberty views give every `out_*` port's clock-to-output 18.5 to 20.3 ps later than the block (15 ports over the check's 20 ps; pessimistic for setup, optimistic by at most 18.5 ps for output hold), and `scan_in[32]` and `scan_in[33]` 20.1 and 20.2 ps pessimistic for hold; the fast and typical corners agree within 17 ps. On top-eco-14 every port agreed within 13 ps. Timed alone at the slow corner, `out_first[23]`'s clock-to-output arc in the view, with the SDC's derates, is 36 ps longer than the block's path from the `core_clk` port, and the chip driver's delay into the view's lumped 0.116 pF clock pin is 15 ps shorter than into the block's port net; why the arc is longer was not found (runs/top-axi.rst).
 - Five mutants survive on reasons that no test at the ports can show (specification, Bench tests, Mutants); the bench may not reach inside the design.
-- With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8 and AX-9), and an AXI handshake hidden by the cleared ready outputs at the first or second AXI edge after the fall of `axi_rst_n` can still be applied in full (AX-2).
+- With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8 and AX-9), and an AXI handshake hidden by the cleared ready outputs at the first or second AXI edge after the fall of `axi_rst_n` can still be applied in full (AX-2); a master that is not reset with `axi_rst_n` loses a response that it held (AX-6). The tests of the AXI reset repair (`reset_held_response`, `test_mode_reads`) use one register, the minimum reset length and one seed, and `test_mode_reads` presents reads only.
 - The station's views carry no derates on their check arcs and no driver slew at their inputs; flat timing covers the boundary (doc/design_review.rst, BT-3).
 
 | target | limit | measured | run |
