@@ -12,14 +12,14 @@ The routed top `drumlin_tas` (run top-axi-5, the fifth round of its ECO): the fo
 
 ## Status
 
-**The top on the repaired AXI slave signs off: `signoff run` gives SIGNOFF PASS at both levels on the final layouts (station-trunk-7 and top-axi-5).** After release 1.0.2 the clock structure was revised at both levels (trunks on Metal4 and Metal5 from every clock pin, a gate of its own at each SRAM port's clock pin, rails reaching TopMetal1 without Metal4 supply stripes, and a shorter core tree; specification, Clock trees and trunks and Power grid), and the AXI slave's reset handling was repaired after the RTL freeze (commits ae78459 and af576cd, listed in the specification's RTL freeze table). The last release is 1.0.2 (commit 0045e32, tag `v1.0.2`, runs/release-1.0.2.rst), on the earlier structure.
+**The top on the repaired AXI slave signs off: `signoff run` gives SIGNOFF PASS at both levels on the final layouts (station-trunk-7 and top-axi-5).** After release 1.0.2 the clock structure was revised at both levels (trunks on Metal4 and Metal5 from every clock pin, a gate of its own at each SRAM port's clock pin, rails reaching TopMetal1 without Metal4 supply stripes, and a shorter core tree; specification, Clock trees and trunks and Power grid), and the AXI slave's reset handling was repaired after the RTL freeze (commits ae78459 and af576cd, listed in the specification's RTL freeze table). Release 1.1 (tag `v1.1`, runs/release-1.1.rst) carries these final layouts: a clean-clone `make signoff` of commit 92db2e4 rebuilt both levels to layouts identical to the project build's and gave SIGNOFF PASS at both levels, in the build and with `--release`. Release 1.0.2 (tag `v1.0.2`) is the earlier structure.
 
 The station (run station-trunk-7, flow of commit 85e53df, runs/station-trunk-7.rst) has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 10,984 um in release 1.0.2), clean reserved-track and padding reports and `core_clk` at its registers 1.851 ns after the pin (2.49 ns in release 1.0.2). `signoff run` gives SIGNOFF PASS on it (30 checks; setup +0.381 ns and hold +0.042 ns over both modes and three corners).
 
 The top was laid out again from synthesis on this station with the repaired AXI slave (run top-axi-4, commit af576cd), and one more ECO round on that layout is its final layout (run top-axi-5, commit 840f902, runs/top-axi.rst). That round moves three registers whose clock pins saw 150.6 ps at the typical corner to a buffer halfway along their 700 um clock leaf, and declares every TopMetal1 supply column whole as a pin; the IR-drop feed points are now read from the abstracts' supply pins, which adds the pair of columns in the west channel that the stripe plan did not give (the drop of top-axi-4 there, 1.91%, came from that omission). On top-axi-5 the top has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 11,403 um), clean reserved-track and padding reports, `core_clk` at its registers 3.973 ns after the pin (5.02 ns before), and `signoff run` gives SIGNOFF PASS (31 checks; setup +0.164 ns, hold +0.004 ns, static drop 0.13%, worst clock-pin slew 104 ps). Flat timing across the hierarchy passes (hold +0.029 ns at the boundary, where sign-off reads +0.004 ns through the station's view).
 
 Open items:
-- Release 1.1 has not been made yet: a clean-clone `make signoff` of commit 92db2e4 at eight threads was started for it.
+- Release 1.1's own checks were still running when its record was written; their exit status is not recorded (runs/release-1.1.rst).
 - The hand-off view check fails by up to 0.3 ps: at the slow corner the top's Liberty views give every `out_*` port's clock-to-output 18.5 to 20.3 ps later than the block (15 ports over the check's 20 ps; pessimistic for setup, optimistic by at most 18.5 ps for output hold), and `scan_in[32]` and `scan_in[33]` 20.1 and 20.2 ps pessimistic for hold; the fast and typical corners agree within 17 ps. On top-eco-14 every port agreed within 13 ps. Timed alone at the slow corner, `out_first[23]`'s clock-to-output arc in the view, with the SDC's derates, is 36 ps longer than the block's path from the `core_clk` port, and the chip driver's delay into the view's lumped 0.116 pF clock pin is 15 ps shorter than into the block's port net; why the arc is longer was not found (runs/top-axi.rst).
 - Five mutants survive on reasons that no test at the ports can show (specification, Bench tests, Mutants); the bench may not reach inside the design.
 - With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8 and AX-9), and an AXI handshake hidden by the cleared ready outputs at the first or second AXI edge after the fall of `axi_rst_n` can still be applied in full (AX-2); a master that is not reset with `axi_rst_n` loses a response that it held (AX-6). The tests of the AXI reset repair (`reset_held_response`, `test_mode_reads`) use one register, the minimum reset length and one seed, and `test_mode_reads` presents reads only.
@@ -66,7 +66,7 @@ This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock
 | target | what it does |
 |---|---|
 | `ci` | the test command above |
-| `signoff` | every level from a clean checkout to GDS, the hand-off views, `signoff run` on both levels (the station's beside the top's flow) and the project's own checks; about three and a half hours on eight cores (release 1.0.2) |
+| `signoff` | every level from a clean checkout to GDS, the hand-off views, `signoff run` on both levels (the station's beside the top's flow) and the project's own checks; about four and a half hours on eight cores to the top's sign-off (release 1.1: 4 h 40 min), then the own checks |
 | `model` | the Murphi models of the ring (outside CI) |
 | `rules` | the rule set and track file from the kit's LEF |
 | `station-synth` ... `station-detail-route`, `station-route-final` | the station's flow by stage, to its routed GDS |
