@@ -302,12 +302,15 @@ $(TOP_STAMPS)/eco5: FORCE
 
 top-eco: $(TOP_ECO)/6_final.odb
 
-# the top's own views for the chip, one corner a session
+# the top's own views for the chip, one corner a session, with the SDC's driver at the clock ports
 TOP_VIEWS := $(BUILD)/drumlin_tas/views
+VIEW_CLOCK_DRIVER := sg13g2_buf_4
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 $(TOP_STAMPS)/views: FORCE
 	python3 flow/stamp.py $@ flow/common/abstract.tcl flow/handoff/fix_lef.py flow/handoff/lef.py \
-		flow/handoff/view_derates.tcl flow/handoff/apply_derates.py flow/handoff/port_slews.tcl flow/handoff/abstract_top.tcl
+		flow/handoff/view_derates.tcl flow/handoff/apply_derates.py flow/handoff/port_slews.tcl flow/handoff/abstract_top.tcl \
+		flow/handoff/clock_drivers.py
 
 $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RULES_DIR)/rules.tcl
 	rm -rf $(TOP_VIEWS)
@@ -320,7 +323,10 @@ $(TOP_VIEWS)/drumlin_tas.lef: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/views $(RUL
 		FLOW_VIEW=1 $(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff/abstract_top.tcl \
 			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \
 			RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
-			VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
+			VIEWS_DIR=$(TOP_VIEWS) VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) || exit 1; \
+		python3 flow/handoff/clock_drivers.py $(TOP_VIEWS)/drumlin_tas_$$corner.lib --driver $(VIEW_CLOCK_DRIVER) \
+			--liberty $(PLATFORM_LIB)/sg13g2_stdcell_$$(case $$corner in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; \
+			fast) echo fast_1p32V_m40C;; esac).lib || exit 1; \
 		FLOW_VIEW=1 $(call orfs,drumlin_tas) FLOW_VARIANT=$(notdir $(TOP_FINAL)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff/view_derates.tcl \
 			ADDITIONAL_TYP_LIBS=$(STATION_VIEWS)/tas_station_typ.lib \
 			RUN_LOG_NAME_STEM=view_derates_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final \
