@@ -18,6 +18,7 @@ ci:
 	signoff run signoff/drumlin_tas.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 	signoff run signoff/tas_station.toml --only lock,design,bench,mutants,coverage --out build/ci/station_function
 	bash tests/four_state/run.sh
+	bash tests/axi_sweep/run.sh
 	bash tests/formal/run.sh
 	$(MAKE) ci-flow
 	$(MAKE) early VIEW_SOURCE=3_place

@@ -420,8 +420,8 @@ The AXI slave's ready and valid outputs are cleared straight from the reset port
    * - AX-2
      - the masked handshake put ``axi_rst_n`` on the data input of ``request_valid`` with no synchronizer; a late resolution at the core edge could split a ``CLEAR_LATE`` write among the 16 counters it clears
      - medium
-     - in functional mode the engine's handshake keeps the unmasked ready flops, so ``axi_rst_n`` reaches no data input but its synchronizer's. A handshake that the mask hides at the first or second AXI edge after the fall can then still be applied in full, with no response, which the interface states; with ``test_mode`` high, ``core_rst_n`` still masks the engine's handshake, where every reset port drives its flops directly
-     - sign-off ``crossings`` at the top; a copy of the bench with ``AWREADY`` high at the fall applied ``OFFSET[3]`` with no handshake at the port, as stated
+     - in functional mode no flop's data input sees ``axi_rst_n`` but its synchronizer's: the ready outputs are cleared with the engine, and the engine takes its handshake on them (AX-13 to AX-16)
+     - sign-off ``crossings`` at the top; the AXI reset sweep
    * - AX-3
      - the new paths from a reset port through the masks to the five outputs had no bound, and against the outputs' 8.3 ns budget a plain 8.0 ns bound leaves -0.3 ns before any gate
      - medium
@@ -430,8 +430,8 @@ The AXI slave's ready and valid outputs are cleared straight from the reset port
    * - AX-4
      - with ``test_mode`` high, a read whose ready output the mask hid at the fall of ``core_rst_n`` was still taken by the engine and answered, a response without a handshake at the port
      - low
-     - ``core_rst_n`` masks the engine's handshake as well as the ready outputs when ``test_mode`` is high
-     - ``test_mode_reads``
+     - the engine takes its handshake on the ready copies, which ``core_rst_n`` clears when ``test_mode`` is high (AX-13)
+     - ``test_mode_reads``, ``test_mode_ready_drop``
    * - AX-5
      - the interface put the window in which a fall of ``core_rst_n`` can split a handshake at the setup and hold window of an AXI edge, where the master sees the ready outputs through their 8.3 ns budget
      - low
@@ -465,10 +465,59 @@ The AXI slave's ready and valid outputs are cleared straight from the reset port
    * - AX-11
      - with gates on the outputs, a path from ``axi_rst_n`` to ``BVALID`` needs the outputs' 8.3 ns budget on top of its bound, and a bound of 16.3 ns is beyond the specification's 8.0 ns limit on a path's maximum delay (CI's early sign-off, ``sdc``: ``set_max_delay: 16.3 (at most 8)``)
      - high
-     - the ports are driven by copies of the engine's ready and valid flops, cleared asynchronously by the reset ports and released by the engine's reset, so every output is a flop again and each reset path ends at a flop's clear
+     - the ports are driven by copies of the engine's ready and valid flops, the valid copies cleared asynchronously by ``axi_rst_n`` and the ready copies by ``core_rst_n`` with ``test_mode`` high, all released by the engine's reset, so every output is a flop again and each reset path ends at a flop's clear
      - sign-off ``sdc``, ``constrained`` and ``slack`` at the top; ``reset_held_response`` and ``test_mode_reads``
    * - AX-12
      - with no reset on the register block's response flops, synthesis turned the read value's zero default into a synchronous reset gate in front of ``response_data``, and the top's first ECO round ended 0.401 ns short of setup at ``u_regs/response_data[17]`` (run top-axi-3)
      - high
      - the response flops keep the register reset in functional mode and leave it only with ``test_mode`` high, which the test-mode reads need
      - sign-off ``slack`` at the top; ``test_mode_reads``
+
+Review of the handshake on the ready copies
+-------------------------------------------
+
+With ``test_mode`` high, a ``core_rst_n`` pulse that ended before the next AXI edge left the engine's ready flop high while its port copy, cleared by the pulse, showed the ready output low, so the engine took a handshake that the port did not show, answered it, and then took and answered the waiting request a second time. The engine now takes its handshake on the ready copies. Two forms were worked through edge by edge before it, each by a reviewer with the requirements, the interface document and the changed RTL, and both were also run in zero-delay sweeps of the slave alone (``tests/axi_sweep``). The form that landed clears the ready copies with the engine in functional mode, so that ``axi_rst_n`` reaches no data input but its synchronizer's, and keeps ``core_open`` in the handshake, so that the test-mode path from ``core_rst_n`` to ``request_valid`` stays timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - AX-13
+     - ``test_mode`` high, a read of ``ID`` raised so that ``ARREADY`` rises at an AXI edge, ``core_rst_n`` low from 2.2 ns to 10.5 ns after it: ``RVALID`` rose at the second edge with no handshake at the port, and the read was then taken and answered again
+     - high
+     - the engine takes its handshake on the ready copies, and a copy cleared by a pulse that has ended stays low until an edge loads it
+     - ``test_mode_ready_drop``; the core reset sweep (0 of 10,686 cases fail, 1,108 on the RTL before)
+   * - AX-14
+     - functional mode, ``axi_rst_n`` falling while a ready output is high: the cleared copy hid the handshake at the next edge, and the engine still applied it (the weakness that AX-2 left)
+     - medium
+     - the ready copies are cleared with the engine in functional mode, so the port and the engine show the same ready output at every edge, and ``AWREADY``, ``WREADY`` and ``ARREADY`` now fall at the second or third AXI edge after the fall, as the interface states
+     - the AXI reset sweep (0 of 2,944 cases fail, 368 on the RTL before); ``reset_held_response``, ``resets`` seeds 1 to 4
+   * - AX-15
+     - a first form made the engine's ready flops the port flops, cleared straight from ``axi_rst_n``: a fall just before an AXI edge then reached the request gate's enable, ``request_write`` and the select of ``request_address`` at once, which can apply the previous request again, mix write and read address bits, or cut the gated clock short
+     - high
+     - form rejected: the engine's ready flops, which load the request, keep the engine's reset
+     - none by simulation, since a zero-delay run cannot place an edge inside the flops' windows; the RTL's structure
+   * - AX-16
+     - a second form took the handshake on ready copies that ``axi_rst_n`` still cleared at once: a fall at an AXI edge reached the data input of ``request_valid``, which the core side reads with 0.258 ns of slack (``u_regs/g_counter[17].u_gate``, sign-off on top-axi-5), so a late resolution could clear part of the 16 ``LATE`` counters of a ``CLEAR_LATE`` write
+     - medium
+     - form rejected: in functional mode the ready copies are cleared with the engine, as AX-14
+     - sign-off ``crossings`` at the top
+   * - AX-17
+     - with ``test_mode`` high, ``core_rst_n`` reaches ``request_valid``'s data input through a ready copy's clear, and OpenSTA times no arc from a clear pin, so that path has no bound
+     - low
+     - ``core_open`` stays in the handshake, which keeps a timed path from ``core_rst_n`` to ``request_valid`` within the 8.0 ns bound of every reset path; the tester's margins (AX-9) keep the fall away from the edge
+     - sign-off ``slack`` and ``constrained`` at the top
+   * - AX-18
+     - with ``test_mode`` high, an ``axi_rst_n`` rise inside the flops' recovery window, or ``test_mode`` changing while the engine's reset lags it, can release a ready copy high while the engine's ready flop stays low, and ``request_valid`` then rises over a request that was not loaded
+     - low
+     - none in the design: the tester's margins (AX-8) and a static ``test_mode``, which the interface requires
+     - none
+   * - AX-19
+     - the interface said that after a short test-mode reset the ready outputs can rise as soon as ``core_rst_n`` rises; they rise only at AXI edges, at the first, second or third after the rise
+     - low
+     - the interface gives those edges (Test mode)
+     - ``test_mode_ready_drop``, which checks the take by the fifth AXI edge after the rise, not its edge

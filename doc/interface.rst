@@ -79,7 +79,7 @@ Ports
      - test
      - scan chains 0 to 31 are the stations' (eight each, station 0 first), 32 to 35 the top's own
 
-Every output is driven by a flip-flop. ``out_*`` change only on rising edges of ``core_clk``, except that they fall to zero when ``core_rst_n`` falls. ``s_axi_*`` outputs change only on rising edges of ``axi_clk``, except that ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` fall as soon as ``axi_rst_n`` falls. Test mode adds further exceptions (see Test mode).
+Every output is driven by a flip-flop. ``out_*`` change only on rising edges of ``core_clk``, except that they fall to zero when ``core_rst_n`` falls. ``s_axi_*`` outputs change only on rising edges of ``axi_clk``, except that ``BVALID`` and ``RVALID`` fall as soon as ``axi_rst_n`` falls. Test mode adds further exceptions (see Test mode).
 
 Link records
 ------------
@@ -236,7 +236,7 @@ Responses. A read of a mapped address returns ``OKAY``. A write returns ``OKAY``
 
 Byte strobes. A byte lane whose ``WSTRB`` bit is low is left as it was (for a ``CLEAR_*`` register, its counters are not cleared). The range checks apply to the value after the merge.
 
-Transactions. The slave handles one transaction at a time. It accepts a write when both ``AWVALID`` and ``WVALID`` are high, raising ``AWREADY`` and ``WREADY`` together for one cycle, and a read when ``ARVALID`` is high. An idle slave raises its ready outputs at the first AXI edge at which it samples the request (``AWVALID`` and ``WVALID`` both high for a write), so the handshake is at the next AXI edge, and ``BVALID`` or ``RVALID`` rises at the AXI edge after the handshake. The master may raise ``AWVALID`` and ``WVALID`` in either order. After accepting a write the slave accepts nothing until ``BVALID`` and ``BREADY`` have met, and after accepting a read nothing until ``RVALID`` and ``RREADY`` have met. A register write is held at the core side at the core edge after its handshake, before its response is given. Ready outputs are low while the slave is busy, and from the fall of ``axi_rst_n``, or from at most four AXI edges after ``core_rst_n`` falls, until that reset has ended (see Resets).
+Transactions. The slave handles one transaction at a time. It accepts a write when both ``AWVALID`` and ``WVALID`` are high, raising ``AWREADY`` and ``WREADY`` together for one cycle, and a read when ``ARVALID`` is high. An idle slave raises its ready outputs at the first AXI edge at which it samples the request (``AWVALID`` and ``WVALID`` both high for a write), so the handshake is at the next AXI edge, and ``BVALID`` or ``RVALID`` rises at the AXI edge after the handshake. The master may raise ``AWVALID`` and ``WVALID`` in either order. After accepting a write the slave accepts nothing until ``BVALID`` and ``BREADY`` have met, and after accepting a read nothing until ``RVALID`` and ``RREADY`` have met. A register write is held at the core side at the core edge after its handshake, before its response is given. Ready outputs are low while the slave is busy, and from the second or third AXI edge after ``axi_rst_n`` falls, or from at most four AXI edges after ``core_rst_n`` falls, until that reset has ended (see Resets).
 
 Where requests meet
 -------------------
@@ -286,7 +286,7 @@ Each domain has its own reset. A reset port may be asserted at any time, with no
      - Resets the receive side. Records whose ``link_valid`` is sampled while it is asserted are ignored and counted nowhere (see the windows below). Records already in the link FIFOs are delivered and judged as usual. Nothing else changes.
    * - ``axi_rst_n``
      - 16 AXI cycles
-     - Resets the AXI protocol engine only. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` fall as soon as it falls and stay low while it lasts. The rest of the engine, which holds the request to the core side, ``RDATA`` and the response codes, is reset at the second or third AXI edge after the fall, so the request changes only on AXI edges. A transaction in progress, or one whose handshake the low ready outputs hide at the first or second AXI edge after the fall, is either applied in full or not at all, with no response. Registers and counters keep their values. It can accept the next transfer from the fourth or fifth AXI edge after ``axi_rst_n`` rises, and a transfer already waiting is accepted at that edge.
+     - Resets the AXI protocol engine only. ``BVALID`` and ``RVALID`` fall as soon as it falls and stay low while it lasts. The rest of the engine, with ``AWREADY``, ``WREADY`` and ``ARREADY``, the request to the core side, ``RDATA`` and the response codes, is reset at the second or third AXI edge after the fall, so the request changes only on AXI edges. A transfer is taken only at an AXI edge at which the port shows its ready output high. A transaction in progress, or one taken at the first or second AXI edge after the fall, is either applied in full or not at all, with no response. Registers and counters keep their values. It can accept the next transfer from the fourth or fifth AXI edge after ``axi_rst_n`` rises, and a transfer already waiting is accepted at that edge.
 
 Records and resets. For ``rx_rst_n`` and for ``core_rst_n``, a record sampled at the first or second receive edge after the reset port falls, or at the first, second or third receive edge after it rises, may be ignored or handled. Every other record sampled while the port is low is ignored, and every record sampled outside those windows is handled as usual. A receive reset never creates a record, and no reset changes a register value other than by resetting it. A record counted in a snapshot is never counted late as well, and every record that is handled is counted exactly once on arrival, in ``STORED``, ``THIRD`` or ``LATE``, or is discarded by a disabled link. A stored record that a flush discards is counted in ``LATE`` as well, so over a flush ``STORED`` counts records released plus records flushed.
 
@@ -297,4 +297,4 @@ With ``test_mode`` high, every reset synchronizer and every delayed reset (the r
 
 Test mode is for manufacturing test, where the block is judged by scan patterns. The reset windows, the minimum lengths and the timer's start in the Resets table hold in functional mode only. With ``test_mode`` high a reset acts from its port's edge. A record sampled at the last receive edge before ``rx_rst_n`` or ``core_rst_n`` falls or rises may be ignored or handled, and every other record sampled while that port is low is ignored. The whole AXI engine, with the request to the core side, ``RDATA`` and the response codes, is reset as soon as ``axi_rst_n`` falls, and the registers are reset while ``core_rst_n`` is low. The reset ports must change with the tester's setup and hold margins to every running clock, and the outcomes here assume it.
 
-The AXI slave drops ``AWREADY``, ``WREADY`` and ``ARREADY`` as soon as ``core_rst_n`` falls and keeps them low while it is low. A transfer accepted before the fall is answered, and a read returns the value that the register holds before the fall or its reset value. A fall within the ready outputs' budget before an AXI edge (8.3 ns, Drumlin-TAS integration notes), plus up to 8.0 ns inside the block, can split a handshake between the master and the slave. The slave samples ``core_rst_n`` through a two-flop synchronizer on ``axi_clk`` that is not bypassed. After a reset that lasts past the fourth AXI edge after its fall, it therefore accepts the next transfer from the fourth or fifth AXI edge after the rise, as in functional mode. After a shorter reset the ready outputs can rise as soon as ``core_rst_n`` rises.
+The AXI slave drops ``AWREADY``, ``WREADY`` and ``ARREADY`` as soon as ``core_rst_n`` falls and keeps them low while it is low. A transfer accepted before the fall is answered, and a read returns the value that the register holds before the fall or its reset value. A fall within the ready outputs' budget before an AXI edge (8.3 ns, Drumlin-TAS integration notes), plus up to 8.0 ns inside the block, can split a handshake between the master and the slave. The slave samples ``core_rst_n`` through a two-flop synchronizer on ``axi_clk`` that is not bypassed. After a reset that lasts past the fourth AXI edge after its fall, it therefore accepts the next transfer from the fourth or fifth AXI edge after the rise, as in functional mode. After a shorter reset the ready outputs rise again at the first, second or third AXI edge after ``core_rst_n`` rises, and a transfer is taken only at an edge at which they are high.

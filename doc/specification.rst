@@ -204,7 +204,7 @@ The receive side of a link FIFO is never reset asynchronously, because its write
 
 Registers and counters (``tas_regs``) are reset at the 16th or 17th core edge after ``core_rst_n`` falls, through a synchronizer and a counter on the always-on core branch, and released two core edges after it rises. By then the AXI slave, which sees ``core_rst_n`` through a ``tas_sync`` on ``axi_clk``, has dropped its ready outputs and finished a transfer that it accepted, so no transfer is accepted while the registers are in reset. Every flop with a reset that drives a signal between the core and AXI domains is reset on its own clock edge.
 
-The slave's ready and valid outputs are driven by copies of the engine's ready and valid flops that are also cleared straight from ``axi_rst_n``, and the ready copies from ``core_rst_n`` in test mode, where the registers are reset straight from the port. The master therefore sees no transfer taken and no response from the fall of ``axi_rst_n`` on, and with ``test_mode`` high no transfer taken from the fall of ``core_rst_n`` on. In functional mode the engine's own handshake keeps its own ready flops, so ``axi_rst_n`` reaches no flop's data input but its synchronizer's. A handshake that the cleared copies hide at the first or second AXI edge after the fall can still be applied in full, with no response, as for a transaction in progress. In test mode ``core_rst_n`` stops the engine's handshake too. The request to the core side is loaded at every AXI edge at which a ready flop is high, not only at a handshake, so a fall of ``core_rst_n`` at an edge can stop ``request_valid`` but never leaves it high over a request that was not loaded. In functional mode a read is answered long before the delayed register reset, with the value from before it. With ``test_mode`` high, where the register reset follows the port at once, the register block's response flops are left out of that reset and are loaded at every core edge of it, so a read taken just before the fall returns the value that the register held before it or its reset value.
+The slave's ready and valid outputs are driven by copies of the engine's ready and valid flops. The valid copies are also cleared straight from ``axi_rst_n``, so the master sees no response from its fall on. The ready copies are cleared with the engine, and also straight from ``core_rst_n`` in test mode, where the registers are reset straight from the port, so with ``test_mode`` high the master sees no transfer taken from the fall of ``core_rst_n`` on. The engine takes its handshake on the ready copies, so it takes a transfer only at an edge at which the port shows the ready output high. A copy cleared by a test-mode pulse that has already ended stays low until an AXI edge loads it, while the engine's own ready flop keeps the slave busy for that edge. In functional mode the copies equal the engine's ready flops, and ``axi_rst_n`` reaches no flop's data input but its synchronizer's. A handshake at the first or second AXI edge after the fall of ``axi_rst_n``, before the engine's reset, is taken at the port and by the engine alike, and is applied in full or not at all, with no response, as for a transaction in progress. The request to the core side is loaded at every AXI edge at which one of the engine's ready flops is high, not only at a handshake, so a fall of ``core_rst_n`` at an edge can stop ``request_valid`` but never leaves it high over a request that was not loaded. In functional mode a read is answered long before the delayed register reset, with the value from before it. With ``test_mode`` high, where the register reset follows the port at once, the register block's response flops are left out of that reset and are loaded at every core edge of it, so a read taken just before the fall returns the value that the register held before it or its reset value.
 
 In ``test_mode`` every reset synchronizer and every delayed reset (the registers' reset counter and the receive side's synchronous reset) is bypassed, and the reset ports drive the flops directly. The AXI slave's sample of ``core_rst_n``, which is a data input and not a reset, is not bypassed. The reset ports must then change with the tester's setup and hold margins to every running clock, because a port that changes near an edge reaches data inputs and several reset flops of one word at once.
 
@@ -391,7 +391,7 @@ Bench tests
      - Directed cases from the reference model: the ring window edges, and orbit starts in each phase.
    * - ``registers``
      - 1
-     - Reset values, unmapped and read-only addresses, range checks after the byte merge, strobes, address and data in either order, a write and a read in one cycle, counters read while counting, and a clear against an event. Then ``reset_held_response`` and ``test_mode_reads``, from a new power-up each, in the same run.
+     - Reset values, unmapped and read-only addresses, range checks after the byte merge, strobes, address and data in either order, a write and a read in one cycle, counters read while counting, and a clear against an event. Then ``reset_held_response``, ``test_mode_reads`` and ``test_mode_ready_drop``, from a new power-up each, in the same run.
    * - ``ring_protocol``
      - 1
      - The ring protocol's counterexample scenarios at full size: records across their own release edge, and records at the ring's far edge and around the flush edge of an orbit start in each phase.
@@ -400,7 +400,10 @@ Bench tests
      - With ``test_mode`` high, a read of ``ID`` or of ``LATENCY`` (written with 0x28 first) is raised in each core cycle from four before to six after the fall of ``core_rst_n``, which falls inside a core cycle or 79 ps after an AXI edge. No transfer may be taken at an AXI edge while ``core_rst_n`` is low, and a read taken before the fall must return ``OKAY`` with the register's value from before or after the reset.
    * - ``reset_held_response``
      - in ``registers``
-     - A write or read of ``OFFSET[15]`` is answered while ``BREADY`` or ``RREADY`` is low, and ``axi_rst_n`` falls at one of eight points of the AXI cycle. ``BVALID`` and ``RVALID`` must be low from the first AXI edge after the fall until the rise, no transfer may be taken while the reset lasts, and a request that waited through the reset and a read of ``ID`` must then be answered normally.
+     - A write or read of ``OFFSET[15]`` is answered while ``BREADY`` or ``RREADY`` is low, and ``axi_rst_n`` falls at one of eight points of the AXI cycle. ``BVALID`` and ``RVALID`` must be low from the first AXI edge after the fall until the rise, no transfer may be taken from the third AXI edge after the fall until the rise, and a request that waited through the reset and a read of ``ID`` must then be answered normally.
+   * - ``test_mode_ready_drop``
+     - in ``registers``
+     - With ``test_mode`` high, a read of ``ID`` and a write of an ``OFFSET`` register are each raised so that the ready output rises at an AXI edge. ``core_rst_n`` falls 2,200 ps after that edge and rises 10,500 ps after it (before the next AXI edge) or 10,500 ps after the second AXI edge after it. Every reset edge is at least 1.5 ns from each core edge and 1 ns from each receive edge. The master raises ``RREADY`` or ``BREADY`` only after its own handshake. ``RVALID`` and ``BVALID`` must never rise without a handshake at the port still unanswered, each request must be taken exactly once, by the fourth AXI edge after the rise, and answered exactly once, the read must return ``ID`` with ``OKAY`` and the written value must read back.
    * - ``bypass``
      - 1, in the station's list only
      - The test-mode part of ``resets`` alone. All three domains are reset with ``test_mode`` high, and tracked traffic is followed by engine resets from the port, receive and core resets in mid-traffic, and core resets with ``core_clk`` held. It takes 68 us of simulated time.
@@ -539,7 +542,7 @@ Reset and clock tests
 The reset tests drive records of their own on chosen receive edges and classify each record when it is sampled, with the windows of the Resets section: handled, either, or ignored. A record that must be seen at the output gets a crossing that no other such record uses until it has been released, because only the best two records of a crossing leave the block. Every handled record must be released, none twice, and none that was ignored. Records of crossings already released are used where only the counters need to see them.
 
 ``reset_ports``
-  Sixteen rounds, four each of ``core_rst_n``, all three together, ``rx_rst_n`` and ``axi_rst_n``, each at its minimum length, with a random start within the core cycle. While the reset lasts, every link carries a record on every second receive edge, ``orbit_start`` pulses once (core resets), and for ``core_rst_n`` alone an AXI write or read waits at the port from the tenth core cycle of the reset. In the first cycle after the reset ends, every link has a record on one of the first two receive edges and then on every second edge up to the eighth, ``orbit_start`` is high for exactly the first core cycle (core resets), and an AXI request is raised (or is still waiting). Checks: records sampled from the fourth receive edge after the rise are released; the AXI request is taken at the fourth or fifth AXI edge after the rise (core and AXI resets), or as fast as without a reset (receive reset); no transfer is taken while the reset lasts; the write is applied and the read returns the value in force; the first strobe is in phase 0 of crossing 4 with no result, 14 or 15 edges after the rise, and the crossing sequence continues with no jump, so neither orbit start was taken; the counters lie within their bounds.
+  Sixteen rounds, four each of ``core_rst_n``, all three together, ``rx_rst_n`` and ``axi_rst_n``, each at its minimum length, with a random start within the core cycle. While the reset lasts, every link carries a record on every second receive edge, ``orbit_start`` pulses once (core resets), and for ``core_rst_n`` alone an AXI write or read waits at the port from the tenth core cycle of the reset. In the first cycle after the reset ends, every link has a record on one of the first two receive edges and then on every second edge up to the eighth, ``orbit_start`` is high for exactly the first core cycle (core resets), and an AXI request is raised (or is still waiting). Checks: records sampled from the fourth receive edge after the rise are released; the AXI request is taken at the fourth or fifth AXI edge after the rise (core and AXI resets), or as fast as without a reset (receive reset); no transfer is taken while the reset lasts, for ``axi_rst_n`` from the third AXI edge after its fall, when the engine's reset has followed it; the write is applied and the read returns the value in force; the first strobe is in phase 0 of crossing 4 with no result, 14 or 15 edges after the rise, and the crossing sequence continues with no jump, so neither orbit start was taken; the counters lie within their bounds.
 
 ``reset_fifo``
   32 steps for each of ``rx_rst_n`` and ``core_rst_n``. In step ``k`` every link FIFO first takes ``(link + k + 4) mod 16`` late records, so the sixteen links hold sixteen different pointer values, and then three records on receive edges ``E``, ``E+2`` and ``E+4``. The reset falls ``k`` half receive cycles after edge ``E`` (``k`` from -4 to 27, plus 1 ns), which puts it in each cycle of the capture, the FIFO write, the Gray pointer's synchronizer and the pop. After the reset, two records on every link. Checks: every record sampled before an ``rx_rst_n`` falls is delivered and released once; after a ``core_rst_n`` nothing from before it comes out; every record after the reset is released exactly once (no stale entry is popped again); one link's counters within bounds each step, all at the end.

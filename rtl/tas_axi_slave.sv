@@ -82,8 +82,8 @@ module tas_axi_slave (
   assign idle = !(write_ready || read_ready || request_valid || write_response || read_response);
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
   assign core_open = core_rst_n || !test_mode;
-  assign write_accept = write_ready && core_open && write_waiting;
-  assign read_accept = read_ready && core_open && s_axi_arvalid;
+  assign write_accept = port_write_ready && core_open && write_waiting;
+  assign read_accept = s_axi_arready && core_open && s_axi_arvalid;
 
   assign next_write_ready = idle && core_running && write_waiting;
   assign next_read_ready = idle && core_running && s_axi_arvalid && !write_waiting;
@@ -107,13 +107,13 @@ module tas_axi_slave (
   end
 
   // port copies of the ready and valid flops
-  // The ports are driven by copies that are also cleared straight from the reset ports, so that the master
-  // sees no transfer taken and no response from the fall of a reset on, while the engine's own reset follows
-  // on axi clock edges and axi_rst_n reaches no data input but its synchronizer's. With test_mode high the
-  // registers are reset straight from core_rst_n, which clears the ready copies and stops the engine's
-  // handshake as well.
+  // The valid copies are also cleared straight from axi_rst_n, so that the master sees no response from the
+  // fall on, while the engine's own reset follows on axi clock edges and axi_rst_n reaches no data input but
+  // its synchronizer's. With test_mode high the registers are reset straight from core_rst_n, which clears
+  // the ready copies as well. The handshake is taken on the ready copies, so it never takes a transfer that
+  // the port does not show, and a copy cleared by a reset that has ended stays low until an edge loads it.
   assign port_rst_n = axi_rst_n && engine_rst_n;
-  assign ready_rst_n = port_rst_n && core_open;
+  assign ready_rst_n = engine_rst_n && core_open;
 
   always_ff @(posedge clk or negedge ready_rst_n) begin
     if (!ready_rst_n) begin

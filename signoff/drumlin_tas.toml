@@ -112,7 +112,7 @@ scheme = "other"
 from = ["axi_rst_n"]
 to = ["u_axi_slave.s_axi_arready", "u_axi_slave.s_axi_awready", "u_axi_slave.s_axi_bvalid", "u_axi_slave.s_axi_rvalid"]
 modes = ["func"]
-reason = "cleared at once by axi_rst_n so that the port shows no transfer or response during the reset, and released by the engine's synchronized reset two or three AXI edges after the port rises; their data inputs are the engine's own flops' next values, so the release edge never comes from the port"
+reason = "cleared at once by axi_rst_n so that the port shows no transfer or response during the reset, and released by the engine's synchronized reset two or three AXI edges after the port rises; their data inputs are the engine's own flops' next values, so the release edge never comes from the port. The engine takes its handshake on the ready copies, so a fall at an AXI edge reaches the data input of request_valid alone, which takes the transfer whole or not at all, and the core side reads it one core period later"
 
 [[crossing]]
 scheme = "reset"

@@ -22,6 +22,7 @@
         test_registers();
         test_reset_held_response();
         test_mode_reads();
+        test_mode_ready_drop();
       end
       "ring_protocol": test_ring_protocol();
       "bypass": test_bypass();
@@ -33,6 +34,7 @@
       "reset_cases": test_reset_cases();
       "test_mode_reads": test_mode_reads();
       "reset_held_response": test_reset_held_response();
+      "test_mode_ready_drop": test_mode_ready_drop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1893,9 +1895,10 @@
     #((at_ps - now_ps()) / 1000.0);
   endtask
 
-  // Nothing may be taken while axi_rst_n is low, nor while core_rst_n is low in test mode, where the registers are
-  // reset from its fall.
+  // Nothing may be taken while the engine is in reset, from the third AXI edge after axi_rst_n falls or from its
+  // fall in test mode, nor while core_rst_n is low in test mode, where the registers are reset from its fall.
   task automatic handshake_monitor();
+    int bus_reset_edges = 0;
     forever begin
       bit write;
       bit read;
@@ -1904,7 +1907,8 @@
       before_axi_edge();
       write = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
       read = s_axi_arvalid && s_axi_arready;
-      bus_reset = !axi_rst_n;
+      bus_reset = !axi_rst_n && (test_mode || bus_reset_edges >= 2);
+      bus_reset_edges = axi_rst_n ? 0 : bus_reset_edges + 1;
       core_reset = test_mode && !core_rst_n;
       @(posedge axi_clk);
       if ((write || read) && (bus_reset || core_reset))
@@ -2203,4 +2207,300 @@
       for (int next_cycle = 0; next_cycle < 2; next_cycle++)
         for (int point = 0; point < 8; point++) held_response_round(write[0], next_cycle[0], point);
     check_registers("responses held across AXI resets");
+  endtask
+
+  // handshakes and responses at the port, judged from the levels 100 ps before each AXI edge
+  bit port_monitor_running = 1'b0;
+  int port_ar_handshakes = 0;
+  int port_aw_handshakes = 0;
+  int port_w_handshakes = 0;
+  int port_r_responses = 0;
+  int port_b_responses = 0;
+
+  function automatic int open_reads();
+    return port_ar_handshakes - port_r_responses;
+  endfunction
+
+  function automatic int open_writes();
+    int taken = port_aw_handshakes < port_w_handshakes ? port_aw_handshakes : port_w_handshakes;
+    return taken - port_b_responses;
+  endfunction
+
+  function automatic void clear_port_counts();
+    port_ar_handshakes = 0;
+    port_aw_handshakes = 0;
+    port_w_handshakes = 0;
+    port_r_responses = 0;
+    port_b_responses = 0;
+  endfunction
+
+  // A response that rises at an edge needs a handshake at an earlier edge, so the open counts are kept from
+  // before the previous edge's transfers.
+  task automatic port_monitor();
+    int reads_before = 0;
+    int writes_before = 0;
+    bit rvalid_before = 1'b0;
+    bit bvalid_before = 1'b0;
+    forever begin
+      bit read_handshake;
+      bit address_handshake;
+      bit data_handshake;
+      bit read_response;
+      bit write_response;
+      before_axi_edge();
+      if (s_axi_rvalid === 1'b1 && !rvalid_before && reads_before <= 0)
+        fail($sformatf("RVALID rises at AXI edge %0d with no read handshake unanswered at the port", core_edge - 1));
+      if (s_axi_bvalid === 1'b1 && !bvalid_before && writes_before <= 0)
+        fail($sformatf("BVALID rises at AXI edge %0d with no write handshake unanswered at the port", core_edge - 1));
+      reads_before = open_reads();
+      writes_before = open_writes();
+      rvalid_before = s_axi_rvalid === 1'b1;
+      bvalid_before = s_axi_bvalid === 1'b1;
+
+      read_handshake = s_axi_arvalid && s_axi_arready;
+      address_handshake = s_axi_awvalid && s_axi_awready;
+      data_handshake = s_axi_wvalid && s_axi_wready;
+      read_response = s_axi_rvalid && s_axi_rready;
+      write_response = s_axi_bvalid && s_axi_bready;
+      @(posedge axi_clk);
+
+      // an AXI reset ends every transaction without a response
+      if (!axi_rst_n) begin
+        clear_port_counts();
+        continue;
+      end
+      port_ar_handshakes += read_handshake;
+      port_aw_handshakes += address_handshake;
+      port_w_handshakes += data_handshake;
+      port_r_responses += read_response;
+      port_b_responses += write_response;
+    end
+  endtask
+
+  task automatic start_port_monitor();
+    if (port_monitor_running) return;
+    port_monitor_running = 1'b1;
+    fork
+      port_monitor();
+    join_none
+  endtask
+
+  // A master that raises RREADY or BREADY only once its own request has been taken at the port. A response
+  // given without that handshake then leaves the port stuck, which the bounded waits report.
+  task automatic request_ready_after_handshake(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                               input string where, output longint accepted, output longint answered,
+                                               output logic [31:0] data, output logic [1:0] response);
+    bit ready;
+    bit valid;
+    logic [31:0] seen_data;
+    logic [1:0] seen_response;
+    int waited = 0;
+    accepted = -1;
+    answered = -1;
+    data = 'x;
+    response = 2'bxx;
+    take_bus();
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+
+    forever begin
+      before_axi_edge();
+      ready = write ? s_axi_awready && s_axi_wready : s_axi_arready;
+      @(posedge axi_clk);
+      if (ready) break;
+      waited++;
+      if (waited >= 16) begin
+        fail($sformatf("%s: not taken at the port within 16 AXI edges, at edge %0d BVALID %b RVALID %b", where,
+                       core_edge, s_axi_bvalid, s_axi_rvalid));
+
+        // give up, and take any response so that the next request finds the slave idle
+        #(core_period / 2.0);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
+        s_axi_bready = 1'b1;
+        axi_lock = 1'b0;
+        return;
+      end
+    end
+    accepted = core_edge;
+    if (write) last_aw_edge = core_edge;
+    else last_ar_edge = core_edge;
+    accept_edges.push_back(core_edge);
+    #(core_period / 2.0);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (write) s_axi_bready = 1'b1;
+    else s_axi_rready = 1'b1;
+
+    waited = 0;
+    forever begin
+      before_axi_edge();
+      valid = write ? s_axi_bvalid && s_axi_bready : s_axi_rvalid && s_axi_rready;
+      seen_data = s_axi_rdata;
+      seen_response = write ? s_axi_bresp : s_axi_rresp;
+      @(posedge axi_clk);
+      if (valid) break;
+      waited++;
+      if (waited >= 16) begin
+        fail($sformatf("%s: taken at edge %0d but not answered within 16 AXI edges", where, accepted));
+        s_axi_rready = 1'b1;
+        s_axi_bready = 1'b1;
+        axi_lock = 1'b0;
+        return;
+      end
+    end
+    answered = core_edge;
+    if (write) last_b_edge = core_edge;
+    else last_r_edge = core_edge;
+    data = seen_data;
+    response = seen_response;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    axi_lock = 1'b0;
+  endtask
+
+  // The tester's margins for a reset change in test mode, from every core edge (and so every AXI edge) and every
+  // receive edge.
+  localparam longint TEST_RESET_CORE_MARGIN_PS = 1500;
+  localparam longint TEST_RESET_RECEIVE_MARGIN_PS = 1000;
+
+  function automatic bit within_tester_margins(longint time_ps);
+    longint core_phase = time_ps % core_ps;
+    longint receive_phase = (time_ps - rx_phase_ps) % rx_ps;
+    if (receive_phase < 0) receive_phase += rx_ps;
+    return core_phase >= TEST_RESET_CORE_MARGIN_PS && core_ps - core_phase >= TEST_RESET_CORE_MARGIN_PS
+        && receive_phase >= TEST_RESET_RECEIVE_MARGIN_PS && rx_ps - receive_phase >= TEST_RESET_RECEIVE_MARGIN_PS;
+  endfunction
+
+  function automatic bit ready_output(bit write);
+    if (write) return s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+    return s_axi_arready === 1'b1;
+  endfunction
+
+  // A read of ID or a write of OFFSET[i] is raised so that its ready output rises at AXI edge E0. core_rst_n
+  // falls 2,200 ps after E0 and rises 10,500 ps after E0 (before E1) or after E2 (between E2 and E3). E0 is
+  // chosen so that both reset edges keep the tester's margins to the receive edges as well.
+  task automatic ready_drop_round(bit write, bit long_reset);
+    int target = int'($urandom % LINKS);
+    logic [11:0] address = write ? ADDR_OFFSET + 12'(4 * target) : ADDR_ID;
+    logic [31:0] value = write ? 1 + $urandom % (ORBIT - 1) : 0;
+    longint fall_delay_ps = 2200;
+    longint rise_delay_ps = (long_reset ? 4 * core_ps : 0) + 10500;
+    longint ready_edge = -1;
+    longint ready_ps;
+    longint accepted;
+    longint answered;
+    logic [31:0] data;
+    logic [1:0] response;
+    string where;
+
+    wait (!axi_lock);
+    wait_edges(4);
+    for (longint candidate = next_axi_edge_after_ps(now_ps(), 2); ready_edge < 0; candidate += 2) begin
+      if (within_tester_margins(edge_time_ps(candidate) + fall_delay_ps)
+          && within_tester_margins(edge_time_ps(candidate) + rise_delay_ps))
+        ready_edge = candidate;
+      if (candidate > core_edge + 40) break;
+    end
+    where = $sformatf("test mode, %s of %h, core_rst_n low from %0d to %0d ps after AXI edge %0d", transfer_name(write),
+                      address, fall_delay_ps, rise_delay_ps, ready_edge);
+    if (ready_edge < 0) begin
+      fail($sformatf("test mode, %s: no AXI edge keeps both reset edges within the tester's margins",
+                     transfer_name(write)));
+      return;
+    end
+    ready_ps = edge_time_ps(ready_edge);
+    clear_port_counts();
+
+    fork
+      begin
+        #((ready_ps - 2 * core_ps + core_ps / 2 - now_ps()) / 1000.0);
+        request_ready_after_handshake(write, address, value, where, accepted, answered, data, response);
+      end
+      begin
+        #((ready_ps + 1000 - now_ps()) / 1000.0);
+        if (!ready_output(write)) fail($sformatf("%s: the ready output did not rise at AXI edge %0d", where, ready_edge));
+
+        #((ready_ps + fall_delay_ps - now_ps()) / 1000.0);
+        core_rst_n = 1'b0;
+        core_assert_edge = core_edge;
+        core_fall_rx_edge = rx_edge;
+        forbid_all_offered();
+        have_previous = 1'b0;
+        #(0.5);
+        if (ready_output(write)) fail($sformatf("%s: the ready output is high 500 ps after core_rst_n falls", where));
+
+        #((ready_ps + rise_delay_ps - now_ps()) / 1000.0);
+        core_rst_n = 1'b1;
+        core_release_edge = core_edge;
+        core_release_rx_edge = rx_edge;
+        reset_shadows();
+        allow_jump = 1'b0;
+        anchor_after_test_reset();
+      end
+    join
+
+    // stray transfers after the answer
+    repeat (8) @(posedge axi_clk);
+    if (write && (port_aw_handshakes != 1 || port_w_handshakes != 1 || port_b_responses != 1))
+      fail($sformatf("%s: %0d AW and %0d W handshakes and %0d responses at the port, expected one each", where,
+                     port_aw_handshakes, port_w_handshakes, port_b_responses));
+    if (!write && (port_ar_handshakes != 1 || port_r_responses != 1))
+      fail($sformatf("%s: %0d AR handshakes and %0d responses at the port, expected one each", where,
+                     port_ar_handshakes, port_r_responses));
+
+    // the written register, also after a write that the port never took
+    if (write) begin
+      logic [31:0] stored;
+      logic [1:0] read_response;
+      axi_read(address, stored, read_response);
+      if (accepted < 0 && stored === value)
+        fail($sformatf("%s: OFFSET[%0d] holds the written value %h although the write was never taken at the port",
+                       where, target, value));
+      else if (accepted >= 0 && (stored !== value || read_response !== OKAY))
+        fail($sformatf("%s: OFFSET[%0d] reads %h/%0d after the write, expected %h", where, target, stored,
+                       read_response, value));
+      offset_register[target] = stored;
+    end
+    if (accepted < 0 || answered < 0) return;
+    $display("%s: taken at edge %0d, answered at edge %0d", where, accepted, answered);
+
+    // both resets end before the fourth AXI edge after the fall, so the ready output rises again by the third
+    // AXI edge after the rise
+    if (accepted > next_axi_edge_after_ps(ready_ps + rise_delay_ps, 4))
+      fail($sformatf("%s: taken at edge %0d, after the fourth AXI edge from the rise", where, accepted));
+    if (write && response !== OKAY)
+      fail($sformatf("%s: answered %0d", where, response));
+    if (!write && (data !== ID_VALUE || response !== OKAY))
+      fail($sformatf("%s: returned %h/%0d, expected %h", where, data, response, ID_VALUE));
+  endtask
+
+  task automatic test_mode_ready_drop();
+    // leave the test mode of the run's earlier parts
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    test_mode = 1'b0;
+    power_up();
+    anchor_timer();
+    read_ring_depth();
+    enter_test_mode();
+    start_handshake_monitor();
+    start_port_monitor();
+    for (int write = 0; write < 2; write++)
+      for (int long_reset = 0; long_reset < 2; long_reset++) ready_drop_round(write[0], long_reset[0]);
+    check_registers("requests across short core resets in test mode");
   endtask
