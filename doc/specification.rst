@@ -674,3 +674,6 @@ The RTL is frozen at commit 8df6b18, the RTL of every station layout in the run 
    * - ae78459, af576cd
      - ``tas_axi_slave``: ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are driven by copies of the engine's ready and valid flops, cleared asynchronously by ``axi_rst_n`` and the ready copies by ``core_rst_n`` with ``test_mode`` high, which also stops the engine's handshake there; the request is loaded at every AXI edge with a ready flop high. ``tas_regs``: ``response_data`` and ``response_error`` leave the register reset with ``test_mode`` high and are loaded at every core edge of it. The first commit used gates on the outputs, which needed a 16.3 ns bound against the specification's 8.0 ns, and response flops with no reset, which cost 0.401 ns of setup (design review AX-11 and AX-12)
      - bench on the RTL of commit 7991439: with ``test_mode`` high a read of ``ID`` taken at the third AXI edge after the fall of ``core_rst_n``, while the registers were in reset, returned ``00000000`` with ``OKAY`` (``read taken at AXI edge 265 while core_rst_n is low``), against the requirements' rule that no port accepts a transfer while the logic behind it is in reset; ``BVALID`` stayed high at the first and second AXI edges after the fall of ``axi_rst_n`` (``BVALID 1 RVALID 0 at AXI edge 65 or later, with axi_rst_n low since edge 63``), against AMBA AXI and ACE Protocol Specification, section A3.1.2 (Reset), where a slave drives ``BVALID`` and ``RVALID`` low during reset
+   * - 1c75607
+     - ``tas_axi_slave``: the engine takes its handshake on the port copies of the ready flops, and the ready copies are cleared with the engine, and from ``core_rst_n`` with ``test_mode`` high, instead of straight from ``axi_rst_n``
+     - bench on the RTL of commit 4824a42, ``test_mode_ready_drop``: with ``test_mode`` high and ``core_rst_n`` low from 2.2 ns to 10.5 ns after the AXI edge at which ``ARREADY`` rose, ``RVALID rises at AXI edge 153 with no read handshake unanswered at the port``, and the read was then never taken at the port; a write the same way held its value with no handshake (14 errors). AMBA AXI and ACE Protocol Specification, sections A3.2.1 and A3.3.1: a transfer takes place only where VALID and READY are both high, and a response follows its handshakes. The AXI reset sweep (``tests/axi_sweep``) also found functional-mode handshakes that the cleared ready copies hid at the port applied by the engine (368 of 2,944 cases)
