@@ -425,7 +425,7 @@ Mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 in control logic at each level, and runs that level's bench list against each one. The station is tested through the top's bench, with ``workload`` and ``bypass`` in its own list. ``bypass`` is there because the station's draw holds test-mode logic that ``workload`` never reaches.
 
-The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` at both levels on the RTL in which each SRAM port's clock has a gate of its own. Both levels drew the same mutants as on the RTL before that change, with the same verdicts. A second pair of runs on the same RTL and bench, with ``bypass`` in the station's list, gave the same draw and verdicts (mutants check 754 s at the top and 218 s at the station). On the RTL with the AXI slave's reset repair (commit af576cd) the top drew the same mutations, one under a new number (6 is now 7) and one on a line moved by the change (``tas_regs.sv`` 288 is now 295), and caught 27 of 30 and 17 of 20 again (mutants check 1,425 s); the station's RTL did not change.
+The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` at both levels on the RTL in which each SRAM port's clock has a gate of its own. Both levels drew the same mutants as on the RTL before that change, with the same verdicts. A second pair of runs on the same RTL and bench, with ``bypass`` in the station's list, gave the same draw and verdicts (mutants check 754 s at the top and 218 s at the station). On the RTL with the AXI slave's reset repair (commit af576cd) the top drew the same mutations, one under a new number (6 is now 7) and one on a line moved by the change (``tas_regs.sv`` 288 is now 295), and caught 27 of 30 and 17 of 20 again (mutants check 1,425 s); the station's RTL did not change. On the RTL with the handshake on the ready copies (commit 1c75607) the top's draw holds one new mutation in the AXI slave (3), which survives, and caught 26 of 30 and 17 of 20 (mutants check 891 s).
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ The figures come from ``signoff run`` with ``--only lock,design,bench,mutants`` 
    * - top
      - all
      - 27 of 30
-     - 27 of 30
+     - 26 of 30
      - 26 of 30
    * - top
      - control
@@ -505,6 +505,11 @@ Checks of that kind were tried on a copy of the bench, with modules bound into t
      - 112
      - ``rtl/tas_station.sv:79: rx_rst_n inverted in 'rx_rst_n && core_rst_n', in the logic of g_link[0].u_fifo.rx_accept``
      - ``bypass`` 1. With ``test_mode`` high, link 0 of each station accepts no record, and the run fails at crossing 109, which shows no result where a record from link 0 of station 2 was expected.
+   * - top
+     - all
+     - 3
+     - ``rtl/tas_axi_slave.sv:115: u_axi_slave.engine_rst_n stuck at 1 in 'axi_rst_n && engine_rst_n', in the logic of u_axi_slave.port_rst_n``
+     - Equivalent at the ports. The valid copies then leave their reset at the rise of ``axi_rst_n`` instead of at the engine's release two or three AXI edges later, while the engine's response flops, still in reset, hold the copies' data inputs low. The term sets the release edge for timing (the copies' crossing entry), which a zero-delay bench cannot see.
    * - top
      - all
      - 7
