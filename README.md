@@ -22,7 +22,7 @@ Open items:
 - Release 1.1's own checks were still running when its record was written; their exit status is not recorded (runs/release-1.1.rst).
 - The hand-off view check fails by up to 0.3 ps: at the slow corner the top's Liberty views give every `out_*` port's clock-to-output 18.5 to 20.3 ps later than the block (15 ports over the check's 20 ps; pessimistic for setup, optimistic by at most 18.5 ps for output hold), and `scan_in[32]` and `scan_in[33]` 20.1 and 20.2 ps pessimistic for hold; the fast and typical corners agree within 17 ps. On top-eco-14 every port agreed within 13 ps. Timed alone at the slow corner, `out_first[23]`'s clock-to-output arc in the view, with the SDC's derates, is 36 ps longer than the block's path from the `core_clk` port, and the chip driver's delay into the view's lumped 0.116 pF clock pin is 15 ps shorter than into the block's port net; why the arc is longer was not found (runs/top-axi.rst).
 - Five mutants survive on reasons that no test at the ports can show (specification, Bench tests, Mutants); the bench may not reach inside the design.
-- With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8 and AX-9), and an AXI handshake hidden by the cleared ready outputs at the first or second AXI edge after the fall of `axi_rst_n` can still be applied in full (AX-2); a master that is not reset with `axi_rst_n` loses a response that it held (AX-6). The tests of the AXI reset repair (`reset_held_response`, `test_mode_reads`) use one register, the minimum reset length and one seed, and `test_mode_reads` presents reads only.
+- With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8, AX-9, AX-17 and AX-18), and sign-off does not time the path from `core_rst_n` through a ready copy's clear into `request_valid`, beside the timed path through `core_open`; a master that is not reset with `axi_rst_n` loses a response that it held (AX-6). The bench tests of the AXI reset handling (`reset_held_response`, `test_mode_reads`, `test_mode_ready_drop`) use one register, the minimum reset length and one seed, `test_mode_reads` presents reads only, and `test_mode_ready_drop` uses one fall and two rise points and checks the take by the fifth AXI edge, not its edge (AX-19); the zero-delay sweeps of the slave alone (`tests/axi_sweep`) cover the reset edges around a handshake but keep 0.3 ns from every AXI edge.
 - The station's views carry no derates on their check arcs and no driver slew at their inputs; flat timing covers the boundary (doc/design_review.rst, BT-3).
 
 | target | limit | measured | run |
@@ -59,7 +59,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
     make ci
 
-This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock,design,bench,mutants,coverage`) at both levels, the four-state check, the station's flow through placement with the placed-design check and the three rule reports, the station's placed timing views, the top's synthesis, and `signoff run --early` on the placed station and the synthesized top. It takes about 15 minutes on 15 cores.
+This is what `.ci/run` calls. It runs `signoff lock`, the function checks (`lock,design,bench,mutants,coverage`) at both levels, the four-state check, the AXI slave's reset sweeps, the event counters' k-induction proof, the station's flow through placement with the placed-design check and the three rule reports, the station's placed timing views, the top's synthesis, and `signoff run --early` on the placed station and the synthesized top. It takes about 15 minutes on 15 cores.
 
 ## Make targets
 
