@@ -209,3 +209,39 @@ in the check's two sessions, slow corner): the driver of ``core_clk`` took 0.150
 0.116 pF pin and 0.166 ns into the block's port net; the view's arc read 5.229 ns with the SDC's derates and
 the block's path from the port 5.193 ns, so the arrival was 5.379 against 5.359 ns. Why the arc is 36 ps
 longer was not found; the miss is listed in the README.
+
+top-axi-6: the top on the handshake change
+------------------------------------------
+
+From synthesis at commit 1c75607 (the AXI slave's handshake on its ready copies) on station-trunk-7's views,
+at eight threads, started 00:17. Two earlier starts of the same run were stopped within twenty minutes, at
+synthesis and at the tree, when review changed the RTL (design review AX-15 and AX-16).
+
+.. code-block:: text
+
+   [INFO FLW-0050] 35 delay buffers at the axi_clk root; axi_clk registers -0.108 ns ahead
+   5_2_trunks        1 trunk net over the antenna ratio, 1 diode
+   5_2_route_0..3    [INFO FLW-0084] 2141 router patches on 324 trunk nets; 0 router markers at the end of each
+   trunk layers: 324 trunk nets, 0 shapes and 0.00 um on Metal1, Metal2, Metal3 beyond a pin's via stack
+   [INFO FLW-0087] removed 8 TopMetal1 supply shapes joined to nothing
+   ECO rounds (nets routed again; setup and hold on the ECO's own extraction)
+     eco   147   -0.0825 ns  +0.0195 ns   u_regs/g_offset[0].offset_word[1]
+     eco2   15   -0.0967 ns  +0.0227 ns
+     eco3   43   +0.1266 ns  +0.0226 ns
+     eco4   18   -0.0446 ns  +0.0227 ns   u_regs/g_offset[0].offset_word[1], [6]
+     eco5   14   (running)
+
+The rounds did not settle as top-axi-4's did (+0.061, +0.061, +0.148, +0.167 ns). The path that the fourth
+round left short runs from ``u_axi_slave/request_address[0]`` into the ``OFFSET[0]`` word, where one
+``sg13g2_a21oi_1`` (``u_regs/_11892_``) drives 0.089 pF at a 1.16 ns slew after that round's rerouting; the
+third round's extraction had timed the same endpoint at 0.127 ns or more through other cells. The fifth round
+split two clock leaves (six and one register clock pins over 0.16 ns at the slow corner) and repaired setup
+to 0.165 ns on its estimate.
+
+On the fourth round's result, every start of global routing (the fifth round's incremental start, and the
+antenna repair of its held route) spent about 25 minutes in the router's pin setup
+(``grt::GlobalRouter::computePinPositionOnGrid``, seen in the process's stack), where the same steps had taken
+a minute or two on the third round's result. The cause was not found.
+
+Not done when this record was written: the fifth round's result, the views, sign-off and the project's own
+checks on this layout, and the reset runs on its netlist.
