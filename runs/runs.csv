@@ -73,4 +73,5 @@ station-trunk-7,2026-12-26,85e53df,tas_station,GDS,0.381,,,0.042,,0,549346,28811
 top-axi-4,2026-12-26,af576cd,drumlin_tas,GDS,0.167,,,0.021,,0,,,from synthesis on station-trunk-7's views with the AXI slave's flop copies; trunk pass 1 trunk and 1 diode then clean; three held rounds 0 router markers; trunk report 0.00 um on the final layout; 8 supply bridges joined to nothing removed; ECO rounds setup +0.061 +0.061 +0.148 +0.167 hold +0.021; core_clk insertion 3.973 ns at the top's registers; axi_clk balance chain 35 buffers
 top-axi-5,2026-12-26,840f902,drumlin_tas,ECO,0.167,,,0.021,,0,350357,20713,fifth ECO round on top-axi-4: clock leaf split (buffer halfway for 3 registers at 150.6 ps typical slew) and whole TopMetal1 supply pins; IR feed points from the abstracts' supply pins add the west channel's pair (a sign-off ir run on top-axi-4 with them read 0.134%); signoff PASS 31 checks after the record was updated (setup +0.164 hold +0.004; IR 0.130%; clock slew 104 ps); flat timing PASS hold +0.029; hand-off view check FAIL at 20.3 ps on out_* at slow
 release-1.1,2026-12-26,92db2e4,both,release,0.164,,,0.004,,0,350357,20713,clean-clone make signoff at 8 threads: layouts MD5-identical to station-trunk-7 and top-axi-5; signoff PASS at both levels in make signoff and with --release (29 and 30 checks; lock not applicable without the specification beside the clone); own checks still running when recorded
-handoff-views-5,2026-12-27,,drumlin_tas,views,,,,,,,,,top views of top-axi-5 written with the SDC's driver at the clock ports and its delay into the lumped clock pin taken out of the clock arcs; view check PASS at every corner: 0 ports over 20 ps; worst -0.017 ns slow on scan_in[23]; out_* within 3 ps (was 20.3 ps)
+handoff-views-5,2026-12-27,4b72096,drumlin_tas,views,,,,,,,,,top views of top-axi-5 written with the SDC's driver at the clock ports and its delay into the lumped clock pin taken out of the clock arcs; view check PASS at every corner: 0 ports over 20 ps; worst -0.017 ns slow on scan_in[23]; out_* within 3 ps (was 20.3 ps)
+top-axi-6,2026-12-27,1c75607,drumlin_tas,ECO,,,,0.023,,0,,,from synthesis on station-trunk-7's views with the AXI handshake on the ready copies; trunk report 0.00 um after routing; ECO rounds setup -0.083 -0.097 +0.127 -0.045 hold +0.020 to +0.023; fifth round running when recorded (global routing's pin setup about 25 min a call on the fourth round's result); not signed off

@@ -214,8 +214,8 @@ top-axi-6: the top on the handshake change
 ------------------------------------------
 
 From synthesis at commit 1c75607 (the AXI slave's handshake on its ready copies) on station-trunk-7's views,
-at eight threads, started 00:17. Two earlier starts of the same run were stopped within twenty minutes, at
-synthesis and at the tree, when review changed the RTL (design review AX-15 and AX-16).
+at eight threads, started 00:17. Three earlier starts were stopped within twenty minutes, at the tree, in
+routing and in synthesis, when review changed the RTL (design review AX-15 and AX-16).
 
 .. code-block:: text
 
