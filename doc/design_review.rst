@@ -520,4 +520,4 @@ With ``test_mode`` high, a ``core_rst_n`` pulse that ended before the next AXI e
      - the interface said that after a short test-mode reset the ready outputs can rise as soon as ``core_rst_n`` rises; they rise only at AXI edges, at the first, second or third after the rise
      - low
      - the interface gives those edges (Test mode)
-     - ``test_mode_ready_drop``, which checks the take by the fifth AXI edge after the rise, not its edge
+     - ``test_mode_ready_drop``, which checks the take by the fourth AXI edge after the rise, not its edge

@@ -22,7 +22,7 @@ Open items:
 - Release 1.1's own checks stopped at the idle-power report when the machine's session ended, so that build has no exit status for them; rule reports, scan, flat timing, gated flops, utilization and clock arrivals had passed there (runs/release-1.1.rst).
 - The top's views of top-axi-6, and the hand-off view check on them, have not been made. With the views now written with the SDC's driver at the clock ports, the check passes on top-axi-5's layout at every corner (run handoff-views-5: no port over 20 ps, worst 17 ps on `scan_in[23]` at the slow corner, every `out_*` port within 3 ps, where release 1.1's views were 20.3 ps late).
 - Five mutants survive on reasons that no test at the ports can show (specification, Bench tests, Mutants); the bench may not reach inside the design.
-- With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8, AX-9, AX-17 and AX-18), and sign-off does not time the path from `core_rst_n` through a ready copy's clear into `request_valid`, beside the timed path through `core_open`; a master that is not reset with `axi_rst_n` loses a response that it held (AX-6). The bench tests of the AXI reset handling (`reset_held_response`, `test_mode_reads`, `test_mode_ready_drop`) use one register, the minimum reset length and one seed, `test_mode_reads` presents reads only, and `test_mode_ready_drop` uses one fall and two rise points and checks the take by the fifth AXI edge, not its edge (AX-19); the zero-delay sweeps of the slave alone (`tests/axi_sweep`) cover the reset edges around a handshake but keep 0.3 ns from every AXI edge.
+- With `test_mode` high, the reset ports must change with the tester's setup and hold margins (Drumlin-TAS interface, Test mode; design review AX-8, AX-9, AX-17 and AX-18), and sign-off does not time the path from `core_rst_n` through a ready copy's clear into `request_valid`, beside the timed path through `core_open`; a master that is not reset with `axi_rst_n` loses a response that it held (AX-6). The bench tests of the AXI reset handling (`reset_held_response`, `test_mode_reads`, `test_mode_ready_drop`) use one register, the minimum reset length and one seed, `test_mode_reads` presents reads only, and `test_mode_ready_drop` uses one fall and two rise points and checks the take by the fourth AXI edge, not its edge (AX-19); the zero-delay sweeps of the slave alone (`tests/axi_sweep`) cover the reset edges around a handshake but keep 0.3 ns from every AXI edge.
 - The station's views carry no derates on their check arcs and no driver slew at their inputs; flat timing covers the boundary (doc/design_review.rst, BT-3).
 
 | target | limit | measured | run |
