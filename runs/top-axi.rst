@@ -241,7 +241,11 @@ to 0.165 ns on its estimate.
 On the fourth round's result, every start of global routing (the fifth round's incremental start, and the
 antenna repair of its held route) spent about 25 minutes in the router's pin setup
 (``grt::GlobalRouter::computePinPositionOnGrid``, seen in the process's stack), where the same steps had taken
-a minute or two on the third round's result. The cause was not found.
+a minute or two on the third round's result and in top-axi-4's rounds. The cause was not found. The fourth
+round's eight port buffers differ from top-axi-4's in one respect that was seen: legalization put
+``eco_port_buffer_7`` against the east edge of the die (x = 3,393.60 to 3,399.84 um, against the die's
+3,400.32 um), and four others within 7 um of it, where top-axi-4's stood at the requested 12 um from the
+ports. A pin in the last, partial column of the router's grid is a suspect that this run did not test.
 
 Not done when this record was written: the fifth round's result, the views, sign-off and the project's own
 checks on this layout, and the reset runs on its netlist.
