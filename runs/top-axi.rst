@@ -245,7 +245,9 @@ a minute or two on the third round's result and in top-axi-4's rounds. The cause
 round's eight port buffers differ from top-axi-4's in one respect that was seen: legalization put
 ``eco_port_buffer_7`` against the east edge of the die (x = 3,393.60 to 3,399.84 um, against the die's
 3,400.32 um), and four others within 7 um of it, where top-axi-4's stood at the requested 12 um from the
-ports. A pin in the last, partial column of the router's grid is a suspect that this run did not test.
+ports. That is not the cause alone: on copies of the fourth round's result, ``global_route
+-start_incremental`` after the flow's routing settings had not ended after five minutes with buffer 7 moved
+13.6 um west, nor with all eight moved to x = 3,300 um, where the third round's result took 119 s.
 
 Not done when this record was written: the fifth round's result, the views, sign-off and the project's own
 checks on this layout, and the reset runs on its netlist.
