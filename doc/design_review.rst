@@ -476,7 +476,7 @@ The AXI slave's ready and valid outputs are cleared straight from the reset port
 Review of the handshake on the ready copies
 -------------------------------------------
 
-With ``test_mode`` high, a ``core_rst_n`` pulse that ended before the next AXI edge left the engine's ready flop high while its port copy, cleared by the pulse, showed the ready output low, so the engine took a handshake that the port did not show, answered it, and then took and answered the waiting request a second time. The engine now takes its handshake on the ready copies. Two forms were worked through edge by edge before it, each by a reviewer with the requirements, the interface document and the changed RTL, and both were also run in zero-delay sweeps of the slave alone (``tests/axi_sweep``). The form that landed clears the ready copies with the engine in functional mode, so that ``axi_rst_n`` reaches no data input but its synchronizer's, and keeps ``core_open`` in the handshake, so that the test-mode path from ``core_rst_n`` to ``request_valid`` stays timed.
+With ``test_mode`` high, a ``core_rst_n`` pulse that ended before the next AXI edge left the engine's ready flop high while its port copy, cleared by the pulse, showed the ready output low, so the engine took a handshake that the port did not show, answered it, and then took and answered the waiting request a second time. The engine now takes its handshake on the ready copies. Two forms before it were worked through edge by edge from the requirements, the interface document and the changed RTL, and were also run in zero-delay sweeps of the slave alone (``tests/axi_sweep``). The form that landed clears the ready copies with the engine in functional mode, so that ``axi_rst_n`` reaches no data input but its synchronizer's, and keeps ``core_open`` in the handshake, so that the test-mode path from ``core_rst_n`` to ``request_valid`` stays timed.
 
 .. list-table::
    :header-rows: 1
