@@ -247,7 +247,10 @@ round's eight port buffers differ from top-axi-4's in one respect that was seen:
 3,400.32 um), and four others within 7 um of it, where top-axi-4's stood at the requested 12 um from the
 ports. That is not the cause alone: on copies of the fourth round's result, ``global_route
 -start_incremental`` after the flow's routing settings had not ended after five minutes with buffer 7 moved
-13.6 um west, nor with all eight moved to x = 3,300 um, where the third round's result took 119 s.
+13.6 um west, nor with all eight moved to x = 3,300 um, where the third round's result took 119 s. On the
+fourth round's own steps it took 93 s with the port buffers inserted on the third round's result, 96 s on
+the round's placed database and 102 s after its pin access, so the slow start comes with the round's
+detailed routing of its 18 changed nets.
 
 Not done when this record was written: the fifth round's result, the views, sign-off and the project's own
 checks on this layout, and the reset runs on its netlist.
