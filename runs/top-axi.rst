@@ -250,7 +250,9 @@ ports. That is not the cause alone: on copies of the fourth round's result, ``gl
 13.6 um west, nor with all eight moved to x = 3,300 um, where the third round's result took 119 s. On the
 fourth round's own steps it took 93 s with the port buffers inserted on the third round's result, 96 s on
 the round's placed database and 102 s after its pin access, so the slow start comes with the round's
-detailed routing of its 18 changed nets.
+detailed routing of its 18 changed nets. With the wires of the eight ``scan_in`` port nets removed from the
+round's result, or those of the eight nets behind the port buffers, it had still not ended after four
+minutes.
 
 Not done when this record was written: the fifth round's result, the views, sign-off and the project's own
 checks on this layout, and the reset runs on its netlist.
