@@ -61,7 +61,7 @@ Every arc of a view is a scalar, with no index for the slew at the port. The dat
 
 The clock ports keep the ``sg13g2_buf_4`` itself while the views are written, so that each clock arc holds that driver's delay into the port's extracted net, as the block's own timing does. The net of ``core_clk`` is long (0.116 pF at the pin), and from an ideal edge it added 21 ps of wire delay and a slower edge into the first clock buffer. The delay that the same driver gives into the view's lumped pin capacitance is then taken out of every clock arc (``flow/handoff/clock_drivers.py``): from clock-to-output arcs, clock-tree paths and hold checks, and added to setup checks (143 ps on ``core_clk`` at the slow corner). The chip's timer adds it back when it times its own driver into the pin. A chip driver other than ``sg13g2_buf_4`` shifts the clock arcs by the difference between its delay into the port's net and into the lumped pin.
 
-With these views every port agreed with the block within 13 ps at each corner on top-eco-14 (run handoff-views-4). On the final layout (top-axi-5) the fast and typical corners agree within 17 ps, but at the slow corner every ``out_*`` port's clock-to-output is 18.5 to 20.3 ps later in the view than in the block, and ``scan_in[32]`` and ``scan_in[33]`` read 20.2 ps pessimistic for hold: the view is pessimistic there for setup and up to 18.5 ps optimistic for output hold, and the view check fails on 17 ports at its 20 ps tolerance. For ``out_first[23]`` the view's clock-to-output arc, with the SDC's derates, is 36 ps longer than the block's path from the ``core_clk`` port, and the driver's delay into the view's lumped 0.116 pF clock pin 15 ps shorter than into the block's port net; why the arc is longer was not found. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
+With the driver kept at the clock ports, the views of top-axi-5's layout agree with the block within 17 ps at every corner, worst on ``scan_in[23]`` at the slow corner, and every ``out_*`` port within 3 ps (run handoff-views-5). Written from an ideal edge at ``core_clk`` instead, every ``out_*`` port was up to 20.3 ps late at the slow corner. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3). The views of the relaid top (top-axi-6) have not been written yet.
 
 Supply
 ------
