@@ -238,8 +238,10 @@ third round's extraction had timed the same endpoint at 0.127 ns or more through
 split two clock leaves (six and one register clock pins over 0.16 ns at the slow corner) and repaired setup
 to 0.165 ns on its estimate.
 
-On the fourth round's result, every start of global routing (the fifth round's incremental start, and the
-antenna repair of its held route) spent about 25 minutes in the router's pin setup
+From the fourth round's detailed routing on, every start of global routing spent 20 minutes or more in the
+router's pin setup: about 20 minutes in the fourth round's antenna repair, 27 in the fifth round's incremental
+start, and over 80 in the antenna repair of the fifth round's first held route, which was still in it when
+this record was written
 (``grt::GlobalRouter::computePinPositionOnGrid``, seen in the process's stack), where the same steps had taken
 a minute or two on the third round's result and in top-axi-4's rounds. The cause was not found. The fourth
 round's eight port buffers differ from top-axi-4's in one respect that was seen: legalization put

@@ -19,7 +19,7 @@ The station (run station-trunk-7, flow of commit 85e53df, runs/station-trunk-7.r
 The top was laid out again from synthesis on this station with the repaired AXI slave (run top-axi-4, commit af576cd), and one more ECO round on that layout is its final layout (run top-axi-5, commit 840f902, runs/top-axi.rst). That round moves three registers whose clock pins saw 150.6 ps at the typical corner to a buffer halfway along their 700 um clock leaf, and declares every TopMetal1 supply column whole as a pin; the IR-drop feed points are now read from the abstracts' supply pins, which adds the pair of columns in the west channel that the stripe plan did not give (the drop of top-axi-4 there, 1.91%, came from that omission). On top-axi-5 the top has no clock-trunk wire on Metal1 to Metal3 (0.00 um, from 11,403 um), clean reserved-track and padding reports, `core_clk` at its registers 3.973 ns after the pin (5.02 ns before), and `signoff run` gives SIGNOFF PASS (31 checks; setup +0.164 ns, hold +0.004 ns, static drop 0.13%, worst clock-pin slew 104 ps). Flat timing across the hierarchy passes (hold +0.029 ns at the boundary, where sign-off reads +0.004 ns through the station's view).
 
 Open items:
-- The relaid top has not reached a final layout. Its ECO rounds left setup at -0.083, -0.097, +0.127 and -0.045 ns on their own extraction (hold +0.020 to +0.023 ns), short on `u_axi_slave/request_address` into the `OFFSET[0]` word, and the fifth round was still running; from the fourth round's result on, each start of global routing spends about 25 minutes in the router's pin setup, for a cause not yet found (runs/top-axi.rst, top-axi-6). Sign-off, the views, the own checks and the reset runs on its netlist follow it.
+- The relaid top has not reached a final layout. Its ECO rounds left setup at -0.083, -0.097, +0.127 and -0.045 ns on their own extraction (hold +0.020 to +0.023 ns), short on `u_axi_slave/request_address` into the `OFFSET[0]` word, and the fifth round was still running; from the fourth round's detailed routing on, each start of global routing spends 20 minutes or more in the router's pin setup (over 80 minutes in the fifth round's antenna repair), for a cause not yet found (runs/top-axi.rst, top-axi-6). Sign-off, the views, the own checks and the reset runs on its netlist follow it.
 - Release 1.1's own checks stopped at the idle-power report when the machine's session ended, so that build has no exit status for them; rule reports, scan, flat timing, gated flops, utilization and clock arrivals had passed there (runs/release-1.1.rst).
 - The top's views of top-axi-6, and the hand-off view check on them, have not been made. With the views now written with the SDC's driver at the clock ports, the check passes on top-axi-5's layout at every corner (run handoff-views-5: no port over 20 ps, worst 17 ps on `scan_in[23]` at the slow corner, every `out_*` port within 3 ps, where release 1.1's views were 20.3 ps late).
 - Five mutants survive on reasons that no test at the ports can show, and the other survivors are equivalent at the ports (specification, Bench tests, Mutants); the bench may not reach inside the design.
