@@ -245,7 +245,8 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb $(TOP_STAMPS
 # top-eco-8); each later round reads those nets from a new extraction. The third sizes buffers by their
 # extracted load and the reset trees (flow/eco/top_eco3.tcl); the fourth puts a buffer beside each of station
 # 0's scan input ports (flow/eco/top_eco4.tcl, run top-eco-14); the fifth splits a clock leaf whose far
-# registers saw a slow clock edge (flow/eco/top_eco5.tcl, run top-axi-5), and its result declares each
+# registers saw a slow clock edge (flow/eco/top_eco5.tcl, run top-axi-5) and reads every database
+# without the copies of the ports' access points that each route leaves (flow/eco/port_access_points.tcl), and its result declares each
 # TopMetal1 supply column whole as a pin (flow/common/supply_pins.tcl).
 TOP_ECO := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
 TOP_ECO2 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco2
@@ -298,7 +299,7 @@ $(TOP_STAMPS)/eco4: FORCE
 	python3 flow/stamp.py $@ flow/eco/top_eco4.tcl
 
 $(TOP_STAMPS)/eco5: FORCE
-	python3 flow/stamp.py $@ flow/eco/top_eco5.tcl flow/common/supply_pins.tcl
+	python3 flow/stamp.py $@ flow/eco/top_eco5.tcl flow/eco/port_access_points.tcl flow/common/supply_pins.tcl
 
 top-eco: $(TOP_ECO)/6_final.odb
 

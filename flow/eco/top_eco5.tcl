@@ -12,6 +12,7 @@
 # and the centre of those pins, so that neither half of the wire carries the whole length. The rest of the
 # round is the third round's, which repairs the hold and setup paths that the later clock edge of those
 # registers changes.
+source [file join [file dirname [info script]] port_access_points.tcl]
 rename repair_design eco5_repair_design
 
 proc split_slow_clock_leaves {limit} {
