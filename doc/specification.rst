@@ -564,7 +564,7 @@ The reset tests drive records of their own on chosen receive edges and classify 
 Coverage of the reset cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the final netlists of both levels, the top's ``eco5`` and the station's ``eco``, with the kit's cell and SRAM models and ``scan_en`` at 0) use the same bench. The netlist figures below come from the final layouts of top-axi-5 and station-trunk-7, with the runner of commit a00a25e and ``RESET_TIMEOUT`` at 7,200 s (the runner's default since), seven runs at a time on seven cores shared with CI for part of the time (the same list passed on top-eco-14 and top-eco-13 with earlier runners). A first run of the list on these netlists, three at a time beside a sign-off run, stopped ``reset_cases`` 1 at the runner's limit of 3,600 s with no result; the other six passed.
+Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the final netlists of both levels, the top's ``eco6`` and the station's ``eco``, with the kit's cell and SRAM models and ``scan_en`` at 0) use the same bench. The netlist figures below come from the final layouts of top-axi-5 and station-trunk-7, with the runner of commit a00a25e and ``RESET_TIMEOUT`` at 7,200 s (the runner's default since), seven runs at a time on seven cores shared with CI for part of the time (the same list passed on top-eco-14 and top-eco-13 with earlier runners). A first run of the list on these netlists, three at a time beside a sign-off run, stopped ``reset_cases`` 1 at the runner's limit of 3,600 s with no result; the other six passed.
 
 .. list-table::
    :header-rows: 1

@@ -239,21 +239,30 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb $(TOP_STAMPS
 	$(call orfs,drumlin_tas) POST_DENSITY_FILL_TCL=$(PROJECT_ROOT)/flow/common/supply_stubs.tcl do-6_1_fill
 	$(call orfs,drumlin_tas) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# top ECO: the station's scripted stage in the variant eco, then rounds in the variants eco2 to eco5, each on
-# the one before; eco5's 6_final is the top's final layout. The first round judges the nets that it
+# top ECO: the station's scripted stage in the variant eco, then rounds in the variants eco2 to eco6, each on
+# the one before; eco6's 6_final is the top's final layout. The first round judges the nets that it
 # makes by wire-load models and left offset register inputs 0.28 ns short of setup once extracted (run
 # top-eco-8); each later round reads those nets from a new extraction. The third sizes buffers by their
 # extracted load and the reset trees (flow/eco/top_eco3.tcl); the fourth puts a buffer beside each of station
 # 0's scan input ports (flow/eco/top_eco4.tcl, run top-eco-14); the fifth splits a clock leaf whose far
 # registers saw a slow clock edge (flow/eco/top_eco5.tcl, run top-axi-5) and reads every database
 # without the copies of the ports' access points that each route leaves (flow/eco/port_access_points.tcl), and its result declares each
-# TopMetal1 supply column whole as a pin (flow/common/supply_pins.tcl).
+# TopMetal1 supply column whole as a pin (flow/common/supply_pins.tcl); the sixth gives the registers of a
+# clock leaf over the kit's fanout limit to a sibling leaf, and repairs the hold path that the fifth's split
+# left short (flow/eco/top_eco6.tcl, run top-axi-6).
 TOP_ECO := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
 TOP_ECO2 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco2
 TOP_ECO3 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco3
 TOP_ECO4 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco4
 TOP_ECO5 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco5
-TOP_FINAL := $(TOP_ECO5)
+TOP_ECO6 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco6
+TOP_FINAL := $(TOP_ECO6)
+
+$(TOP_ECO6)/6_final.odb: $(TOP_ECO5)/6_final.odb $(TOP_STAMPS)/eco6
+	$(call eco_stage,drumlin_tas,eco6,$(TOP_ECO6),top_eco6.tcl,$(TOP_ECO5))
+	cp $(TOP)/6_final.sdc $(TOP_ECO6)/6_1_fill.sdc
+	cp $(TOP)/6_final.sdc $(TOP_ECO6)/6_final.sdc
+	$(call orfs,drumlin_tas) FLOW_VARIANT=eco6 do-6_report do-gds
 
 $(TOP_ECO5)/6_final.odb: $(TOP_ECO4)/6_final.odb $(TOP_STAMPS)/eco5
 	$(call eco_stage,drumlin_tas,eco5,$(TOP_ECO5),top_eco5.tcl,$(TOP_ECO4))
@@ -300,6 +309,9 @@ $(TOP_STAMPS)/eco4: FORCE
 
 $(TOP_STAMPS)/eco5: FORCE
 	python3 flow/stamp.py $@ flow/eco/top_eco5.tcl flow/eco/port_access_points.tcl flow/common/supply_pins.tcl
+
+$(TOP_STAMPS)/eco6: FORCE
+	python3 flow/stamp.py $@ flow/eco/top_eco6.tcl flow/eco/port_access_points.tcl
 
 top-eco: $(TOP_ECO)/6_final.odb
 

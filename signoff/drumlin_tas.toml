@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/base/1_2_yosys.v"
-odb = "build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco5/6_final.odb"
-gds = "build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco5/6_final.gds"
+odb = "build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco6/6_final.odb"
+gds = "build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco6/6_final.gds"
 
 [[mode]]
 name = "func"

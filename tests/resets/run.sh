@@ -13,7 +13,7 @@ jobs="${RESET_JOBS:-4}"
 cd "$root"
 mkdir -p "$out"
 
-top_netlist="build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco5/6_final.v"
+top_netlist="build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco6/6_final.v"
 station_netlist="build/tas_station/results/ihp-sg13g2/tas_station/eco/6_final.v"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"

@@ -6,7 +6,7 @@ set -uo pipefail
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-top_netlist="$(realpath -ms "${1:-$root/build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco5/6_final.v}")"
+top_netlist="$(realpath -ms "${1:-$root/build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco6/6_final.v}")"
 station_netlist="$(realpath -ms "${2:-$root/build/tas_station/results/ihp-sg13g2/tas_station/eco/6_final.v}")"
 out="$(realpath -ms "${OUT_DIR:-$root/build/scan}")"
 limit="${SCAN_TIMEOUT:-600}"

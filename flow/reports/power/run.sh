@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-top_results=build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco5
+top_results=build/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco6
 station_results=build/tas_station/results/ihp-sg13g2/tas_station/eco
 out="${POWER_DIR:-build/power}"
 here=flow/reports/power
