@@ -106,13 +106,13 @@ to = ["u_station*.core_rst_n", "u_station*.rx_rst_n"]
 modes = ["func"]
 reason = "passed to the stations, whose own reset synchronizers release them; the station's sign-off checks those"
 
-# the AXI slave's port copies of its ready and valid flops
+# the AXI slave's port copies of its valid flops
 [[crossing]]
 scheme = "other"
 from = ["axi_rst_n"]
-to = ["u_axi_slave.s_axi_arready", "u_axi_slave.s_axi_awready", "u_axi_slave.s_axi_bvalid", "u_axi_slave.s_axi_rvalid"]
+to = ["u_axi_slave.s_axi_bvalid", "u_axi_slave.s_axi_rvalid"]
 modes = ["func"]
-reason = "cleared at once by axi_rst_n so that the port shows no transfer or response during the reset, and released by the engine's synchronized reset two or three AXI edges after the port rises; their data inputs are the engine's own flops' next values, so the release edge never comes from the port. The engine takes its handshake on the ready copies, so a fall at an AXI edge reaches the data input of request_valid alone, which takes the transfer whole or not at all, and the core side reads it one core period later"
+reason = "cleared at once by axi_rst_n so that the port shows no response during the reset, and released by the engine's synchronized reset two or three AXI edges after the port rises; their data inputs are the engine's own flops' next values, so the release edge never comes from the port. In this mode axi_rst_n reaches no other flop's clear and no data input but its synchronizer's: the ready copies, on which the engine takes its handshake, are cleared with the engine"
 
 [[crossing]]
 scheme = "reset"
