@@ -421,7 +421,7 @@ The AXI slave's ready and valid outputs are cleared straight from the reset port
      - the masked handshake put ``axi_rst_n`` on the data input of ``request_valid`` with no synchronizer; a late resolution at the core edge could split a ``CLEAR_LATE`` write among the 16 counters it clears
      - medium
      - in functional mode no flop's data input sees ``axi_rst_n`` but its synchronizer's: the ready outputs are cleared with the engine, and the engine takes its handshake on them (AX-13 to AX-16)
-     - the AXI reset sweep; sign-off ``crossings`` at the top, not yet run on this RTL
+     - the AXI reset sweep; sign-off ``crossings`` at the top (top-axi-6: in functional mode ``axi_rst_n`` clears only the two valid copies and reaches no data input but its synchronizer's)
    * - AX-3
      - the new paths from a reset port through the masks to the five outputs had no bound, and against the outputs' 8.3 ns budget a plain 8.0 ns bound leaves -0.3 ns before any gate
      - medium
@@ -505,12 +505,12 @@ With ``test_mode`` high, a ``core_rst_n`` pulse that ended before the next AXI e
      - a second form took the handshake on ready copies that ``axi_rst_n`` still cleared at once: a fall at an AXI edge reached the data input of ``request_valid``, which the core side reads with 0.258 ns of slack (``u_regs/g_counter[17].u_gate``, sign-off on top-axi-5), so a late resolution could clear part of the 16 ``LATE`` counters of a ``CLEAR_LATE`` write
      - medium
      - form rejected: in functional mode the ready copies are cleared with the engine, as AX-14
-     - sign-off ``crossings`` at the top, not yet run on this RTL
+     - sign-off ``crossings`` at the top (top-axi-6)
    * - AX-17
      - with ``test_mode`` high, ``core_rst_n`` reaches ``request_valid``'s data input through a ready copy's clear, and OpenSTA times no arc from a clear pin, so that path has no bound
      - low
      - ``core_open`` stays in the handshake, which keeps a timed path from ``core_rst_n`` to ``request_valid`` within the 8.0 ns bound of every reset path; the tester's margins (AX-9) keep the fall away from the edge
-     - sign-off ``slack`` and ``constrained`` at the top, not yet run on this RTL
+     - sign-off ``slack`` and ``constrained`` at the top (top-axi-6); sign-off does not time the path through the clear itself
    * - AX-18
      - with ``test_mode`` high, an ``axi_rst_n`` rise inside the flops' recovery window, or ``test_mode`` changing while the engine's reset lags it, can release a ready copy high while the engine's ready flop stays low, and ``request_valid`` then rises over a request that was not loaded
      - low
