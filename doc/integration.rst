@@ -18,7 +18,7 @@ Hand-off views
    * - ``drumlin_tas.gds``
      - the block's layout, with the four stations and their SRAMs merged in
      - none
-     - final GDS of the top's fifth ECO round, KLayout merge in the flow
+     - final GDS of the top's sixth ECO round, KLayout merge in the flow
    * - ``drumlin_tas.lef``
      - abstract: 1,000 signal pins on the die edges, TopMetal1 supply pins (each column whole), every signal layer blocked over the stations, the cells and the wiring, Metal5 open on the reserved tracks
      - none
@@ -55,13 +55,13 @@ View check
 
 ``make handoff-check`` compares the views with the block. The Liberty view of each corner, placed in a wrapper with the block's own ports, is timed against the block's final netlist with its SPEF and the stations' views, with the same SDC on both sides, and the worst setup and hold slack of every port path that a port budget bounds is compared. The LEF check reads the LEF against the GDS. Its results are given in the README's targets table, with the run that made them.
 
-The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.28 ns for the setup of ``s_axi_wvalid`` at the slow corner). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
+The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.31 ns for the setup of ``s_axi_wvalid`` at the slow corner on top-axi-6). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
 
-Every arc of a view is a scalar, with no index for the slew at the port. The data inputs' arcs are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 33 ps on ``link_data[100]`` at the slow corner (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
+Every arc of a view is a scalar, with no index for the slew at the port. The data inputs' arcs are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 32 ps on ``link_data[100]`` at the slow corner on top-axi-6 (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
 
-The clock ports keep the ``sg13g2_buf_4`` itself while the views are written, so that each clock arc holds that driver's delay into the port's extracted net, as the block's own timing does. The net of ``core_clk`` is long (0.116 pF at the pin), and from an ideal edge it added 21 ps of wire delay and a slower edge into the first clock buffer. The delay that the same driver gives into the view's lumped pin capacitance is then taken out of every clock arc (``flow/handoff/clock_drivers.py``): from clock-to-output arcs, clock-tree paths and hold checks, and added to setup checks (143 ps on ``core_clk`` at the slow corner). The chip's timer adds it back when it times its own driver into the pin. A chip driver other than ``sg13g2_buf_4`` shifts the clock arcs by the difference between its delay into the port's net and into the lumped pin.
+The clock ports keep the ``sg13g2_buf_4`` itself while the views are written, so that each clock arc holds that driver's delay into the port's extracted net, as the block's own timing does. The net of ``core_clk`` is long (0.116 pF at the pin on top-axi-5), and from an ideal edge it added 21 ps of wire delay and a slower edge into the first clock buffer. The delay that the same driver gives into the view's lumped pin capacitance is then taken out of every clock arc (``flow/handoff/clock_drivers.py``): from clock-to-output arcs, clock-tree paths and hold checks, and added to setup checks (131 ps on ``core_clk`` at the slow corner on top-axi-6). The chip's timer adds it back when it times its own driver into the pin. A chip driver other than ``sg13g2_buf_4`` shifts the clock arcs by the difference between its delay into the port's net and into the lumped pin.
 
-With the driver kept at the clock ports, the views of top-axi-5's layout agree with the block within 17 ps at every corner, worst on ``scan_in[23]`` at the slow corner, and every ``out_*`` port within 3 ps (run handoff-views-5). Written from an ideal edge at ``core_clk`` instead, every ``out_*`` port was up to 20.3 ps late at the slow corner. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3). The views of the relaid top (top-axi-6) have not been written yet.
+With the driver kept at the clock ports, the views of the final layout (top-axi-6) agree with the block within 12 ps at every corner, worst on ``scan_in[16]`` at the slow corner (``make handoff-check``); on top-axi-5's layout they agreed within 17 ps, every ``out_*`` port within 3 ps (run handoff-views-5). Written from an ideal edge at ``core_clk`` instead, every ``out_*`` port was up to 20.3 ps late at the slow corner. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
 
 Supply
 ------

@@ -229,32 +229,39 @@ routing and in synthesis, when review changed the RTL (design review AX-15 and A
      eco2   15   -0.0967 ns  +0.0227 ns
      eco3   43   +0.1266 ns  +0.0226 ns
      eco4   18   -0.0446 ns  +0.0227 ns   u_regs/g_offset[0].offset_word[1], [6]
-     eco5   14   (running)
+     eco5   14   +0.1092 ns  -0.0088 ns   hold: u_sector_sort/second[121]
+     eco6   13   +0.1532 ns  +0.0227 ns
 
 The rounds did not settle as top-axi-4's did (+0.061, +0.061, +0.148, +0.167 ns). The path that the fourth
 round left short runs from ``u_axi_slave/request_address[0]`` into the ``OFFSET[0]`` word, where one
 ``sg13g2_a21oi_1`` (``u_regs/_11892_``) drives 0.089 pF at a 1.16 ns slew after that round's rerouting; the
 third round's extraction had timed the same endpoint at 0.127 ns or more through other cells. The fifth round
-split two clock leaves (six and one register clock pins over 0.16 ns at the slow corner) and repaired setup
-to 0.165 ns on its estimate.
+split two clock leaves (six and one register clock pins over 0.16 ns at the slow corner) and resized four
+cells (+0.165 ns on its estimate, +0.1092 ns once routed and extracted). Its split put
+``u_sector_sort/second[121]`` behind ``eco_clock_buffer_0``, which the round's hold repair judged by
+wire-load models; extracted, that register's clock came later and the path from station 0's
+``result_second[16]`` missed hold by 0.0088 ns at the fast corner.
 
-From the fourth round's detailed routing on, every start of global routing spent 20 minutes or more in the
-router's pin setup: about 20 minutes in the fourth round's antenna repair, 27 in the fifth round's incremental
-start, and over 80 in the antenna repair of the fifth round's first held route, which was still in it when
-this record was written
-(``grt::GlobalRouter::computePinPositionOnGrid``, seen in the process's stack), where the same steps had taken
-a minute or two on the third round's result and in top-axi-4's rounds. The cause was not found. The fourth
-round's eight port buffers differ from top-axi-4's in one respect that was seen: legalization put
-``eco_port_buffer_7`` against the east edge of the die (x = 3,393.60 to 3,399.84 um, against the die's
-3,400.32 um), and four others within 7 um of it, where top-axi-4's stood at the requested 12 um from the
-ports. That is not the cause alone: on copies of the fourth round's result, ``global_route
--start_incremental`` after the flow's routing settings had not ended after five minutes with buffer 7 moved
-13.6 um west, nor with all eight moved to x = 3,300 um, where the third round's result took 119 s. On the
-fourth round's own steps it took 93 s with the port buffers inserted on the third round's result, 96 s on
-the round's placed database and 102 s after its pin access, so the slow start comes with the round's
-detailed routing of its 18 changed nets. With the wires of the eight ``scan_in`` port nets removed from the
-round's result, or those of the eight nets behind the port buffers, it had still not ended after four
-minutes.
+Every round's own report also listed ``clkbuf_3_1_0_u_sector_sort/capture_clk_clone3`` at nine loads against
+the kit's fanout limit of 8 (seven registers and two antenna diodes that the base route's antenna repair put on
+its net), which sign-off's electrical check reads. The sixth round (``flow/eco/top_eco6.tcl``) gives
+``u_sector_sort/first[17]`` to the sibling leaf ``clkbuf_3_0_0`` (same master and input net, 18.5 um away),
+routes both clock nets again, and runs the third round's repair on the fifth round's extraction, which now
+holds the split leaf's wire: one hold buffer and three resized cells. Its own report has no fanout, slew or
+capacitance violation.
 
-Not done when this record was written: the fifth round's result, the views, sign-off and the project's own
-checks on this layout, and the reset runs on its netlist.
+Slow global-route starts. From the fourth round's detailed routing on, every start of global routing spent
+20 minutes or more in the router's pin setup (``grt::GlobalRouter::computePinPositionOnGrid`` in the
+process's stack): about 20 minutes in the fourth round's antenna repair, 27 in the fifth round's incremental
+start, and over 80 in the antenna repair of the fifth round's first held route, which the end of the
+machine's session stopped. Bisection placed it at the fourth round's detailed routing (93, 96 and 102 s on the
+round's earlier steps); moving the port buffers or removing the wires of the port nets did not change it. The
+cause is in the database: each detailed route writes every port pin's access points back on top of those that
+it read, so each of the 1,000 port pins with a point held one distinct point in 78 copies after the base route,
+318 after the first round's routing, and 40,834 after the fourth's; the database grew from 41 MB to 2.2 GB
+over the rounds (release 1.1's from 39 to 332 MB), and the router's pin setup reads every copy. The fifth
+and sixth rounds now read each database without the copies (``flow/eco/port_access_points.tcl``, commit
+4c1a868): 40,834,228 copies removed on reading the fourth round's result, and the fifth round ran from
+reading to routing in 10 minutes, its whole stage with report and GDS in about 30. The base route and the first four rounds still
+write the copies; they cost time only, since each pin keeps the one point that it had.
+
