@@ -302,7 +302,7 @@ Flat timing on the final layouts and the hand-off view check found four more fau
      - every arc of a view is a scalar with no index for the slew at its input; written with an ideal edge at the ports, the top's views were up to 75 ps optimistic on setup against the block, on 243 inputs at the slow corner (``scan_in[21]``, ``link_data``, the AXI inputs)
      - medium
      - the views are written for the slew that the chip's ``sg13g2_buf_4`` gives into each input's extracted net (``flow/handoff/port_slews.tcl``); eight ports remained, ``scan_in[0]`` to ``scan_in[7]``, whose 0.24 pF port nets ran to an input buffer beside station 0 and can be given only as a lumped capacitance, so the view was up to 76 ps slow there (run handoff-views-3); the top's fourth ECO round puts an ``sg13g2_buf_8`` beside each of those ports (``flow/eco/top_eco4.tcl``), and every port then agrees within 13 ps
-     - ``make handoff-check`` (run handoff-views-4 on top-eco-14, passes at every corner; on top-axi-5 it fails at the slow corner on 17 ports by up to 0.3 ps over its 20 ps, the ``out_*`` ports' clock-to-output arcs 18.5 to 20.3 ps later in the view, a miss listed in the README); runs/top-eco-14.rst, runs/top-axi.rst
+     - ``make handoff-check`` (run handoff-views-4 on top-eco-14, passes at every corner; on top-axi-5, with the views written from an ideal edge at ``core_clk``, it failed at the slow corner on 17 ports by up to 0.3 ps over its 20 ps; with the SDC's driver kept at the clock ports it passes on top-axi-5, run handoff-views-5, worst 17 ps, and on the final layout top-axi-6, worst 12 ps); runs/top-eco-14.rst, runs/top-axi.rst
 
 
 Review of the clock trunk revision

@@ -564,7 +564,7 @@ The reset tests drive records of their own on chosen receive edges and classify 
 Coverage of the reset cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the final netlists of both levels, the top's ``eco6`` and the station's ``eco``, with the kit's cell and SRAM models and ``scan_en`` at 0) use the same bench. The netlist figures below come from the final layouts of top-axi-5 and station-trunk-7, with the runner of commit a00a25e and ``RESET_TIMEOUT`` at 7,200 s (the runner's default since), seven runs at a time on seven cores shared with CI for part of the time (the same list passed on top-eco-14 and top-eco-13 with earlier runners). A first run of the list on these netlists, three at a time beside a sign-off run, stopped ``reset_cases`` 1 at the runner's limit of 3,600 s with no result; the other six passed.
+Runs on the RTL use Verilator as the bench's own check does. Runs on the routed netlists (the final netlists of both levels, the top's ``eco6`` and the station's ``eco``, with the kit's cell and SRAM models and ``scan_en`` at 0) use the same bench. The netlist figures below come from the final layouts of top-axi-6 and station-trunk-7, with the runner's defaults (``RESET_TIMEOUT`` 7,200 s, four runs at a time), on four cores shared with sign-off and own-check runs.
 
 .. list-table::
    :header-rows: 1
@@ -576,35 +576,35 @@ Runs on the RTL use Verilator as the bench's own check does. Runs on the routed 
    * - each reset alone in mid-traffic
      - ``resets`` 1 to 4 (four rounds per reset per seed, free traffic), ``workload`` 1 (``core_rst_n``), ``reset_start`` 1 to 3 (two rounds per reset, exact traffic after)
      - pass
-     - ``reset_start`` 1: pass (1,088 s); ``resets`` 1: pass (1,583 s)
+     - ``reset_start`` 1: pass (1,105 s); ``resets`` 1: pass (1,437 s)
    * - an access at every port in the first cycle after each reset ends
      - ``reset_ports`` 1, 2 (links, AXI, ``orbit_start``, outputs); ``resets`` 1 to 4 (AXI read, first strobe); ``reset_bus`` 1 (AXI, after 144 resets)
      - pass
-     - ``reset_ports`` 1: pass (298 s); ``resets`` 1: pass (1,583 s); ``reset_bus`` 1: pass (475 s)
+     - ``reset_ports`` 1: pass (385 s); ``resets`` 1: pass (1,437 s); ``reset_bus`` 1: pass (527 s)
    * - each reset at its minimum length, alone and together, from a random start state
      - ``reset_start`` 1, 2, 3 with random flop and memory start; ``resets`` 1 to 4 at minimum length from a random register state
      - pass
-     - ``reset_start`` 1: pass (1,088 s); ``resets`` 1: pass (1,583 s)
+     - ``reset_start`` 1: pass (1,105 s); ``resets`` 1: pass (1,437 s)
    * - a reset in each cycle of the link FIFO's write and pointer synchronization
      - ``reset_fifo`` 1
      - pass
-     - pass (842 s)
+     - pass (990 s)
    * - a reset in each cycle of the ``wake_pending`` crossing
      - ``reset_wake`` 1
      - pass
-     - pass (653 s)
+     - pass (864 s)
    * - a reset in each cycle of the core and AXI exchange, on both edges of ``axi_clk``
      - ``reset_bus`` 1 (deterministic sweep); ``resets`` 1 to 4 (random point in cycles 0 to 15 of a write); ``resets`` read sweep over ``core_rst_n``
      - pass
-     - ``reset_bus`` 1: pass (475 s); ``resets`` 1: pass (1,583 s)
+     - ``reset_bus`` 1: pass (527 s); ``resets`` 1: pass (1,437 s)
    * - no port accepting a transfer while the logic behind it is in reset
      - ``reset_ports`` 1, 2 (records, held AXI request, ``orbit_start``); ``reset_bus`` 1; ``resets`` 1 to 4 (AXI ready outputs low, no transfer taken, records ignored)
      - pass
-     - ``reset_ports`` 1: pass (298 s); ``reset_bus`` 1: pass (475 s); ``resets`` 1: pass (1,583 s)
+     - ``reset_ports`` 1: pass (385 s); ``reset_bus`` 1: pass (527 s); ``resets`` 1: pass (1,437 s)
    * - all reset cases in one run
      - ``reset_cases`` 1 with random start, ``reset_cases`` 2
      - pass
-     - ``reset_cases`` 1 with random start: pass (3,681 s)
+     - ``reset_cases`` 1 with random start: pass (2,328 s)
 
 Runner
 ~~~~~~
@@ -620,9 +620,9 @@ Runner
    * - RTL
      - ``resets`` 1 to 4, ``reset_start`` 1 to 3 (random start), ``reset_ports`` 1 and 2, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start) and 2
      - build 637 s with one compile job, 11 min 36 s in all with the fixed bench
-   * - routed netlists of top-axi-5 and station-trunk-7
+   * - routed netlists of top-axi-6 and station-trunk-7
      - ``reset_start`` 1 (random start), ``reset_ports`` 1, ``reset_fifo`` 1, ``reset_wake`` 1, ``reset_bus`` 1, ``reset_cases`` 1 (random start), ``resets`` 1
-     - build 1,518 s with seven compile jobs, runs 298 to 3,681 s, seven at a time (87 min in all)
+     - build 2,254 s, runs 385 to 2,328 s, four at a time
 
 Misses
 ~~~~~~

@@ -265,3 +265,27 @@ and sixth rounds now read each database without the copies (``flow/eco/port_acce
 reading to routing in 10 minutes, its whole stage with report and GDS in about 30. The base route and the first four rounds still
 write the copies; they cost time only, since each pin keeps the one point that it had.
 
+
+Sign-off and the project's own checks on top-axi-6 (``signoff run`` at seven threads, station-trunk-7's sign-off
+results beside it):
+
+.. code-block:: text
+
+   first run   SIGNOFF FAIL: crossings 8 of 9 (the entry for axi_rst_n still named s_axi_arready and
+               s_axi_awready, which the ready copies' new reset no longer reaches; mended in cc66156,
+               'signoff run --only crossings' then passed) and record (figures of top-axi-5)
+   second run  SIGNOFF PASS drumlin_tas: 31 passed; not applicable: frozen, rebuilt, faults
+               setup +0.13634 ns  u_axi_slave/request_address[0] -> u_regs/response_data[5] (func, slow)
+               hold  +0.000771 ns u_station3/result_first[7] -> u_sector_sort/first[7] (fast, station view)
+               ir drop VDD 0.21567 %, VSS 0.10192 %; clock-pin slew 142.42 ps (typ, u_sector_sort/first[47])
+               mutants 26 of 30, control 17 of 20; power 93.75 mW (typ, workload)
+   flat timing PASS  func slow setup +0.136, func fast hold +0.036 (the same boundary path),
+                     shift slow setup +0.581 on core_rst_n into station 0's pop gate
+   hand-off    view check PASS, 962 ports a corner, 0 over 0.020 ns, worst 0.012 ns (scan_in[16], slow setup);
+               LEF check PASS
+   scan PASS (36 chains); gated flops 99.2% PASS; utilization 42.1% PASS; power idle 8.23% PASS;
+   clock arrivals: core_clk 3.915 ns at the top's registers, axi_clk 4.222 ns, rx_clk 2.205 ns
+
+The flow's own final report of the sixth round read the same hold endpoint at +0.0227 ns and the setup
+endpoint ``u_regs/response_data[5]`` at +0.1550 ns: sign-off reads 22 ps and 19 ps less. The worst clock-pin
+slew is on a register behind the fifth round's split buffer; release 1.1's top had 104 ps.

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Reset and clock tests of the bench, on the RTL and on the routed netlists, with Verilator.
 # Usage: tests/resets/run.sh [rtl|netlist|all] (default all). OUT_DIR sets the work folder (default build/resets),
-# RESET_TIMEOUT the limit of each run in seconds (default 7200: a random-start run on the netlists took 3,681 s on shared cores) and RESET_JOBS the parallel runs (default 4).
+# RESET_TIMEOUT the limit of each run in seconds (default 7200: a random-start run on top-axi-5's netlist took 3,681 s on shared cores) and RESET_JOBS the parallel runs (default 4).
 set -uo pipefail
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 
