@@ -20,6 +20,7 @@ ci:
 	bash tests/four_state/run.sh
 	bash tests/axi_sweep/run.sh
 	bash tests/formal/run.sh
+	bash tests/antenna/run.sh
 	$(MAKE) ci-flow
 	$(MAKE) early VIEW_SOURCE=3_place
 

@@ -416,7 +416,7 @@ scan:
 # the project's own checks on the routed levels, each failing on a miss or on input that it can't read
 .PHONY: own-checks gated-flops utilization clock-arrivals power-report flat-timing rule-reports-routed \
 	rule-reports-station rule-reports-top
-own-checks: rule-reports-routed scan flat-timing gated-flops utilization clock-arrivals power-report handoff-check
+own-checks: rule-reports-routed scan flat-timing gated-flops utilization clock-arrivals power-report handoff-check antenna-check
 
 .PHONY: handoff-check handoff-views-check handoff-lef-check
 handoff-check: handoff-views-check handoff-lef-check
@@ -464,3 +464,17 @@ clock-arrivals:
 
 power-report:
 	bash flow/reports/power/run.sh
+
+# antennas on each level's final GDS, with the metal and gates inside the SRAMs and stations, by a stricter
+# run-time copy of the kit's antenna deck (flow/reports/antenna/antenna_check.sh)
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-check antenna-check-station antenna-check-top
+antenna-check: antenna-check-station antenna-check-top
+
+antenna-check-station:
+	bash flow/reports/antenna/antenna_check.sh $(STATION_FINAL)/6_final.gds tas_station $(BUILD)/reports/antenna/tas_station \
+		--threads $(ANTENNA_THREADS)
+
+antenna-check-top:
+	bash flow/reports/antenna/antenna_check.sh $(TOP_FINAL)/6_final.gds drumlin_tas $(BUILD)/reports/antenna/drumlin_tas \
+		--threads $(ANTENNA_THREADS)
