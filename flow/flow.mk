@@ -38,7 +38,8 @@ FLOORPLAN_INPUTS := flow/floorplan/plan.py flow/common/footprint.tcl flow/common
 	flow/common/tapcell.tcl flow/common/pdn.tcl flow/common/pdn_cut.tcl flow/common/fastroute.tcl \
 	flow/rules/generate_rules.py flow/rules/rules_procs.tcl
 PLACE_INPUTS := flow/common/padding.tcl flow/common/scan_stitch.tcl flow/common/detail_place.tcl flow/common/trunk_room.tcl
-STATION_ROUTE_INPUTS := flow/common/padding.tcl flow/common/post_cts.tcl flow/common/trunk_room.tcl flow/common/gate_clones.tcl flow/common/antennas.tcl
+STATION_ROUTE_INPUTS := flow/common/padding.tcl flow/common/post_cts.tcl flow/common/trunk_room.tcl flow/common/gate_clones.tcl flow/common/antennas.tcl \
+	flow/common/block_antennas.tcl
 DETAIL_ROUTE_INPUTS := flow/common/diode_padding.tcl flow/common/pin_access.tcl flow/common/trunk_route.tcl flow/common/trunk_detail_route.tcl \
 	flow/common/trunk_hold.tcl
 
@@ -201,7 +202,7 @@ $(TOP_STAMPS)/place: FORCE
 	python3 flow/stamp.py $@ $(PLACE_INPUTS) flow/common/root_gates.tcl flow/common/station_supply_bridges.tcl flow/common/edge_stripe.tcl flow/drumlin_tas/config.mk:placement,scan
 
 $(TOP_STAMPS)/route: FORCE
-	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_antennas.tcl flow/common/station_trunks.tcl flow/common/gate_clones.tcl \
+	python3 flow/stamp.py $@ $(STATION_ROUTE_INPUTS) flow/common/station_trunks.tcl flow/common/gate_clones.tcl \
 		flow/common/axi_balance.tcl 'flow/drumlin_tas/config.mk:clock tree and routing,fill'
 
 $(TOP_STAMPS)/detail: FORCE
@@ -473,8 +474,8 @@ antenna-check: antenna-check-station antenna-check-top
 
 antenna-check-station:
 	bash flow/reports/antenna/antenna_check.sh $(STATION_FINAL)/6_final.gds tas_station $(BUILD)/reports/antenna/tas_station \
-		--threads $(ANTENNA_THREADS)
+		--threads $(ANTENNA_THREADS) --odb $(STATION_FINAL)/6_final.odb
 
 antenna-check-top:
 	bash flow/reports/antenna/antenna_check.sh $(TOP_FINAL)/6_final.gds drumlin_tas $(BUILD)/reports/antenna/drumlin_tas \
-		--threads $(ANTENNA_THREADS)
+		--threads $(ANTENNA_THREADS) --odb $(TOP_FINAL)/6_final.odb

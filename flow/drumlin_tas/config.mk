@@ -80,7 +80,7 @@ export PRE_CTS_TCL = $(COMMON)/station_trunks.tcl
 # timing repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON)/axi_balance.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/station_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/block_antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON)/diode_padding.tcl

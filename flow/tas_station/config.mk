@@ -77,7 +77,7 @@ export PRE_CTS_TCL = $(COMMON)/gate_clones.tcl
 # timing repair after the tree runs in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON)/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/block_antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON)/diode_padding.tcl

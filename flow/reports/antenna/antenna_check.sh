@@ -5,13 +5,14 @@
 # limit without a diode (Ant.b, 200 on metal; Ant.d, 20 on vias). The kit's deck as installed counts a
 # driver that only a higher metal joins.
 #
-# usage: antenna_check.sh GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO]
+# usage: antenna_check.sh GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO] [--odb ODB]
 # Markers whose ratio is at most RATIO (default 220, against the limit of 200) are listed as standing; any
 # other marker, a deck that can't be made, a run that does not end or a report that can't be read fails.
+# With --odb, the instance under each marker is named in markers_named.tsv.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 if [ $# -lt 3 ]; then
-  echo "usage: $0 GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO]"
+  echo "usage: $0 GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO] [--odb ODB]"
   exit 2
 fi
 gds=$(readlink -f "$1")
@@ -20,10 +21,12 @@ out=$(mkdir -p "$3" && cd "$3" && pwd)
 shift 3
 threads=4
 stand=220
+odb=
 while [ $# -gt 0 ]; do
   case $1 in
     --threads) threads=$2; shift ;;
     --stand) stand=$2; shift ;;
+    --odb) odb=$2; shift ;;
     *) echo "unknown option $1"; exit 2 ;;
   esac
   shift
@@ -32,7 +35,8 @@ fail() {
   echo "FAIL antenna: $*" | tee "$out/summary.txt"
   exit 1
 }
-rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/klayout.log" "$out/summary.txt" "$out/markers.tsv"
+rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/klayout.log" "$out/summary.txt" "$out/markers.tsv" \
+  "$out/markers_named.tsv" "$out/name_markers.log"
 test -s "$gds" || fail "no GDS $gds"
 command -v klayout >/dev/null || fail "klayout not found"
 deck=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -57,4 +61,10 @@ grep -q "Executing rule Ant.i" "$out/klayout.log" || fail "the deck did not reac
   --stand "$stand" --markers "$out/markers.tsv" > "$out/summary.txt"
 status=$?
 cat "$out/summary.txt"
+if [ -n "$odb" ] && [ -s "$out/markers.tsv" ] && [ "$(wc -l < "$out/markers.tsv")" -gt 1 ]; then
+  ODB=$odb MARKERS=$out/markers.tsv OUT=$out/markers_named.tsv \
+    openroad -exit -no_splash "$root/flow/reports/antenna/name_markers.tcl" > "$out/name_markers.log" 2>&1 \
+    || { echo "FAIL antenna: markers not named (see $out/name_markers.log)"; exit 1; }
+  cut -f1,5,7,8 "$out/markers_named.tsv" | sort -u -k3,3 | sed 's/^/  /'
+fi
 exit $status
