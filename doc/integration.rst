@@ -75,6 +75,13 @@ Reserved tracks
 
 Every fifth Metal5 track, at y = 2.1 um times k from the block's origin, is kept free of block wire over the whole block, for the chip's link-status and slow-control nets. Each reserved track is blocked 0.31 um to either side of its centre line. The chip must place the block with its origin on a multiple of 2.1 um in y to keep its own Metal5 tracks aligned with them.
 
+Antennas
+--------
+
+The abstract gives no antenna values on the block's pins, so the chip's router and antenna check count neither the metal nor the gates inside the block on a net that crosses its edge. Inside the block, every gate on the net of an input port was judged with the block's own wire alone (``check_antennas`` in the flow, and the GDS check below on the block's GDS alone); the chip's wire to the pin adds to it. The chip should therefore put a diode beside each input pin of the block that it routes on a long wire, and beside each gate that a block output drives, since the block's output driver joins the chip's net only at the pin. This is what the block itself does where a station or an SRAM meets its own wiring (Drumlin-TAS specification, Antennas).
+
+``make antenna-check`` checks the final GDS of both levels with the metal and gates inside every station, SRAM and cell, by a stricter copy of the kit's antenna deck made at run time (``flow/reports/antenna/antenna_check.sh``); its results are in the README's targets table, with the run that made them.
+
 Clocks
 ------
 
