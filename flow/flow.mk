@@ -478,4 +478,4 @@ antenna-check-station:
 
 antenna-check-top:
 	bash flow/reports/antenna/antenna_check.sh $(TOP_FINAL)/6_final.gds drumlin_tas $(BUILD)/reports/antenna/drumlin_tas \
-		--threads $(ANTENNA_THREADS) --odb $(TOP_FINAL)/6_final.odb
+		--threads $(ANTENNA_THREADS) --odb $(TOP_FINAL)/6_final.odb --cell-odb tas_station=$(STATION_FINAL)/6_final.odb

@@ -75,3 +75,4 @@ top-axi-5,2026-12-26,840f902,drumlin_tas,ECO,0.167,,,0.021,,0,350357,20713,fifth
 release-1.1,2026-12-26,92db2e4,both,release,0.164,,,0.004,,0,350357,20713,clean-clone make signoff at 8 threads: layouts MD5-identical to station-trunk-7 and top-axi-5; signoff PASS at both levels in make signoff and with --release (29 and 30 checks; lock not applicable without the specification beside the clone); own checks still running when recorded
 handoff-views-5,2026-12-27,4b72096,drumlin_tas,views,,,,,,,,,top views of top-axi-5 written with the SDC's driver at the clock ports and its delay into the lumped clock pin taken out of the clock arcs; view check PASS at every corner: 0 ports over 20 ps; worst -0.017 ns slow on scan_in[23]; out_* within 3 ps (was 20.3 ps)
 top-axi-6,2026-12-27,5221f9a,drumlin_tas,ECO,0.136,,,0.000771,,0,346356,20483,"from synthesis on station-trunk-7's views with the AXI handshake on the ready copies; trunk report 0.00 um; ECO rounds setup -0.083 -0.097 +0.127 -0.045 +0.109 +0.153 hold +0.020 to +0.023 then -0.009 (round 5's clock split) and +0.023; slow global-route starts traced to copies of the port pins' access points (40,834 a pin after round 4), removed from round 5 on; round 6 moves one register off a 9-load clock leaf; sign-off: first run FAIL on crossings (stale entry) and record, second run SIGNOFF PASS 31 checks (setup +0.136 hold +0.0008 IR 0.216% clock slew 142.4 ps); flat timing PASS hold +0.036; view check PASS worst 12 ps; scan, gated flops, utilization, clock arrivals, power 8.23% PASS"
+station-antenna-1,2026-12-27,1236676,tas_station,ECO,0.2751,,,0.0273,,0,,,from synthesis: 1488 diodes at the four SRAMs' pins and the gates on their read data; router markers 0 and no antenna net after each held round; trunk report 0.00 um; GDS antenna check PASS (one gate at 200.4 stands; none over 220); sign-off electrical fails at 3 pins (2.538 ns against 2.507 ns on g_link[0].u_crossing/_032_)

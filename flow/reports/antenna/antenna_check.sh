@@ -5,14 +5,15 @@
 # limit without a diode (Ant.b, 200 on metal; Ant.d, 20 on vias). The kit's deck as installed counts a
 # driver that only a higher metal joins.
 #
-# usage: antenna_check.sh GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO] [--odb ODB]
+# usage: antenna_check.sh GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO] [--odb ODB] [--cell-odb CELL=ODB ...]
 # Markers whose ratio is at most RATIO (default 220, against the limit of 200) are listed as standing; any
 # other marker, a deck that can't be made, a run that does not end or a report that can't be read fails.
-# With --odb, the instance under each marker is named in markers_named.tsv.
+# With --odb, the instance under each marker is named in markers_named.tsv; a marker that the deck reports
+# inside a block's cell is named from that cell's database (--cell-odb).
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 if [ $# -lt 3 ]; then
-  echo "usage: $0 GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO] [--odb ODB]"
+  echo "usage: $0 GDS TOPCELL OUT_DIR [--threads N] [--stand RATIO] [--odb ODB] [--cell-odb CELL=ODB ...]"
   exit 2
 fi
 gds=$(readlink -f "$1")
@@ -22,11 +23,13 @@ shift 3
 threads=4
 stand=220
 odb=
+cell_odbs=
 while [ $# -gt 0 ]; do
   case $1 in
     --threads) threads=$2; shift ;;
     --stand) stand=$2; shift ;;
     --odb) odb=$2; shift ;;
+    --cell-odb) cell_odbs="$cell_odbs $2"; shift ;;
     *) echo "unknown option $1"; exit 2 ;;
   esac
   shift
@@ -62,7 +65,7 @@ grep -q "Executing rule Ant.i" "$out/klayout.log" || fail "the deck did not reac
 status=$?
 cat "$out/summary.txt"
 if [ -n "$odb" ] && [ -s "$out/markers.tsv" ] && [ "$(wc -l < "$out/markers.tsv")" -gt 1 ]; then
-  ODB=$odb MARKERS=$out/markers.tsv OUT=$out/markers_named.tsv \
+  ODB=$odb CELL_ODBS=$cell_odbs MARKERS=$out/markers.tsv OUT=$out/markers_named.tsv \
     openroad -exit -no_splash "$root/flow/reports/antenna/name_markers.tcl" > "$out/name_markers.log" 2>&1 \
     || { echo "FAIL antenna: markers not named (see $out/name_markers.log)"; exit 1; }
   cut -f1,5,7,8 "$out/markers_named.tsv" | sort -u -k3,3 | sed 's/^/  /'
