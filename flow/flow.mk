@@ -249,8 +249,8 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb $(STATION_FINAL)/6_final.odb $(TOP_STAMPS
 # registers saw a slow clock edge (flow/eco/top_eco5.tcl, run top-axi-5) and reads every database
 # without the copies of the ports' access points that each route leaves (flow/eco/port_access_points.tcl), and its result declares each
 # TopMetal1 supply column whole as a pin (flow/common/supply_pins.tcl); the sixth gives the registers of a
-# clock leaf over the kit's fanout limit to a sibling leaf, and repairs the hold path that the fifth's split
-# left short (flow/eco/top_eco6.tcl, run top-axi-6).
+# clock leaf over the kit's fanout limit, counted as sign-off counts it, to a sibling leaf, and repairs the
+# hold paths that the fifth's splits shift (flow/eco/top_eco6.tcl).
 TOP_ECO := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco
 TOP_ECO2 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco2
 TOP_ECO3 := $(BUILD)/drumlin_tas/results/ihp-sg13g2/drumlin_tas/eco3

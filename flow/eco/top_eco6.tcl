@@ -1,23 +1,21 @@
 # The top's sixth ECO round: a clock leaf over the kit's fanout limit gives registers to a sibling leaf, and the
 # rest of the round is the third round's.
 #
-# On the fifth round's result of run top-axi-6, the leaf buffer clkbuf_3_1_0_u_sector_sort/capture_clk_clone3
-# drove seven registers and the two antenna diodes that the route's antenna repair had put on its net: nine
-# loads, against the Liberty fanout limit of 8 that sign-off's electrical check reads, and every round's own
-# report had listed it since the base route. Its sibling clkbuf_3_0_0 (the same master, driven by the
-# same net, 15 um away) drove seven registers in the same rows. Here each clock leaf over the limit gives its
-# registers nearest to such a sibling to it until both are within the limit, so that the registers keep a
+# A clock leaf's loads are counted as sign-off's electrical check counts them against the Liberty fanout
+# limit of 8: every input pin on the net except those of antenna diodes, which count as capacitance only.
+# Each clock leaf over the limit gives its registers nearest to a sibling leaf (the same master, driven by the
+# same net, with room under the limit) to it until both are within the limit, so that the registers keep a
 # leaf of the same level and their clock edge moves by no more than the two leaves differ. The two clock
-# nets are routed again. The fifth round's clock-leaf split left u_sector_sort/second[121] 0.0088 ns short of
-# hold at the fast corner on its own extraction, since its repair judged the new clock net by wire-load
-# models; this round reads that net from the fifth round's extraction, and its hold repair mends the path.
+# nets are routed again. A leaf over the limit with no such sibling stops the round. The hold repair of the
+# round mends the paths that the fifth round's clock-leaf splits shift, since this round reads those clock
+# nets from the fifth round's extraction, where the fifth round's repair had judged them by wire-load models.
 source [file join [file dirname [info script]] port_access_points.tcl]
 rename repair_design eco6_repair_design
 
 proc clock_leaf_fanout {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       incr count
     }
   }
