@@ -6,7 +6,7 @@ Drumlin-TAS is delivered as one hard block, ``drumlin_tas``, that contains four 
 Hand-off views
 --------------
 
-``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The figures on this page come from runs station-trunk-7 (flow of commit 85e53df) and top-axi-6 (flow of commit 5221f9a) unless a row names another.
+``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The final layouts are those of runs station-antenna-1 and top-antenna-1 (flows of commits 1236676 and 688980e). A figure on this page names the run that made it; those of runs station-trunk-7 and top-axi-6 come from the layouts before the diodes at the blocks' pins (Drumlin-TAS specification, Antennas) and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -94,18 +94,18 @@ Clocks
      - note
    * - ``core_clk``
      - 120.24 MHz
-     - 3.915 ns, spread 0.541 ns over 2,371 pins of the top; the stations' pins at 1.700 to 1.910 ns, and 1.851 ns more inside a station
+     - 4.036 ns, spread 0.365 ns over 2,371 pins of the top; the stations' pins at 1.793 to 1.940 ns, and 1.955 ns more inside a station
      - three times the bunch clock
    * - ``axi_clk``
      - 60.12 MHz
-     - 4.222 ns, spread 0.060 ns over 75 pins
+     - 4.244 ns, spread 0.070 ns over 75 pins
      - ``core_clk`` divided by two outside the block, rising edges aligned
    * - ``rx_clk``
      - 125 MHz
-     - 2.205 ns over 32 pins of the top; the stations' pins at 0.875 to 0.884 ns, and 1.309 ns more inside a station
+     - 2.194 ns over 32 pins of the top; the stations' pins at 0.814 to 0.825 ns, and 1.278 ns more inside a station
      - asynchronous to both
 
-The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-trunk-7 and top-axi-6). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
+The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-antenna-1 and top-antenna-1). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
 
 Port timing
 -----------
