@@ -61,7 +61,7 @@ Every arc of a view is a scalar, with no index for the slew at the port. The dat
 
 The clock ports keep the ``sg13g2_buf_4`` itself while the views are written, so that each clock arc holds that driver's delay into the port's extracted net, as the block's own timing does. The net of ``core_clk`` is long (0.116 pF at the pin on top-axi-5), and from an ideal edge it added 21 ps of wire delay and a slower edge into the first clock buffer. The delay that the same driver gives into the view's lumped pin capacitance is then taken out of every clock arc (``flow/handoff/clock_drivers.py``): from clock-to-output arcs, clock-tree paths and hold checks, and added to setup checks (131 ps on ``core_clk`` at the slow corner on top-axi-6). The chip's timer adds it back when it times its own driver into the pin. A chip driver other than ``sg13g2_buf_4`` shifts the clock arcs by the difference between its delay into the port's net and into the lumped pin.
 
-With the driver kept at the clock ports, the views of the final layout (top-axi-6) agree with the block within 12 ps at every corner, worst on ``scan_in[16]`` at the slow corner (``make handoff-check``); on top-axi-5's layout they agreed within 17 ps, every ``out_*`` port within 3 ps (run handoff-views-5). Written from an ideal edge at ``core_clk`` instead, every ``out_*`` port was up to 20.3 ps late at the slow corner. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
+With the driver kept at the clock ports, the views of the final layout (top-antenna-1) agree with the block within 12 ps at every corner, worst on ``scan_in[20]`` at the slow corner (``make handoff-check``); on top-axi-6's they agreed within 12 ps too; on top-axi-5's layout they agreed within 17 ps, every ``out_*`` port within 3 ps (run handoff-views-5). Written from an ideal edge at ``core_clk`` instead, every ``out_*`` port was up to 20.3 ps late at the slow corner. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
 
 Supply
 ------

@@ -42,14 +42,14 @@ Open items:
 | flops behind clock gates | at least 90% | station 97.4%; top 99.2% with the stations' flops (20,499 of 20,662) | `make gated-flops` on station-antenna-1 and top-antenna-1 |
 | core clock insertion | about 2.0 ns in a station, about 3.5 ns to any register | 1.955 ns in the station; 4.036 ns to the top's own registers | `make clock-arrivals` on station-antenna-1 and top-antenna-1 |
 | static IR drop | 2% in a station, 1% at the top | station 0.060% on VDD and 0.072% on VSS; top 0.109% on VDD and 0.105% on VSS | signoff on station-antenna-1 and top-antenna-1 |
-| idle standard-cell power | at most 16% of full load | 8.23% (7.95 mW against 96.63 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-trunk-7 and top-axi-6, the layouts before the diodes; not measured again on the final layouts |
+| idle standard-cell power | at most 16% of full load | 8.26% (7.98 mW against 96.62 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-antenna-1 and top-antenna-1 |
 | mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 18 of 20; top 26 of 30 and 17 of 20 (27 of 30 on the RTL before commit 1c75607); every survivor is named in the specification (Bench tests, Mutants) | signoff `mutants` on station-antenna-1 and top-antenna-1 |
 | reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports` on station-antenna-1 and top-antenna-1 |
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,994 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 0.00 um at the station (194 trunk nets) and at the top (327) | same |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-antenna-1 and top-antenna-1 |
 | reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit 1c75607; 7 pass on the netlists of station-trunk-7 and top-axi-6, the layouts before the diodes; not run on the final netlists | `tests/resets/run.sh` |
-| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | view check passes at every corner: no port over 20 ps, worst 12 ps (`scan_in[16]`, slow corner, setup); LEF check passes (pins, whole TopMetal1 supply pins, blockages, reserved Metal5 tracks open) | `make handoff-check` on top-axi-6, the layout before the diodes; not run on the final layout |
+| hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | view check passes at every corner: no port over 20 ps, worst 12 ps (`scan_in[20]`, slow corner, setup); LEF check passes (pins, whole TopMetal1 supply pins, blockages, reserved Metal5 tracks open) | `make handoff-check` on top-antenna-1 |
 | DRC, LVS | clean | clean at both levels | signoff on station-antenna-1 and top-antenna-1 |
 | antennas in the GDS, inside the blocks | no gate over the limit of 200; up to 220 may stand | station: none over 220, one gate at 200.4; top with the stations merged in: none over 220, three gates at 200.1 to 200.9 | `make antenna-check` on station-antenna-1 and top-antenna-1 (runs/excerpts/antenna_*.txt) |
 
