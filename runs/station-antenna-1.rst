@@ -36,3 +36,18 @@ on the route stage's GDS, before the ECO, gave the same marker (543 s).
 This check was not run on the station of the flow before this change. On that layout (a build of commit
 324eed9), two address nets of link 1's SRAM were reported over the limit in the GDS, ``A_ADDR[4]`` at 248
 on Metal4 and ``A_ADDR[8]`` at 223 on Metal3, while ``check_antennas`` and sign-off passed them.
+
+Sign-off
+--------
+
+``signoff run signoff/tas_station.toml --record`` on the final layout (runs/excerpts/signoff_tas_station.txt):
+**SIGNOFF OPEN**, 28 checks pass; ``electrical`` fails at three pins and stands on its pending row. Setup
++0.273 ns, hold +0.046 ns, 19.95 mW, static drop 0.060% on VDD and 0.072% on VSS, 30,328 placed cells
+(28,811 in station-trunk-7), 557,732 um2 of cells; drc, lvs and routing clean.
+
+The three pins are the loads of ``g_link[0].u_crossing/_032_``: ``_476_/B`` and ``_486_/A`` at 2.538 ns
+against 2.507 ns at the slow corner, in both modes. Its driver ``_475_`` (``sg13g2_xnor2_1``, inputs from the
+buffered ports ``release_crossing[5]`` and ``release_position[5]``) stands at x = 2,506 um from the
+placement on, and its loads at x = 1,686 to 1,693 um. The ECO round's report before repair read 2.52 ns
+against 2.51 ns on those pins, and its ``repair_design`` left the net unbuffered. A first whole sign-off run
+without the pending row failed ``electrical`` the same way and was stopped before its ``drc``.
