@@ -40,3 +40,22 @@ stations and their SRAMs merged in passed in 918 s at four threads: 28 markers, 
 220. They are three gates: ``u_root_gate0/u_rx_reset/stage2`` (an ``sg13g2_sdfrbpq_1``) at 200.9 on Metal2,
 ``place8070`` (``sg13g2_buf_2``) at 200.1 on Metal4, and inside the station's cell the clock gate
 ``u_sort/g_transport[0].u_data_gate/u_gate_clone1`` at 200.4, as in the station's own check.
+
+On the final GDS (eco6), ``make antenna-check-top`` passed in 1,173 s at four threads with the same three
+gates standing and no marker over 220 (runs/excerpts/antenna_drumlin_tas.txt).
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/drumlin_tas.toml --record`` (runs/excerpts/signoff_drumlin_tas.txt): **SIGNOFF OPEN**,
+29 checks pass and ``levels`` is open because the station's report is OPEN. Setup +0.142 ns
+(``u_axi_slave/request_address[0]`` into ``u_regs/g_counter[35].low[5]``), hold +0.0054 ns (fast corner,
+``u_station3/result_first[17]`` into ``u_sector_sort/first[17]``, through the station's view), static drop
+0.109% on VDD and 0.105% on VSS, worst clock-pin slew 95.3 ps (typical), 93.83 mW, 20,405 placed cells;
+drc, lvs, routing, electrical and clocks pass. The sixth round's own report read +0.1638 ns and +0.0244 ns
+on those two endpoints, 22 and 19 ps above sign-off.
+
+The targets of ``make own-checks`` pass (runs/excerpts/own_checks.txt): flat timing (functional hold +0.035
+ns, +0.041 ns on the boundary path above, shift-mode reset bound +1.117 ns), scan shift on all 36 chains,
+gated flops 99.2%, start utilization 42.2%, ``core_clk`` insertion 4.036 ns, idle power 8.26%, the hand-off
+view check (worst 12 ps, ``scan_in[20]``) and the LEF check.
