@@ -315,7 +315,7 @@ Static IR drop is analyzed with the supply entering where the chip's TopMetal2 s
 Antennas
 --------
 
-The abstracts of the hardened blocks do not give ``check_antennas`` all the metal and gates inside them: the SRAMs' abstract in a station, and the station's abstract at the top, which has no antenna values. A block's output driver joins a net only at the block's pin (Metal2 on an SRAM), above the metal that leads to the gates that it drives. Before global routing, each level therefore places an ``sg13g2_antennanp`` beside every input pin of every block instance, tied pins included, and beside every gate that a block output drives, and legalizes them with the padding rule (``flow/common/block_antennas.tcl``); each diode is routed to its net like any other pin. A station holds 1,488 of them at its four SRAMs (312 inputs each, and the gates on their read data). The flow's antenna repair after global routing (ratio margin 20%) and after each detailed route handles every other net, where ``check_antennas`` sees all the metal and gates.
+The abstracts of the hardened blocks do not give ``check_antennas`` all the metal and gates inside them: the SRAMs' abstract in a station, and the station's abstract at the top, which has no antenna values. A block's output driver joins a net only at the block's pin (Metal2 on an SRAM), above the metal that leads to the gates that it drives. Before global routing, each level therefore places an ``sg13g2_antennanp`` beside every input pin of every block instance, tied pins included, and beside every gate that a block output drives, and legalizes them with the padding rule (``flow/common/block_antennas.tcl``); each diode is routed to its net like any other pin. A station holds 1,488 of them at its four SRAMs (312 inputs each, and the gates on their read data), and the top 1,445 at its stations (runs station-antenna-1 and top-antenna-1). The flow's antenna repair after global routing (ratio margin 20%) and after each detailed route handles every other net, where ``check_antennas`` sees all the metal and gates.
 
 The final GDS of each level is checked with the metal and gates inside every cell and macro (``make antenna-check``), by a run-time copy of the kit's antenna deck that counts a driver or a diode for a gate only from the metal layer at which it joins the gate's net, and judges every gate against the limit without a diode (200 on metal, 20 on vias). A gate up to a ratio of 220 may stand and is listed; any other marker fails the check.
 
