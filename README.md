@@ -48,7 +48,7 @@ Open items:
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,994 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | 0.00 um at the station (194 trunk nets) and at the top (327) | same |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-antenna-1 and top-antenna-1 |
-| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit 1c75607; on the netlists of station-antenna-1 and top-antenna-1, `reset_start`, `reset_ports`, `reset_fifo`, `reset_wake` and `reset_bus` pass (304 to 1,069 s each), and `reset_cases` and `resets` had not ended when this was written (all 7 passed on the netlists of station-trunk-7 and top-axi-6) | `tests/resets/run.sh netlist` (four at a time) |
+| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit 1c75607; on the netlists of station-antenna-1 and top-antenna-1, `reset_start`, `reset_ports`, `reset_fifo`, `reset_wake`, `reset_bus` and `resets` pass (304 to 1,552 s each), and `reset_cases` had not ended when this was written (all 7 passed on the netlists of station-trunk-7 and top-axi-6) | `tests/resets/run.sh netlist` (four at a time) |
 | hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | view check passes at every corner: no port over 20 ps, worst 12 ps (`scan_in[20]`, slow corner, setup); LEF check passes (pins, whole TopMetal1 supply pins, blockages, reserved Metal5 tracks open) | `make handoff-check` on top-antenna-1 |
 | DRC, LVS | clean | clean at both levels | signoff on station-antenna-1 and top-antenna-1 |
 | antennas in the GDS, inside the blocks | no gate over the limit of 200; up to 220 may stand | station: none over 220, one gate at 200.4; top with the stations merged in: none over 220, three gates at 200.1 to 200.9 | `make antenna-check` on station-antenna-1 and top-antenna-1 (runs/excerpts/antenna_*.txt) |
