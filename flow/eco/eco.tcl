@@ -44,6 +44,15 @@ if {$step in {report_slow report_fast}} {
   report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end -digits 4 > $report
   report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  # No round ends with a pin over its slew or capacitance limit. (Fanout is left to sign-off's electrical
+  # check, which counts antenna diodes as capacitance where this report counts them as loads.)
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set over [regexp -all -line {\(VIOLATED\)\s*$} $text]
+  if {$over} {
+    utl::error FLW 87 "$over pins over their slew or capacitance limit at the $corner corner after the ECO:\n$text"
+  }
   utl::info FLW 57 "ECO result at the $corner corner: worst [dict get {max setup min hold} $delay] slack [format %.4f [expr {[sta::worst_slack_cmd $delay] * 1e9}]] ns"
   exit
 }
@@ -202,6 +211,75 @@ proc eco_heavy_outputs {fraction} {
   utl::info FLW 79 "$count outputs over [expr {round($fraction * 100)}]% of their capacitance limit on extracted wires"
 }
 eco_heavy_outputs 0.9
+
+# repair_design left one net with its sg13g2_xnor2_1 driver 816 um from its loads, whose two inputs read 2.52
+# ns of slew against the kit's limit of 2.51 ns on the extracted wires, and sign-off read 2.538 ns (run
+# station-antenna-1, electrical). Every pin still over 90% of the kit's slew limit (2.5074 ns in the slow
+# library, the same for every standard-cell pin), found under a design limit that is lifted again at once,
+# has its net's driver repaired: a buffer is set one size up, and any other driver gets an sg13g2_buf_8
+# beside it that takes all its loads and drives the long wire. Clock nets and nets driven from a port are
+# listed and left to the round's final check, which stops the round on any pin over its limit.
+proc eco_slow_pins {fraction} {
+  set limit 2.5074
+  sta::redirect_string_begin
+  set_max_transition [expr {$fraction * $limit}] [current_design]
+  report_check_types -max_slew -violators -digits 4
+  set_max_transition 100 [current_design]
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # every listed pin's net first, since a repair moves a driver's pin onto a new net
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 81 "no pin $name for a pin over 90% of its slew limit"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {![dict exists $nets $net]} {
+      dict set nets $net [list $name $slew]
+    }
+  }
+  set count 0
+  dict for {net listed} $nets {
+    lassign $listed name slew
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      utl::warn FLW 82 "$name at $slew ns is on [$net getName], a clock net or a port's net, and is not repaired here"
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 83 "no driver on [$net getName] for $name at $slew ns"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set size 1
+    regexp {_(\d+)$} $master -> size
+    if {[regexp {^sg13g2_buf_(\d+)$} $master] && $size < 16} {
+      set stronger [dict get {1 4 2 4 4 8 8 16} $size]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$stronger]
+      utl::info FLW 84 "[$inst getName] set to sg13g2_buf_$stronger for $name at $slew ns"
+    } else {
+      lassign [$inst getLocation] x y
+      set buffer eco_slew_driver_$count
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      utl::info FLW 85 "$buffer beside [$inst getName]/[[$driver getMTerm] getName] ($master) for $name at $slew ns"
+    }
+    incr count
+  }
+  utl::info FLW 86 "$count nets with a pin over [expr {round($fraction * 100)}]% of the slew limit on extracted wires"
+}
+eco_slow_pins 0.9
 
 # Setup repair needs the kit's wire values (RSZ-0089). They are loaded only after repair_design, which
 # otherwise splits long nets by length and judges the new pieces by wire-load models: one such buffer drove
