@@ -24,16 +24,16 @@ tas_station,bench_idle_start_ns,2449
 tas_station,bench_load_end_ns,58997
 tas_station,bench_load_start_ns,9101
 tas_station,bench_release_latency_cycles,10
-tas_station,cell_area_um2,557732
+tas_station,cell_area_um2,557741
 tas_station,core_area_um2,1.52179e+06
 tas_station,die_area_um2,1.52179e+06
 tas_station,excepted_endpoints,4858
 tas_station,exceptions,16
-tas_station,hold_slack_ns,0.046089
+tas_station,hold_slack_ns,0.046003
 tas_station,max_delays_ns,8
 tas_station,period_ns,8.316
-tas_station,power_mw,19.95
+tas_station,power_mw,19.9507
 tas_station,setup_slack_ns,0.273401
 tas_station,synth_cells,20276
 tas_station,timed_endpoints,22890
-tas_station,wire_length_um,1.91298e+06
+tas_station,wire_length_um,1.9129e+06
