@@ -6,7 +6,7 @@ rules_apply_padding
 # metal that leads to the gates it drives. check_antennas can't see either. A diode is placed beside each
 # input pin of every block instance (tied pins too) and beside each gate that a block output drives, so each
 # such gate has a diode that joins it from Metal1 however the net is routed. The GDS check of the routed
-# layout (flow/reports/antenna_check.sh) counts the metal inside the blocks.
+# layout (flow/reports/antenna/antenna_check.sh) counts the metal inside the blocks.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set targets {}
