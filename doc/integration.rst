@@ -6,7 +6,7 @@ Drumlin-TAS is delivered as one hard block, ``drumlin_tas``, that contains four 
 Hand-off views
 --------------
 
-``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The final layouts are those of runs station-antenna-1 and top-antenna-1 (flows of commits 1236676 and 688980e). A figure on this page names the run that made it; those of runs station-trunk-7 and top-axi-6 come from the layouts before the diodes at the blocks' pins (Drumlin-TAS specification, Antennas) and were not measured again.
+``make handoff`` collects the files below from a routed build into ``build/handoff``. They are generated, so none is kept in the repository. The final layouts are those of runs station-slew-1 and top-slew-1 (the station's ECO of commit f5236e3 on the routed station of run station-antenna-1, and the top from synthesis with the flow of commit f5236e3). A figure on this page names the run that made it; those of earlier runs were not measured again on these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +55,13 @@ View check
 
 ``make handoff-check`` compares the views with the block. The Liberty view of each corner, placed in a wrapper with the block's own ports, is timed against the block's final netlist with its SPEF and the stations' views, with the same SDC on both sides, and the worst setup and hold slack of every port path that a port budget bounds is compared. The LEF check reads the LEF against the GDS. Its results are given in the README's targets table, with the run that made them.
 
-The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.31 ns for the setup of ``s_axi_wvalid`` at the slow corner on top-axi-6). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
+The timing model writer leaves the SDC's derates out of every arc. A clock-to-output arc is a cell delay where the view is used, so the chip's derates reach it, but a setup or hold arc is a timing check, which derates do not touch. Each input's setup and hold arcs are therefore shifted by what the derates cost the block's worst check from that input, timed with and without them on the view's own extraction (0.28 ns for the setup of ``s_axi_wvalid`` at the slow corner on top-slew-1). The chip must apply its own derates to the view's cell arcs and leave its check arcs as they are.
 
-Every arc of a view is a scalar, with no index for the slew at the port. The data inputs' arcs are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 32 ps on ``link_data[100]`` at the slow corner on top-axi-6 (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
+Every arc of a view is a scalar, with no index for the slew at the port. The data inputs' arcs are therefore written for the slew that an ``sg13g2_buf_4`` gives into each input's extracted net, 32 ps on ``link_data[100]`` at the slow corner on top-slew-1 (``flow/handoff/port_slews.tcl``). A chip driver with a much slower edge must add the difference that its slew makes in the block's first cell.
 
-The clock ports keep the ``sg13g2_buf_4`` itself while the views are written, so that each clock arc holds that driver's delay into the port's extracted net, as the block's own timing does. The net of ``core_clk`` is long (0.116 pF at the pin on top-axi-5), and from an ideal edge it added 21 ps of wire delay and a slower edge into the first clock buffer. The delay that the same driver gives into the view's lumped pin capacitance is then taken out of every clock arc (``flow/handoff/clock_drivers.py``): from clock-to-output arcs, clock-tree paths and hold checks, and added to setup checks (131 ps on ``core_clk`` at the slow corner on top-axi-6). The chip's timer adds it back when it times its own driver into the pin. A chip driver other than ``sg13g2_buf_4`` shifts the clock arcs by the difference between its delay into the port's net and into the lumped pin.
+The clock ports keep the ``sg13g2_buf_4`` itself while the views are written, so that each clock arc holds that driver's delay into the port's extracted net, as the block's own timing does. The net of ``core_clk`` is long (0.116 pF at the pin on top-axi-5), and from an ideal edge it added 21 ps of wire delay and a slower edge into the first clock buffer. The delay that the same driver gives into the view's lumped pin capacitance is then taken out of every clock arc (``flow/handoff/clock_drivers.py``): from clock-to-output arcs, clock-tree paths and hold checks, and added to setup checks (159 ps for a rising edge on ``core_clk`` at the slow corner on top-slew-1, into 0.130 pF). The chip's timer adds it back when it times its own driver into the pin. A chip driver other than ``sg13g2_buf_4`` shifts the clock arcs by the difference between its delay into the port's net and into the lumped pin.
 
-With the driver kept at the clock ports, the views of the final layout (top-antenna-1) agree with the block within 12 ps at every corner, worst on ``scan_in[20]`` at the slow corner (``make handoff-check``); on top-axi-6's they agreed within 12 ps too; on top-axi-5's layout they agreed within 17 ps, every ``out_*`` port within 3 ps (run handoff-views-5). Written from an ideal edge at ``core_clk`` instead, every ``out_*`` port was up to 20.3 ps late at the slow corner. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
+With the driver kept at the clock ports, the views of the final layout (top-slew-1) agree with the block within 14 ps at every corner, worst on ``scan_in[18]`` at the slow corner (``make handoff-check``); on top-antenna-1's and top-axi-6's they agreed within 12 ps; on top-axi-5's layout they agreed within 17 ps, every ``out_*`` port within 3 ps (run handoff-views-5). Written from an ideal edge at ``core_clk`` instead, every ``out_*`` port was up to 20.3 ps late at the slow corner. Before the top's fourth ECO round, ``scan_in[0]`` to ``scan_in[7]`` ran 1,050 um of wire (0.24 pF) to input buffers beside station 0, and their views were up to 76 ps slow at the slow corner (run handoff-views-3).
 
 Supply
 ------
@@ -94,18 +94,18 @@ Clocks
      - note
    * - ``core_clk``
      - 120.24 MHz
-     - 4.036 ns, spread 0.365 ns over 2,371 pins of the top; the stations' pins at 1.793 to 1.940 ns, and 1.955 ns more inside a station
+     - 4.109 ns, spread 0.339 ns over 2,371 pins of the top; the stations' pins at 1.896 to 2.175 ns, and 1.955 ns more inside a station
      - three times the bunch clock
    * - ``axi_clk``
      - 60.12 MHz
-     - 4.244 ns, spread 0.070 ns over 75 pins
+     - 4.283 ns, spread 0.071 ns over 75 pins
      - ``core_clk`` divided by two outside the block, rising edges aligned
    * - ``rx_clk``
      - 125 MHz
-     - 2.194 ns over 32 pins of the top; the stations' pins at 0.814 to 0.825 ns, and 1.278 ns more inside a station
+     - 2.193 ns over 32 pins of the top; the stations' pins at 0.814 to 0.831 ns, and 1.277 ns more inside a station
      - asynchronous to both
 
-The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-antenna-1 and top-antenna-1). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
+The figures are the mean arrival at the register clock pins on the final layouts, from ``make clock-arrivals`` (runs station-slew-1 and top-slew-1). The timing views count from the clock pins with no source latency, and the port budgets count from these mean arrivals, so the chip's clock tree must balance the block's clock pins against its own registers with these delays.
 
 Port timing
 -----------

@@ -227,7 +227,7 @@ The tree builder places a buffer every 300 um in the station, a spacing that sui
 
 Detailed routing starts with the trunks. Access points for every pin are found first, in a session of their own with the full layer range, and a trunk pin's point on a Metal1 finger narrower than 0.3 um is moved to the finger's centre. The trunks are then routed alone with the router's layers set to Metal4 and Metal5, so each trunk pin is reached by a via stack and no trunk has wire below Metal4. The trunks' antenna ratio is judged there, while they are the only nets with wire. A trunk over the ratio gets a diode from the repair, legalized with the padding rule and fixed like the other trunk cells, access points are found again for the diodes' pins, and the next trunk pass routes the trunks to them. Two passes repair in this way, since a trunk routed to its diode can break the ratio at another pin, and a third stops the stage on any trunk still over the ratio.
 
-The routed trunks are then held as fixed wiring, with the router's min-area patches, through the whole route of every other net and through each antenna repair after it, which therefore never takes a trunk's wire away, and are ordinary routed nets again afterwards. The router reads the design once a session, at its first command, so each held route is the first router command of its own session, on access points stored by the session before it. An antenna repair or a diode legalization after a held route is followed by another access session and another held route. The ECO stages route the nets that they change in the same way. The stage writes the trunk report on its result and stops when it is not empty.
+The routed trunks are then held as fixed wiring, with the router's min-area patches, through the whole route of every other net and through each antenna repair after it, which therefore never takes a trunk's wire away, and are ordinary routed nets again afterwards. The router reads the design once a session, at its first command, so each held route is the first router command of its own session, on access points stored by the session before it. An antenna repair or a diode legalization after a held route is followed by another access session and another held route. The ECO stages route the nets that they change in the same way, around the held trunks. The route stage writes the trunk report on its result and stops when it is not empty. A trunk net that an ECO round adds or changes, such as a clock leaf that the top's fifth round splits, is routed with the other changed nets on any layer, and no ECO round writes the trunk report: on the final top of run top-slew-1, one such leaf and its parent have 143.04 um of wire on Metal2 and Metal3, and the project's trunk report fails there (README, open items).
 
 Held in this way, the router ends each round with no marker, including at the held pin vias on ``sg13g2_buf_16`` output fingers, where it used to report Metal1 spacing (runs/station-trunk-7.rst).
 
@@ -315,7 +315,7 @@ Static IR drop is analyzed with the supply entering where the chip's TopMetal2 s
 Antennas
 --------
 
-The abstracts of the hardened blocks do not give ``check_antennas`` all the metal and gates inside them: the SRAMs' abstract in a station, and the station's abstract at the top, which has no antenna values. A block's output driver joins a net only at the block's pin (Metal2 on an SRAM), above the metal that leads to the gates that it drives. Before global routing, each level therefore places an ``sg13g2_antennanp`` beside every input pin of every block instance, tied pins included, and beside every gate that a block output drives, and legalizes them with the padding rule (``flow/common/block_antennas.tcl``); each diode is routed to its net like any other pin. A station holds 1,488 of them at its four SRAMs (312 inputs each, and the gates on their read data), and the top 1,445 at its stations (runs station-antenna-1 and top-antenna-1). The flow's antenna repair after global routing (ratio margin 20%) and after each detailed route handles every other net, where ``check_antennas`` sees all the metal and gates.
+The abstracts of the hardened blocks do not give ``check_antennas`` all the metal and gates inside them: the SRAMs' abstract in a station, and the station's abstract at the top, which has no antenna values. A block's output driver joins a net only at the block's pin (Metal2 on an SRAM), above the metal that leads to the gates that it drives. Before global routing, each level therefore places an ``sg13g2_antennanp`` beside every input pin of every block instance, tied pins included, and beside every gate that a block output drives, and legalizes them with the padding rule (``flow/common/block_antennas.tcl``); each diode is routed to its net like any other pin. A station holds 1,488 of them at its four SRAMs (312 inputs each, and the gates on their read data), and the top 1,445 at its stations (runs station-antenna-1 and top-slew-1). The flow's antenna repair after global routing (ratio margin 20%) and after each detailed route handles every other net, where ``check_antennas`` sees all the metal and gates.
 
 The final GDS of each level is checked with the metal and gates inside every cell and macro (``make antenna-check``), by a run-time copy of the kit's antenna deck that counts a driver or a diode for a gate only from the metal layer at which it joins the gate's net, and judges every gate against the limit without a diode (200 on metal, 20 on vias). A gate up to a ratio of 220 may stand and is listed; any other marker fails the check.
 

@@ -78,3 +78,4 @@ top-axi-6,2026-12-27,5221f9a,drumlin_tas,ECO,0.136,,,0.000771,,0,346356,20483,"f
 station-antenna-1,2026-12-27,1236676,tas_station,ECO,0.2751,,,0.0273,,0,,,from synthesis: 1488 diodes at the four SRAMs' pins and the gates on their read data; router markers 0 and no antenna net after each held round; trunk report 0.00 um; GDS antenna check PASS (one gate at 200.4 stands; none over 220); sign-off electrical fails at 3 pins (2.538 ns against 2.507 ns on g_link[0].u_crossing/_032_)
 top-antenna-1,2026-12-28,688980e,drumlin_tas,ECO,0.142,,,0.005351,,0,344560,20405,"from synthesis on station-antenna-1's views: 1445 diodes at the stations' pins; trunk report 0.00 um; ECO rounds setup -0.105 +0.054 +0.151 +0.149 +0.140 +0.162 hold +0.018 to +0.022; round 6 first stopped on a clock leaf with 9 diodes counted as loads (fixed in 688980e), then moved nothing; GDS antenna check PASS (three gates at 200.1 to 200.9 stand, none over 220); sign-off SIGNOFF OPEN 29 passed, levels open on the station's row (setup +0.142 hold +0.0054 IR 0.109% clock slew 95.3 ps)"
 station-slew-1,2026-12-28,f5236e3,tas_station,ECO,0.2751,,,0.0273,,0,557741,30325,"ECO stage again on station-antenna-1's routed database: eco_slew_driver_1 (sg13g2_buf_8) beside the xnor2 that drove g_link[0].u_crossing/_032_ over 816 um; no pin over its slew or capacitance limit in either final report; sign-off SIGNOFF PASS 29 checks (setup +0.2734 hold +0.046 IR 0.072%); GDS antenna check PASS (one gate at 200.4 stands)"
+top-slew-1,2026-12-28,f5236e3,drumlin_tas,ECO,0.158,,,0.029789,,0,347432,20462,"from synthesis on station-slew-1's views with the ECO's slew repair: 1445 diodes at the stations' pins; route-stage trunk report 0.00 um; ECO rounds setup +0.014 +0.051 +0.154 +0.125 +0.178 +0.179 hold +0.027 to +0.028; no pin over 90% of the slew limit in any round; round 5 splits 2 clock leaves, round 6 changes nothing; sign-off SIGNOFF PASS 30 checks (setup +0.158 hold +0.0298 IR 0.142% clock slew 119.9 ps); GDS antenna check PASS; own trunk report FAIL: 143.04 um on Metal2/Metal3 on round 5's split leaf u_timer/eco_clock_net_1_8717 and its parent; flat timing PASS hold +0.033"
