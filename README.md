@@ -12,7 +12,7 @@ The routed top `drumlin_tas` (run top-slew-1, the sixth round of its ECO): the f
 
 ## Status
 
-**The design is not signed off.** `signoff run` gives **SIGNOFF PASS** at both levels on the current layouts (runs station-slew-1 and top-slew-1), but one of the project's own checks fails on the top's final layout: the trunk report finds 143.04 um of clock-trunk wire on Metal2 and Metal3 on two clock nets that the fifth ECO round splits (open items below). Every other own check passes on both layouts, and six of the seven reset runs on the final netlists pass (`reset_cases` had not ended at this record). A clean-checkout `make signoff` has not been run on this flow; the last one passed on release 1.1.
+**The design is not signed off.** `signoff run` gives **SIGNOFF PASS** at both levels on the current layouts (runs station-slew-1 and top-slew-1), but one of the project's own checks fails on the top's final layout: the trunk report finds 143.04 um of clock-trunk wire on Metal2 and Metal3 on two clock nets that the fifth ECO round splits (open items below). Every other own check passes on both layouts, and six of the seven reset runs on the final netlists pass (idle power 9.04%) (`reset_cases` had not ended at this record). A clean-checkout `make signoff` has not been run on this flow; the last one passed on release 1.1.
 
 Both levels place an `sg13g2_antennanp` beside every input pin of every hardened block instance (the four SRAMs in a station, the four stations at the top), tied pins included, and beside every gate that a block output drives, before global routing (`flow/common/block_antennas.tcl`), since the blocks' abstracts give the flow's antenna checker neither the metal nor the gates inside them (Drumlin-TAS specification, Antennas). Sign-off's own `antenna` check reads the routed database with those abstracts, so the project's GDS antenna check (`make antenna-check`), which counts the metal and gates inside every block and cell, stands in for it there; it passes on both final GDS. Every ECO round, at both levels, gives each net with a pin over 90% of the kit's slew or capacitance limit on its extracted wires a stronger driver, and stops on any pin over its limit in its own final report (`flow/eco/eco.tcl`). The AXI slave takes its handshake on the port copies of its ready flops, which functional mode clears with the engine, so that a transfer is taken only at an edge at which the port shows its ready output high (the specification's RTL freeze table lists the change, commit 1c75607); the function checks pass on it (bench, coverage, mutants, the AXI reset sweeps and the 14 reset runs on the RTL). Release 1.1 (tag `v1.1`, runs/release-1.1.rst) is the design with the AXI slave before that change and without the diodes at the blocks' pins; release 1.0.2 (tag `v1.0.2`) has the clock structure before its revision.
 
@@ -45,13 +45,13 @@ Open items:
 | flops behind clock gates | at least 90% | station 97.4%; top 99.2% with the stations' flops (20,499 of 20,662) | `make gated-flops` on station-slew-1 and top-slew-1 |
 | core clock insertion | about 2.0 ns in a station, about 3.5 ns to any register | 1.955 ns in the station; 4.109 ns to the top's own registers, over the aim | `make clock-arrivals` on station-slew-1 and top-slew-1 |
 | static IR drop | 2% in a station, 1% at the top | station 0.060% on VDD and 0.072% on VSS; top 0.142% on VDD and 0.093% on VSS | signoff on station-slew-1 and top-slew-1 |
-| idle standard-cell power | at most 16% of full load | 8.26% (7.98 mW against 96.62 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-antenna-1 and top-antenna-1 |
+| idle standard-cell power | at most 16% of full load | 9.04% (8.81 mW against 97.51 mW at the slow corner), routed netlists with SPEF | `make power-report` on station-slew-1 and top-slew-1 |
 | mutants caught | 85% of 30, 70% of 20 in control | station 26 of 30 and 18 of 20; top 26 of 30 and 17 of 20 (27 of 30 on the RTL before commit 1c75607); every survivor is named in the specification (Bench tests, Mutants) | signoff `mutants` on station-slew-1 and top-slew-1 |
 | reserved Metal5 tracks | no block wire | clean at both levels | `make rule-reports` on station-slew-1 and top-slew-1 |
 | listed cells padded | all | 0 of 6,244 unpadded at the station, 0 of 3,994 at the top | same |
 | clock trunks on Metal1 to Metal3 | none beyond a pin's via stack | station 0.00 um (194 trunk nets); **top fails**: 143.04 um in 39 shapes on two of 376 trunk nets, the clock leaf that the fifth ECO round splits off and its parent (0.00 um on the route stage's result) | same |
 | scan shift through every chain | all 36 chains | all pass at 40 ns | `make scan` on station-slew-1 and top-slew-1 |
-| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit 1c75607; on the netlists of station-antenna-1 and top-antenna-1, `reset_start`, `reset_ports`, `reset_fifo`, `reset_wake`, `reset_bus` and `resets` pass (304 to 1,552 s each), and `reset_cases` had not ended when this was written (all 7 passed on the netlists of station-trunk-7 and top-axi-6) | `tests/resets/run.sh netlist` (four at a time) |
+| reset and clock tests | every case of the specification's test plan | 14 runs pass on the RTL of commit 1c75607; on the netlists of station-slew-1 and top-slew-1, `reset_start`, `reset_ports`, `reset_fifo`, `reset_wake`, `reset_bus` and `resets` pass (388 to 2,078 s each, build 2,009 s), and `reset_cases` had not ended when this was written (all 7 passed on the netlists of station-trunk-7 and top-axi-6) | `tests/resets/run.sh netlist` (four at a time) |
 | hand-off views | top's Liberty views within about 20 ps of the block on port paths; LEF pins as in the GDS | view check passes at every corner: no port over 20 ps, worst 14 ps (`scan_in[18]`, slow corner); LEF check passes (pins, whole TopMetal1 supply pins, blockages, reserved Metal5 tracks open) | `make handoff-check` on top-slew-1 |
 | DRC, LVS | clean | clean at both levels | signoff on station-slew-1 and top-slew-1 |
 | antennas in the GDS, inside the blocks | no gate over the limit of 200; up to 220 may stand | station: none over 220, one gate at 200.4; top with the stations merged in: none over 220, and only that station gate stands | `make antenna-check` on station-slew-1 and top-slew-1 (runs/excerpts/antenna_*.txt) |
